@@ -1,0 +1,261 @@
+Corsica-LDPC interface
+======================
+
+Corsica-LDPC decodes codewords of an unstructured binary LDPC code with layered min-sum decoding and a correction
+term. A host loads the code once (a code packet and a map packet) and then streams codewords (LLR packets) on
+``s_axis``. Each codeword comes back as hard decisions on ``m_axis``, with one status word on the status sideband.
+This document gives everything seen at the ports, fully enough to verify the block from. The design behind it is
+in :doc:`plan`.
+
+Ports
+-----
+
+All inputs are sampled and all outputs launched on the rising edge of the clock named.
+
+=====================  ===  =====  =========  ===============================================================
+port                   dir  width  clock      function
+=====================  ===  =====  =========  ===============================================================
+``det_clk``            in   1                 input stream clock, 625 MHz, asynchronous to ``core_clk``
+``det_rst_n``          in   1                 input stream reset, active low, asserted asynchronously
+``s_axis_tdata``       in   128    det_clk    packet beat
+``s_axis_tvalid``      in   1      det_clk    beat valid
+``s_axis_tlast``       in   1      det_clk    last beat of a packet
+``s_axis_tready``      out  1      det_clk    beat accepted when high together with ``s_axis_tvalid``
+``core_clk``           in   1                 decoder clock, 850 MHz
+``core_rst_n``         in   1                 decoder reset, active low, asserted asynchronously
+``m_axis_tdata``       out  64     core_clk   hard decisions, bit i of beat j is column 64j + i
+``m_axis_tvalid``      out  1      core_clk   beat valid
+``m_axis_tlast``       out  1      core_clk   last beat of a codeword
+``m_axis_tready``      in   1      core_clk   beat taken when high together with ``m_axis_tvalid``
+``status_valid``       out  1      core_clk   one-cycle pulse with the first beat of each codeword
+``status_converged``   out  1      core_clk   decoding stopped because every parity check held
+``status_iterations``  out  6      core_clk   iterations run on this codeword
+``status_error``       out  4      core_clk   first error since the previous status, 0 for none
+``status_cycles``      out  20     core_clk   decoding time in ``core_clk`` cycles, saturating
+``scan_en``            in   1                 scan shift enable, 0 in normal operation
+``scan_in``            in   12     shift      scan chain inputs
+``scan_out``           out  12     shift      scan chain outputs
+=====================  ===  =====  =========  ===============================================================
+
+Both streams follow the AXI4-Stream handshake. ``m_axis_tdata`` and ``m_axis_tlast`` hold steady while
+``m_axis_tvalid`` is high and ``m_axis_tready`` is low. The scan ports have no function in normal operation, and
+``scan_out`` is low there until the layout flow stitches the chains.
+
+Packets
+-------
+
+Every packet begins with a header beat. Bits [3:0] of the header give the packet type, and the packet ends at the
+beat with ``s_axis_tlast`` high. Packets are taken strictly in order.
+
+====  ======  ====================================================================
+type  name    beats
+====  ======  ====================================================================
+1     code    the header alone
+2     map     the header, then one map word per beat
+3     LLR     the header, then ceil(columns / 16) beats of channel LLRs
+====  ======  ====================================================================
+
+Header fields of a code packet:
+
+=========  ===========================  ==============
+bits       field                        legal values
+=========  ===========================  ==============
+[3:0]      type, 1                      
+[28:16]    columns, n                   1 to 4,096
+[41:32]    rows, m                      1 to 512
+[60:48]    map words                    1 to 2,048
+[69:64]    iteration limit              1 to 63
+=========  ===========================  ==============
+
+All other header bits of every packet type are ignored. A code packet replaces the code registers and marks the
+tables invalid, so a map packet must follow it.
+
+Map words
+~~~~~~~~~
+
+A map packet writes its words into the map memory from address 0. Each beat carries one 117-bit map word in bits
+[116:0]; bits [127:117] are ignored.
+
+=========  ==================  ==================================================================
+bits       field               meaning
+=========  ==================  ==================================================================
+[12k+11:12k]  column k         column index of lane k, for k = 0 to 7
+[103:96]   lane valid          bit k set when lane k holds an edge
+[104]      row end             a row ends in this word
+[107:105]  row-end lane        the last lane of the ending row
+[116:108]  reserved            written as zero
+=========  ==================  ==================================================================
+
+Rows are given in order, row 0 first. A row's edges are its valid lanes taken in order of word and then lane, and
+that order numbers them 0, 1, 2 and so on within the row. When a word has its row-end flag set, lanes 0 up to the
+row-end lane belong to the ending row and the higher lanes to the next row, so one word can end one row and start
+the next. The lanes of one word must address columns in eight different banks, where the bank of column c is
+c mod 16. A word may hold fewer than eight valid lanes.
+
+LLR beats
+~~~~~~~~~
+
+Beat k of an LLR packet (counting from 0 after the header) carries columns 16k to 16k + 15. Column 16k + i is in
+bits [6i + 5:6i] as a 6-bit two's-complement LLR, where a negative value favours a 1. Bits [127:96] are ignored,
+and lanes beyond the code's last column are ignored.
+
+Code registers
+--------------
+
+The code registers are set only by packets and read only by the decoder.
+
+===================  ===========  ==================================================================
+register             reset value  set by
+===================  ===========  ==================================================================
+columns              0            code packet
+rows                 0            code packet
+map words            0            code packet
+iteration limit      10           code packet
+tables valid         0            set by a map packet that passes every check, cleared by a code
+                                  packet, by a failed map packet and by a repeated column
+===================  ===========  ==================================================================
+
+Table checks
+~~~~~~~~~~~~
+
+A map packet passes when the map words arrive and none of the checks below fails. A failure clears tables
+valid and records its error code. The rest of the packet is still read and dropped up to its ``tlast``.
+
+====  ================  ================================================================================
+code  name              cause
+====  ================  ================================================================================
+1     code range        a code packet field is outside its legal values
+2     map too long      a map packet of more than 2,048 words (the words past 2,048 are not written)
+3     map length        the number of map words differs from the code packet's count
+4     bank conflict     two valid lanes of one word in the same bank
+5     column range      a valid lane's column is not below the code's column count
+6     row length        a row of fewer than 17 or more than 64 edges
+7     row count         the number of row ends differs from the code's row count
+8     last word         the last map word does not end a row
+9     row words         a row spans more map words than the in-flight table holds (24 words)
+10    repeated column   one column appears twice in one row, found during decoding
+11    truncated         a packet cut off by a reset of the ``det_clk`` domain
+12    no tables         an LLR packet arrived while tables valid was 0
+13    packet            an unknown packet type, a code packet of more than one beat, or an LLR packet
+                        whose length is not ceil(columns / 16) beats
+====  ================  ================================================================================
+
+Only the first error after the previous status word is kept, and it is reported in ``status_error`` with the
+next codeword's status, then cleared. Where one beat shows several errors, the lowest code is kept.
+
+Decoding
+--------
+
+An LLR packet with tables valid starts decoding once its last beat is written and the previous codeword's
+hard decisions have all been taken from ``m_axis``. Each column's posterior LLR is first set to its channel LLR.
+One iteration then processes the rows in order 0 to m - 1, and each row reads the posterior LLRs as left by the
+rows before it (layered decoding). The result is exactly that of the sequential description below, whatever
+stalls the hardware takes.
+
+Decoding stops at the end of an iteration in which no posterior LLR changed sign and every row's parity was
+even (``status_converged`` = 1), or when the iteration limit is reached (``status_converged`` = 0). An iteration
+that meets the limit and the parity condition together reports ``status_converged`` = 1.
+
+Arithmetic
+~~~~~~~~~~
+
+Every value is an integer. One unit is 1/8 of a natural log-likelihood unit for LLRs and messages, and 1/256 for
+values in the φ domain. sat(x, b) clamps x to the b-bit two's-complement range.
+
+For row r with edges e = 0 to d - 1 on columns c(e):
+
+1. The old message u(e) comes from the row's stored message (below), and is 0 in the first iteration of a
+   codeword. λ(e) is the posterior LLR of column c(e) as read.
+2. q(e) = λ(e) - u(e), an exact 11-bit value. s(e) = 1 when q(e) < 0. z(e) = min(\|q(e)\|, 255).
+3. zmin and zmin2 are the smallest and second smallest of the z(e), counted with repeats, so that zmin2 =
+   zmin when the smallest value occurs twice. pos is the lowest edge index with z(pos) = zmin.
+4. S = Σ Φ(z(e)) over the row, and R = S - Φ(zmin) - Φ(zmin2).
+5. Z = Θ(R), the magnitude equivalent of the sum of the other edges.
+6. For a in {zmin, zmin2}: m(a) = min(255, max(0, min(a, Z) + Ψ(a + Z) - Ψ(\|a - Z\|))).
+   mag_other = m(zmin) and mag_min = m(zmin2).
+7. The new message has sign(e) = P xor s(e), where P is the xor of all s(e), and magnitude mag_min for
+   e = pos and mag_other for every other edge. u_new(e) = -magnitude when sign(e) = 1, else +magnitude.
+8. The new posterior LLR is sat(q(e) + u_new(e), 10). The column's sign changed when the sign bit of the new
+   value differs from that of λ(e).
+9. The row's parity is the xor of the sign bits of λ(e) as read.
+
+The stored message of row r is (sign(0..d-1), pos, mag_min, mag_other), and the old message of edge e in the next
+iteration is rebuilt from it as in step 7.
+
+The tables are indexed by the position of the leading one. For an unsigned x, let p be the index of its highest
+set bit and f the two bits just below it (missing bits read as 0). The index is 0 for x = 0 and 1 + 4p + f
+otherwise. Each table entry is the function taken at the middle of the range of x that shares the index, and
+the range of an index i > 0 is from lo = 2^p + f·2^p/4 to hi = lo + max(1, 2^p/4) - 1, with the middle
+(lo + hi) / 2. Index 0 takes x = 1/2.
+
+- Φ(x), x of 8 bits: round(256 · φ(x_mid / 8)), limited to 1,023, where φ(y) = ln((e^y + 1) / (e^y - 1)).
+- Θ(x), x of 16 bits: round(8 · φ(x_mid / 256)), limited to 255. Θ(0) = 255.
+- Ψ(x), x of 9 bits: round(8 · ln(1 + e^(-x_mid / 8))). Ψ(0) uses x = 0 and is round(8 · ln 2) = 6.
+
+Rounding is half away from zero. The tables are generated by ``model/tables.py`` and used by both the model and
+the RTL.
+
+Hard decisions and status
+-------------------------
+
+When decoding stops, the codeword is read out on ``m_axis`` in max(1, ceil(n / 64)) beats. Bit i of beat j is 1
+when the posterior LLR of column 64j + i is negative, and 0 for columns at or beyond n. ``m_axis_tlast`` marks the
+last beat. ``status_valid`` is high for one cycle, the first cycle in which the first beat is valid. The other
+status outputs change only in that cycle and hold until the next codeword's.
+
+=====================  ==========================================================================
+status output          value
+=====================  ==========================================================================
+``status_converged``   1 when decoding stopped on the parity condition
+``status_iterations``  iterations run, 0 when the codeword was not decoded
+``status_error``       first error since the previous status word, 0 for none
+``status_cycles``      core_clk cycles from the first map-word issue of the codeword to its last LLR
+                       write, saturating at 1,048,575, 0 when the codeword was not decoded
+=====================  ==========================================================================
+
+An LLR packet that arrives with tables valid low is still written to the LLR memory and read out as its
+channel hard decisions, with ``status_iterations`` = 0 and ``status_error`` = 12 (unless an earlier error is
+waiting to be reported). A repeated column stops decoding at once. That codeword is read out as its posterior
+LLRs stand, with ``status_converged`` = 0, ``status_iterations`` counting the iteration in progress and
+``status_error`` = 10 (again unless an earlier error is waiting).
+
+Requests that meet
+------------------
+
+==========================================  ================================================================
+case                                        outcome
+==========================================  ================================================================
+a packet arrives during decoding            it waits in the input FIFO; ``s_axis_tready`` falls once the
+                                            eight entries are full
+an LLR packet arrives during read-out       its beats are written only behind the read-out: LLR beat k
+                                            waits until read-out beat floor(k / 4) has been read
+a code or map packet arrives during         it waits until the last beat of the read-out has been taken
+read-out
+``m_axis_tready`` low                       the beat holds, the read-out and any load behind it wait, and
+                                            the next codeword does not start decoding
+a row reads a column still being            the read waits until that column's new value is written, so
+updated by an earlier row                   the result is the sequential one
+a repeated column within one row            error 10, as above
+==========================================  ================================================================
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a synchronizer in its own domain. The input FIFO is
+reset by either reset, and ``s_axis_tready`` is low from the moment either reset is asserted until both sides of
+the FIFO have left reset, which takes at most four cycles of each clock after the later release. No beat is
+accepted, and no beat is passed on, while either side is in reset.
+
+``core_rst_n`` alone
+    clears the code registers (to the values above), the decode state and the output stream. ``m_axis_tvalid``,
+    ``status_valid`` and every status output are 0 from assertion. The input FIFO is emptied. If a packet was
+    being received, the rest of it is accepted after the release and dropped up to its ``tlast``. The memories
+    keep their contents, but tables valid is 0, so the code must be loaded again.
+
+``det_rst_n`` alone
+    empties the input FIFO. A packet in progress on either side is lost. If the loader was in the middle of that
+    packet it drops it and records error 11, which comes out with the next codeword's status. A map packet so cut
+    off leaves tables valid at 0; an LLR packet so cut off produces no codeword. Decoding and read-out go on
+    undisturbed. The next beat accepted after the release is taken as a header.
+
+The first codeword after a reset needs a code packet and a map packet ahead of it.

@@ -1,0 +1,250 @@
+Corsica-LDPC design plan
+========================
+
+Corsica-LDPC is a layered min-sum decoder for unstructured LDPC codes of up to 4,096 columns, 512 rows and 16,384
+ones, with 17 to 64 ones per row. Six copies sit in a hard-disk read-channel SoC. It is one flat hardened block,
+``corsica_ldpc``, built in ASAP7 on a seven-layer metal stack (M1 to M7) for 850 MHz at the slow corner, with about
+48,000 placed cells and 21 SRAM macros. The port-level behaviour, packet formats and arithmetic are in
+:doc:`interface`. The decoding algorithm and the compressed message format follow Hosseini, Chan and Goh,
+"Reconfigurable FPGA LDPC decoder for unstructured codes" (2008), Sections II and III-A.
+
+Targets
+-------
+
+==========================================  ============================================================
+target                                      value
+==========================================  ============================================================
+``core_clk``                                850 MHz (1.176 ns), 35 ps setup and 10 ps hold uncertainty
+``det_clk``                                 625 MHz (1.6 ns), asynchronous, 48 ps setup uncertainty
+analysis                                    SS 0.63 V 100 C with 5% OCV for setup, hold also at FF
+modes                                       ``func``, and ``shift`` at 100 MHz with 12 scan chains
+input stream                                west edge, 720 ps input delay (``det_clk``)
+output stream                               east edge, 470 ps output delay
+status sideband                             east edge, 650 ps output delay
+outline                                     about 1.25 times as tall as wide, 47% starting utilization
+metal                                       signals on M2 to M7, nothing above M7, straps within 25% of
+                                            the M6 and M7 tracks
+static IR drop                              3% per rail
+SLVT share                                  at most 28% of cells
+idle power                                  standard cells with clocks running and no codeword at most
+                                            15% of full load
+row latency                                 last map word of a row to its first LLR write, at most 13
+                                            cycles
+sustained rate                              at least 6.5 edges per cycle on a full-size code
+==========================================  ============================================================
+
+Clocks, modes and resets
+------------------------
+
+The block has two clocks. ``core_clk`` enters on the south edge and clocks everything but the write side of the
+input FIFO. ``det_clk`` enters on the west edge beside ``s_axis`` and clocks the FIFO's write side only. The two
+are unrelated, and the only signals between them are the FIFO's Gray pointers and the reset handshakes, each
+through a two-flop synchronizer.
+
+In mode ``func``, ``scan_en`` is held at 0. In mode ``shift``, both clocks run at 10 ns and ``scan_en`` is held at 1,
+which also opens every clock gate through its test enable.
+
+Each domain has an active-low reset that is asserted asynchronously and released through a reset synchronizer.
+The synchronizer's flops are the only flops with an asynchronous reset, and they stay out of the scan chains. All
+other flops use a synchronous reset, because ASAP7 scan flops have none. Every clock-gate enable is ORed with its
+domain's synchronized reset, so that the reset reaches flops behind idle gates.
+
+The input FIFO is reset as a whole by either reset. Each half has its own reset synchronizer fed by both raw
+resets, so both halves enter reset at the same moment. A half leaves reset only after the other half's release
+has been seen through a synchronizer, and push, pop and ``s_axis_tready`` are gated directly by the asserted
+reset. A framing flag on the detector side, cleared only by ``det_rst_n``, drops the rest of a packet that a
+core reset interrupted. :doc:`interface` gives what each reset alone does at the ports.
+
+Data flow
+---------
+
+Packets enter on ``s_axis`` and cross to ``core_clk`` in an eight-entry FIFO. The loader parses them. Code packets
+set the code registers. Map packets fill the row-to-column map, held in three 2048x39 macros as one 117-bit word
+per address, and are checked as they stream. LLR packets write the channel LLRs into sixteen LLR banks, one lane
+of all sixteen banks per beat.
+
+Decoding walks the map. Each map word names up to eight columns in eight different banks. The row sequencer
+issues one word per cycle into the banks, and a 16-to-8 read crossbar brings the eight posterior LLRs to the
+check-node unit. That unit subtracts the row's old message, finds the minimum, second minimum and position,
+sums the Φ terms, and after the row's last word forms the corrected magnitudes and writes the compressed message.
+The values q = λ - u wait in the q buffer. The variable-node adders then form the new LLRs, which return through
+an 8-to-16 write crossbar as masked writes. Check messages are stored compressed (64 signs, position, two
+magnitudes) in two 256x128 macros, even rows in one and odd rows in the other.
+
+When decoding stops, the output unit reads one address of all sixteen banks per beat, which gives the hard
+decisions of 64 columns, and sends them on ``m_axis`` with the status word. The next LLR packet loads behind the
+read-out.
+
+Units
+-----
+
+======================  ===================================================================================
+module                  function
+======================  ===================================================================================
+``corsica_ldpc``        top: reset synchronizers, FIFO, loader, core, output unit, unit clock gates
+``ldpc_in_fifo``        eight-entry asynchronous FIFO, ``det_clk`` to ``core_clk``, Gray pointers, 129 bits
+``ldpc_loader``         packet parser, code registers, map writes, initial LLR writes, table checks, errors
+``ldpc_core``           the row loop, holding every unit below
+``ldpc_map_mem``        wrapper for the three map macros
+``ldpc_row_seq``        map prefetch queue, row and iteration counters, write-back hold, drain, stop rules
+``ldpc_hazard``         in-flight table and issue stall
+``ldpc_llr_bank``       wrapper for one LLR macro with its lane select and write mask (16 instances)
+``ldpc_read_xbar``      16-to-8 read crossbar
+``ldpc_cnu``            eight-lane check-node unit, with ``ldpc_cnu_lane``, ``ldpc_min_tree``,
+                        ``ldpc_phi_table`` and ``ldpc_cnu_final``
+``ldpc_msg_mem``        wrapper for the two message macros, read and write arbitration
+``ldpc_q_buffer``       word FIFO of q values with their banks, λ signs and edge indices
+``ldpc_vnu``            eight saturating adders for the new LLRs, sign-change flags
+``ldpc_write_xbar``     8-to-16 write crossbar producing masked writes
+``ldpc_out``            hard-decision read-out to ``m_axis`` and the status sideband
+``ldpc_clock_gate``     wrapper for the ICG cell
+``ldpc_sync``           two-flop synchronizer
+``ldpc_reset_sync``     reset synchronizer
+======================  ===================================================================================
+
+Memories
+--------
+
+==================== ===== ========================= ==================================================
+macro                count use                       organisation
+==================== ===== ========================= ==================================================
+``fakeram7_2048x39`` 3     row-to-column map         bits [38:0], [77:39] and [116:78] of one map word
+``fakeregfile_64x64`` 16   LLR banks                 bank = c[3:0], address = c[11:6], lane = c[5:4]
+``fakeram_256x128``  2     compressed messages       row r in macro r[0] at address r[8:1]
+==================== ===== ========================= ==================================================
+
+Every macro sits behind a wrapper and is disabled whenever it is not accessed. The kit's model of
+``fakeregfile_64x64`` has other ports than its LEF, so the project keeps its own behavioural model
+(``models/fakeregfile_64x64.v``), used by the bench and by sign-off. All macro timing rests on typical-only
+Liberty views with a 10% derate, so every figure that depends on them is an estimate.
+
+Pipeline and the row latency
+----------------------------
+
+Unstalled, one map word issues per cycle. Stages count ``core_clk`` edges after the edge at which a word's bank
+read addresses enter the macros (issue, edge 0).
+
+=======  ========  ================================================================================
+edge     stage     work
+=======  ========  ================================================================================
+-2, -1   prefetch  map word into a four-entry queue, then the queue head compared with the in-flight
+         hazard    table
+0        issue     read address and lane select registered into eight banks, in-flight slot taken
+1        R         macro data, lane select, read crossbar, registered at the check-node unit
+2        C1        subtract the old message, split sign and magnitude, q to the q buffer
+3        C2        Φ lookup per lane, lane minimum tree
+4        C3        merge into the row's minimum, second minimum, position, sign product, Φ sum, parity
+5 to 7   F1 to F3  after the row's last word: R = S - Φ(zmin) - Φ(zmin2), Z = Θ(R), corrected
+                   magnitudes, compressed message
+8        W1        new LLR = sat(q + u_new), sign-change flags
+9        W2        write crossbar, registered beside each bank
+10       write     masked write; the word's in-flight slot is released at the same edge
+=======  ========  ================================================================================
+
+A row's first LLR write therefore comes 10 cycles after its last map word issues, against the limit of 13. Seen
+from the hazard compare, the loop runs from the compare of a row's last word (edge -1) to the first compare that
+can pass a word reading a column that row wrote (edge 10), 11 cycles. Two of the 13 cycles are kept for timing
+closure. Bank read, lane select and read crossbar form one stage because every bank lies within about 120 µm of
+the check-node unit.
+
+Write-back takes one word per cycle in issue order. A short row that follows a long one would otherwise have to
+wait behind it, so the sequencer holds a row's last word until the previous row's write-back will have finished
+by the time this row reaches W1. Rows of equal length lose nothing, and each step down in row length costs that
+many idle cycles. The new messages of finished rows wait in a two-entry queue until their write-back starts. RTL
+assertions check in every simulation that each row's first write comes at most 13 cycles after its last map word.
+
+The bench measures the row latency at the ports. It decodes a one-row code of W = 3 full map words (24 edges) for
+one iteration. ``status_cycles`` then counts W - 1 cycles of issue, the latency, and W - 1 cycles of write-back,
+so the latency is ``status_cycles - 2(W - 1)``, 10 by the table above.
+
+In-flight capacity
+------------------
+
+The in-flight table and the q buffer hold N × 8 words, where N is ``ROWS_IN_FLIGHT`` (planned 3, accepted 2 to 4).
+A word stays in flight for 10 cycles plus the words that follow it in its row. On the full-size code (32 ones per
+row, four words), the first word of a row is in flight for 13 cycles, so 14 words are in flight at once and
+N = 3 (24 words) leaves room. A row of 64 ones in eight words keeps up to 18 words in flight. A row that needs more
+map words than the table holds can never issue its last word, so the loader rejects it (error 9).
+
+Throughput
+----------
+
+The sustained rate is counted over back-to-back full-size codewords, from the first LLR beat to the last output
+beat, so it includes the load and the read-out. The read-out overlaps the next load, but the load cannot overlap
+decoding.
+
+=====================================  ========================================================
+quantity                               full-size code (16,384 ones, 2,048 map words)
+=====================================  ========================================================
+load, 257 beats at 625 MHz             411 ns, 350 ``core_clk`` cycles
+one iteration                          2,048 issue cycles and a drain of about 14, 2,062 cycles
+one iteration per codeword             16,384 / (350 + 2,062) = 6.8 edges per cycle
+three iterations per codeword          49,152 / (350 + 6,186) = 7.5 edges per cycle
+=====================================  ========================================================
+
+Every codeword needs at least one iteration, so the worst case is 6.8 edges per cycle, 4% above the required 6.5.
+Any stall costs directly. The bench's full-size code has two ones of each row in every bank, four ones per column,
+and no column shared by rows less than four apart, so each map word holds eight lanes in eight banks and a row's
+columns are written back before any later row reads them.
+
+Clock gating and idle power
+---------------------------
+
+Clock gates sit high in the tree, one per unit group: the loader's map and LLR paths, the sequencer and hazard
+logic, the check-node unit, the write-back path and the output unit. Each slot register of the in-flight table and
+of the q buffer has its own gate. With no codeword, only the FIFO control, the loader's header decode and the
+status logic are clocked, and every macro is disabled. The idle limit is checked by the project's own script from
+two windows of the workload run, one while decoding and one with the clocks running and no codeword.
+
+Floorplan
+---------
+
+The die is sized for 47% starting utilization of the core by cells and macros, about 1.25 times as tall as wide.
+The macros take 16,715 µm² (3 × 20.33 × 166.6, 16 × 8.36 × 28 and 2 × 16.72 × 84). With about 6,000 µm² of cells
+that gives a core of about 48,300 µm², 197 µm wide by 246 µm tall. The floorplan script recomputes the outline
+from the synthesized cell area and the macros' LEF sizes.
+
+::
+
+     north
+  +--------------------------------------------------+
+  | MAP0 MAP1 MAP2 |  prefetch, |B| CNU,     |B| out |
+  | (3 x 20x167)   |  hazard,   |A| xbars,   |A| and |
+  | pins east      |  sequencer |N| q buffer |N| sts | east:
+  |                |            |K|          |K|     | m_axis,
+  |----------------+            |S| MSG0 MSG1|S|     | status
+  | in FIFO, loader|            | | (facing) | |     |
+  +--------------------------------------------------+
+  west: s_axis, det_clk      south: core_clk, resets, scan
+
+The map macros stand side by side along the west edge with their pins facing east, leaving the south-west corner
+to the input FIFO and the loader beside the ``s_axis`` pins. The sequencer and the in-flight table lie along the
+map macros' pin edge. The sixteen LLR banks stand in two columns of eight (224 µm tall) facing each other across a
+channel of about 45 µm that holds the check-node unit, the q buffer and both crossbars. The two message macros
+stand at the south end of that channel, mirrored (MY) and unmirrored (R0), with their pins facing each other across
+a pin channel of about 10 µm. Every macro keeps orientation R0 or MY, since its pins lie on one vertical edge on
+M4. The output unit sits at the east edge beside its pins. The floorplan script places every macro from its LEF
+size and the core outline, and checks that each macro with its halo lies inside the core and overlaps nothing.
+
+Power grid
+----------
+
+The grid uses M1 and M2 rails under the cell rows, vertical M5 straps, horizontal M6 straps and vertical M7
+straps. The block's supply pins are its M7 straps. The M6 and M7 straps take at most 25% of those layers' tracks
+(pitch 64 nm), which leaves the rest to the crossbar buses that cross the bank columns. Macros join the grid
+through M5 straps over their M4 supply pins.
+
+The static drop is held to 3% per rail, 21 mV at the typical corner's 0.7 V. Sign-off counts each map macro at
+3 mW, each message macro at 2.5 mW and each LLR bank at 1.2 mW, 33.2 mW together, on top of the standard cells'
+power from the workload run. The block sits under the SoC's own grid, so its 3% is the block's share alone; the
+drop of the SoC's grid above it comes on top and is budgeted at the top level.
+
+Scan
+----
+
+Every flop except those of the reset synchronizers is a scan flop, stitched by location into 12 chains after the
+first global placement. Each chain stays within one clock domain, so no lockup latch is needed, and the chains
+are balanced as far as the split between the domains allows: the ``det_clk`` domain holds the FIFO storage and
+its write pointer, about 1,100 flops, and gets one chain, and the ``core_clk`` domain shares the other eleven. No
+chain ends on a synchronizer's first stage. ``scan_en`` drives every ICG's test enable through a buffer tree, so
+every clock runs in shift.
