@@ -89,7 +89,7 @@ bits       field               meaning
 Rows are given in order, row 0 first. A row's edges are its valid lanes taken in order of word and then lane, and
 that order numbers them 0, 1, 2 and so on within the row. When a word has its row-end flag set, lanes 0 up to the
 row-end lane belong to the ending row and the higher lanes to the next row, so one word can end one row and start
-the next. The lanes of one word must address columns in eight different banks, where the bank of column c is
+the next. The row-end lane must hold an edge. The lanes of one word must address columns in eight different banks, where the bank of column c is
 c mod 16. A word may hold fewer than eight valid lanes.
 
 LLR beats
@@ -132,16 +132,37 @@ code  name              cause
 6     row length        a row of fewer than 17 or more than 64 edges
 7     row count         the number of row ends differs from the code's row count
 8     last word         the last map word does not end a row
-9     row words         a row spans more map words than the in-flight table holds (24 words)
+9     row words         a row spans more map words than the in-flight table holds (8 × ``ROWS_IN_FLIGHT``,
+                        24 words at the planned 3)
 10    repeated column   one column appears twice in one row, found during decoding
 11    truncated         a packet cut off by a reset of the ``det_clk`` domain
 12    no tables         an LLR packet arrived while tables valid was 0
 13    packet            an unknown packet type, a code packet of more than one beat, or an LLR packet
                         whose length is not ceil(columns / 16) beats
+14    row-end lane      a word with its row-end flag set whose row-end lane holds no edge
 ====  ================  ================================================================================
 
 Only the first error after the previous status word is kept, and it is reported in ``status_error`` with the
-next codeword's status, then cleared. Where one beat shows several errors, the lowest code is kept.
+next codeword's status, then cleared. Where one beat shows several errors, the lowest code is kept. After the
+first failing beat, the rest of the map packet is dropped.
+
+Each check fires on the first beat at which it is certain:
+
+- 2 on word 2,049, and 3 on the word past the code's count, or at ``tlast`` when there are fewer words.
+- 4, 5 and 14 on the word itself.
+- 6 on the word at which the row passes 64 edges, or at which it ends with fewer than 17.
+- 7 on the row end past the code's row count, or at ``tlast`` when there are fewer.
+- 8 at ``tlast``. Valid lanes above the row-end lane of the last word count as a row that never ends.
+- 9 on the word at which the row's span passes the limit. A row starts in the previous row's end word when that
+  word has valid lanes above its row-end lane, and in the next word otherwise. Every word up to its end word
+  counts, empty ones included.
+
+Other packet errors behave as follows. A code packet with a field out of range changes no code register, clears
+tables valid and records error 1. A code packet with extra beats takes effect at its header and records 13 at the
+first extra beat, which is dropped with the rest. A packet of unknown type records 13 and changes nothing else.
+An LLR packet of the wrong length records 13 at its first extra beat or at an early ``tlast``, and produces no
+codeword. A codeword's ``status_error`` takes the errors recorded up to and including its own LLR packet and its
+decoding, never one from a later packet.
 
 Decoding
 --------
@@ -215,8 +236,9 @@ status output          value
 
 An LLR packet that arrives with tables valid low is still written to the LLR memory and read out as its
 channel hard decisions, with ``status_iterations`` = 0 and ``status_error`` = 12 (unless an earlier error is
-waiting to be reported). A repeated column stops decoding at once. That codeword is read out as its posterior
-LLRs stand, with ``status_converged`` = 0, ``status_iterations`` counting the iteration in progress and
+waiting to be reported). A repeated column stops decoding when the second occurrence reaches issue. The rows
+before the repeating row are written back, and nothing of the repeating row is. That codeword is read out as its
+posterior LLRs then stand, with ``status_converged`` = 0, ``status_iterations`` counting the iteration in progress and
 ``status_error`` = 10 (again unless an earlier error is waiting).
 
 Requests that meet
@@ -250,12 +272,14 @@ accepted, and no beat is passed on, while either side is in reset.
     clears the code registers (to the values above), the decode state and the output stream. ``m_axis_tvalid``,
     ``status_valid`` and every status output are 0 from assertion. The input FIFO is emptied. If a packet was
     being received, the rest of it is accepted after the release and dropped up to its ``tlast``. The memories
-    keep their contents, but tables valid is 0, so the code must be loaded again.
+    keep their contents, but tables valid is 0 and the columns register is 0, so the code must be loaded again.
+    An error waiting to be reported is cleared.
 
 ``det_rst_n`` alone
     empties the input FIFO. A packet in progress on either side is lost. If the loader was in the middle of that
     packet it drops it and records error 11, which comes out with the next codeword's status. A map packet so cut
     off leaves tables valid at 0; an LLR packet so cut off produces no codeword. Decoding and read-out go on
-    undisturbed. The next beat accepted after the release is taken as a header.
+    undisturbed. The next beat accepted after the release is taken as a header. A packet that lay wholly in the
+    FIFO, with its header not yet taken by the loader, is lost without an error.
 
 The first codeword after a reset needs a code packet and a map packet ahead of it.
