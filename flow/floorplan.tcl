@@ -1,0 +1,199 @@
+# Floorplan: die, macros, pins, taps and the scan flop swap
+source flow/setup.tcl
+source flow/scan.tcl
+
+foreach lef $lef_files { read_lef $lef }
+read_verilog $synth_netlist
+link_design corsica_ldpc
+read_constraints
+check_endpoints
+
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+proc microns {dbu} { expr {double($dbu) / $::micron} }
+
+# Die
+# The core holds the synthesized cells and the macros at 47% and is 1.25 times
+# as tall as wide. Sizes snap to the site (0.054 um) and the row (0.270 um).
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set utilization 0.47
+set aspect 1.25
+set site_width 0.054
+set row_height 0.270
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set core_width [expr {round(sqrt($core_area / $aspect) / $site_width) * $site_width}]
+set core_height [expr {round($core_width * $aspect / $row_height) * $row_height}]
+
+# The margin is a whole number of rows and of M4 tracks (0.048 um), so that
+# macros on the core's grid also have their pins on track.
+set margin 2.16
+set core_x0 $margin
+set core_y0 $margin
+set core_x1 [expr {$margin + $core_width}]
+set core_y1 [expr {$margin + $core_height}]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 [expr {$core_x1 + $margin}] [expr {$core_y1 + $margin}]] \
+  -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+source $stack_dir/make_tracks.tcl
+apply_stack_settings
+
+set report [open $flow_dir/2_floorplan.rpt w]
+puts $report "cell_area_um2 [format %.1f $cell_area]"
+puts $report "macro_area_um2 [format %.1f $macro_area]"
+puts $report "core_width_um [format %.3f $core_width]"
+puts $report "core_height_um [format %.3f $core_height]"
+puts $report "start_utilization_pct [format %.2f [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]"
+puts $report "core_box_um $core_x0 $core_y0 $core_x1 $core_y1"
+
+# Macros by master, in name order
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    dict lappend macros [[$inst getMaster] getName] $inst
+  }
+}
+foreach {master count} {fakeram7_2048x39 3 fakeregfile_64x64 16 fakeram_256x128 2} {
+  if {![dict exists $macros $master] || [llength [dict get $macros $master]] != $count} {
+    puts "floorplan: expected $count instances of $master"
+    exit 1
+  }
+  set named [lmap inst [dict get $macros $master] { list [$inst getName] $inst }]
+  dict set macros $master [lmap pair [lsort -dictionary -index 0 $named] { lindex $pair 1 }]
+}
+proc size_of {master} {
+  set lib_master [[ord::get_db] findMaster $master]
+  list [microns [$lib_master getWidth]] [microns [$lib_master getHeight]]
+}
+lassign [size_of fakeram7_2048x39] map_width map_height
+lassign [size_of fakeregfile_64x64] bank_width bank_height
+lassign [size_of fakeram_256x128] message_width message_height
+
+# Keep-outs
+# Every macro keeps 2 um free on each side, but the LLR banks of one column
+# abut above and below. Halos may overlap each other, never another macro.
+set halo 2.0
+set halos [dict create fakeram7_2048x39 [list $halo $halo $halo $halo] \
+  fakeregfile_64x64 [list $halo 0 $halo 0] fakeram_256x128 [list $halo $halo $halo $halo]]
+set track 0.048
+proc on_track_up {value} { expr {ceil($value / $::track - 1e-6) * $::track} }
+proc on_track_down {value} { expr {floor($value / $::track + 1e-6) * $::track} }
+
+# Place one macro with its lower left corner at x y. A place that the placer
+# refuses is kept as a fault for the check below.
+set placed {}
+set faults {}
+proc put_macro {inst x y orientation} {
+  set x [expr {round($x * 1000) / 1000.0}]
+  set y [expr {round($y * 1000) / 1000.0}]
+  if {[catch {place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact} message]} {
+    lappend ::faults "[$inst getName] at $x $y: $message"
+    return
+  }
+  $inst setPlacementStatus FIRM
+  lappend ::placed $inst
+}
+
+# Map macros
+# Side by side against the west and north edges, pins (on their west edge in
+# R0) turned east towards the sequencer.
+set map_y [on_track_down [expr {$core_y1 - $halo - $map_height}]]
+set x [expr {$core_x0 + $halo}]
+foreach inst [dict get $macros fakeram7_2048x39] {
+  put_macro $inst $x $map_y MY
+  set x [expr {$x + $map_width + 2 * $halo}]
+}
+set sequencer_x0 [expr {$x - $halo}]
+
+# LLR banks and message macros
+# Two columns of eight banks face each other across the channel that holds the
+# check-node unit, q buffer and crossbars. The message macros stand at the
+# channel's south end, back to the banks, pins facing each other across a pin
+# channel.
+set pin_channel 10.0
+set channel [expr {2 * $halo + 2 * $message_width + $pin_channel}]
+set block_width [expr {2 * $bank_width + $channel}]
+set sequencer_share 0.65
+set free_width [expr {$core_x1 - $sequencer_x0 - 2 * $halo - $block_width}]
+set west_bank_x [expr {$sequencer_x0 + $halo + $sequencer_share * $free_width}]
+set east_bank_x [expr {$west_bank_x + $bank_width + $channel}]
+set bank_y [on_track_up [expr {$core_y0 + $halo}]]
+set banks [dict get $macros fakeregfile_64x64]
+for {set row 0} {$row < 8} {incr row} {
+  set y [expr {$bank_y + $row * $bank_height}]
+  put_macro [lindex $banks $row] $west_bank_x $y MY
+  put_macro [lindex $banks [expr {$row + 8}]] $east_bank_x $y R0
+}
+lassign [dict get $macros fakeram_256x128] message_even message_odd
+set message_x [expr {$west_bank_x + $bank_width + $halo}]
+put_macro $message_even $message_x $bank_y MY
+put_macro $message_odd [expr {$message_x + $message_width + $pin_channel}] $bank_y R0
+
+# Macro check
+# Each macro with its halo lies in the core, in R0 or MY, and overlaps no
+# other macro.
+set boxes {}
+foreach inst $placed {
+  set box [$inst getBBox]
+  set master [[$inst getMaster] getName]
+  lassign [dict get $halos $master] left bottom right top
+  set body [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+  lassign $body x0 y0 x1 y1
+  set outer [list [expr {$x0 - $left}] [expr {$y0 - $bottom}] [expr {$x1 + $right}] [expr {$y1 + $top}]]
+  lassign $outer ox0 oy0 ox1 oy1
+  set name [$inst getName]
+  if {$ox0 < $core_x0 - 1e-6 || $oy0 < $core_y0 - 1e-6 || $ox1 > $core_x1 + 1e-6 || $oy1 > $core_y1 + 1e-6} {
+    lappend faults "$name with its halo leaves the core"
+  }
+  if {[$inst getOrient] ni {R0 MY}} { lappend faults "$name is in [$inst getOrient]" }
+  dict set boxes $name [list $body $outer]
+}
+dict for {name boxes_a} $boxes {
+  lassign [lindex $boxes_a 1] ax0 ay0 ax1 ay1
+  dict for {other boxes_b} $boxes {
+    if {$other eq $name} continue
+    lassign [lindex $boxes_b 0] bx0 by0 bx1 by1
+    if {$ax0 < $bx1 - 1e-6 && $bx0 < $ax1 - 1e-6 && $ay0 < $by1 - 1e-6 && $by0 < $ay1 - 1e-6} {
+      lappend faults "$name with its halo overlaps $other"
+    }
+  }
+}
+if {[llength $faults]} {
+  puts "floorplan: illegal macro placement\n[join $faults \n]"
+  exit 1
+}
+puts $report "macros_placed [llength $placed]"
+puts $report "halo_um $halo"
+
+# Rows, taps and end caps
+# Row pieces under 14 um, such as those in the message pin channel, are
+# dropped, since they would get no tap.
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x $halo -halo_width_y $halo -row_min_width 14
+
+# Pins
+# The input stream comes in on the west edge below the map macros, the output
+# stream and status leave on the east edge, clocks, resets and scan come up
+# from the south below the sequencer and loader.
+set west_pins [get_ports {s_axis_* det_clk det_rst_n}]
+set east_pins [get_ports {m_axis_* status_*}]
+set south_pins [get_ports {core_clk core_rst_n scan_en scan_in* scan_out*}]
+set_io_pin_constraint -pin_names $west_pins -region left:[expr {$core_y0 + $halo}]-[expr {$map_y - $halo}]
+set_io_pin_constraint -pin_names $east_pins -region right:*
+set_io_pin_constraint -pin_names $south_pins -region bottom:[expr {$core_x0 + $halo}]-[expr {$west_bank_x - $halo}]
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2
+
+# Scan flops in place of plain ones
+scan::replace_flops
+
+close $report
+save_stage 2_floorplan

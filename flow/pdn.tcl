@@ -1,0 +1,38 @@
+# Power grid: M1 and M2 rails, M5, M6 and M7 straps, block pins on M7
+source flow/setup.tcl
+open_stage $flow_dir/2_floorplan.odb
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid
+# Each pair of M6 or M7 straps (0.288 um on M6, 0.544 um on M7, with the wide
+# spacing of 0.072 um) takes about 15 of the 0.064 um tracks on M6 and 23 on
+# M7. At these pitches that is 11% of either layer, well inside the quarter
+# that the crossbar buses leave for the grid.
+define_pdn_grid -name core -voltage_domains CORE -pins M7
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 8.64 -offset 1.08
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 12.96 -offset 2.16
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# pdngen puts the V6 cuts 34 nm apart, and the rule deck wants 45 nm.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+# Macros
+# Their supply pins run across them on M4, and the core's M5 straps pass over
+# them (they block M1 to M4 only), so vias from M4 to M5 join them to the grid.
+define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE -halo {2.0 2.0 2.0 2.0}
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen
+
+check_supplies
+
+save_stage 3_pdn
