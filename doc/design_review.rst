@@ -98,3 +98,21 @@ after DR-10 are faults found later.
        each other. The floorplan script derives positions from LEF sizes and checks the fit with halos.
      - the flow's illegal-macro check and ``scripts/check_floorplan.py`` in CI; ``signoff run --early`` on the
        placed design
+   * - DR-11
+     - high
+     - Found in implementation. A word that ends row r and starts row r+1 holds, in a lane of row r+1, a column
+       that row r also uses. The plan compares the queue head with the in-flight slots but not with itself, so the
+       word waits for ever on its own row.
+     - The sequencer issues such a word in two halves when only its upper lanes are held: the ending row's lanes
+       as a row-end word, then the rest as the next row's first word. Reviewed afresh before it was kept: the
+       13-cycle bound, the hold rule, the in-flight capacity, the old-message read, the check-node unit's row
+       contexts, edge numbering, repeated columns in a split word and the iteration drain were worked through
+       and simulated (740 random codes of small width against the model), with no fault shown.
+     - bench run ``test=packing`` (the 33/25 code, which splits words) and the random split-word codes of the
+       core's review runs
+   * - DR-12
+     - low
+     - Found in review of the message arbitration. A read that meets a waiting write on one message macro was to
+       be refused, but that case cannot occur, so the refusal logic could never act and no test could reach it.
+     - The refusal was removed, and an RTL assertion checks in every run that a read never meets a waiting write.
+     - the assertion in ``ldpc_msg_mem``, on in every bench run

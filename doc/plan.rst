@@ -157,6 +157,17 @@ The bench measures the row latency at the ports. It decodes a one-row code of W 
 one iteration. ``status_cycles`` then counts W - 1 cycles of issue, the latency, and W - 1 cycles of write-back,
 so the latency is ``status_cycles - 2(W - 1)``, 10 by the table above.
 
+The old message of a row is read from the message macro when the row's first word reaches the head of the prefetch
+queue, and it is taken as zero in the first iteration. When a new message meets a read on the same macro, the
+read goes first and the write waits one cycle in a holding register. The next read of that macro comes at least
+one row start later, so a read never meets a waiting write, and an RTL assertion checks this.
+
+A word that ends one row and starts the next can hold, in a lane of the next row, a column of the row it ends. The
+in-flight compare would then hold the word on its own slot for ever. When only the upper lanes of such a word are
+held, the sequencer issues it in two halves: the ending row's lanes first as a row-end word, then the other lanes
+as the next row's first word. The split costs one issue cycle and one slot, and never occurs on the full-size code,
+whose rows fill whole words.
+
 In-flight capacity
 ------------------
 

@@ -71,17 +71,24 @@ module ldpc_msg_mem (
 
       assign pending_valid[parity] = waiting;
       assign macro_write[parity] = waiting | direct_write;
-      assign macro_read[parity] = read_here & ~waiting;
+      assign macro_read[parity] = read_here;
       assign macro_address[8 * parity +: 8] = waiting ? waiting_address :
                                               (direct_write ? write_row[8:1] : read_row[8:1]);
       assign macro_write_data[86 * parity +: 86] = waiting ? waiting_data : fresh_data;
 
-      // A fresh message that meets a pending write or a read waits here for one cycle.
+      // A fresh message that meets a read waits here for one cycle. The next read of this macro is at least
+      // one row start later, so a read never meets a waiting write.
       always @(posedge gated_clk) begin
         if (rst) begin
           waiting <= 1'b0;
         end else begin
           waiting <= fresh_here & ~direct_write;
+        end
+      end
+
+      always @(posedge clk) begin
+        if (!rst) begin
+          assert (!(read_here && waiting));
         end
       end
 
@@ -94,7 +101,7 @@ module ldpc_msg_mem (
     end
   endgenerate
 
-  assign read_grant = read_request & ~pending_valid[read_row[0]];
+  assign read_grant = read_request;
   assign writes_done = ~|pending_valid;
 
   fakeram_256x128 u_msg_even (
