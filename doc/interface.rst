@@ -265,7 +265,7 @@ Resets
 
 Each reset is asserted asynchronously and released through a synchronizer in its own domain. The input FIFO is
 reset by either reset, and ``s_axis_tready`` is low from the moment either reset is asserted until both sides of
-the FIFO have left reset, which takes at most four cycles of each clock after the later release. No beat is
+the FIFO have left reset, which takes at most ten ``det_clk`` cycles after the later release. No beat is
 accepted, and no beat is passed on, while either side is in reset.
 
 ``core_rst_n`` alone

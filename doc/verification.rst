@@ -1,0 +1,189 @@
+Verification
+============
+
+The decoder is verified at its ports by one self-checking testbench, ``tb/corsica_ldpc_tb.sv`` (top module
+``corsica_ldpc_tb``), written from :doc:`interface` and never from the RTL. The bench holds no knowledge of the
+arithmetic. It replays a stimulus stream on ``s_axis`` and compares every ``m_axis`` beat and every status word with
+an expectation that the reference model in ``model/`` computed from the same stream. Both files of a run are written
+by ``tests/gen_cases.py`` into ``tests/cases/`` and committed, so the bench needs no Python at run time. After a
+change to the model or to a case we run ``python3 tests/gen_cases.py`` (or name the runs to rewrite) and commit the
+new files with it.
+
+Each run is one plusargs entry, ``+test=NAME`` with an optional ``+seed=N`` for the random back-pressure and gaps,
+and the sign-off command appends ``+period_ns=`` for ``core_clk``. ``det_clk`` always runs at 1.6 ns, starting
+0.3 ns after ``core_clk`` so that the two drift through every phase. A run ends with ``BENCH PASS`` only when every
+check held. The first failed check prints ``BENCH FAIL`` with its reason and stops the run.
+
+Case files
+----------
+
+Each run reads ``tests/cases/NAME.stimulus.hex`` and ``tests/cases/NAME.expect.hex``, which ``$readmemh`` loads. A
+line holds an 8-bit operation and 128 bits of data. The first line of each file is a header (operation ``a5``) and
+the last an end mark (``00``), and the bench fails at once if either is missing.
+
+=========  ===============  ==================================================================================
+file       operation        meaning
+=========  ===============  ==================================================================================
+stimulus   ``a5``           header: line count [31:0], watchdog in ``core_clk`` cycles [63:32], m_axis back-
+                            pressure percent [71:64], s_axis gap percent [79:72], time limit in µs [127:96]
+stimulus   ``01``, ``02``   one beat, without and with ``s_axis_tlast``
+stimulus   ``03``           ``s_axis_tvalid`` low for [31:0] ``det_clk`` cycles
+stimulus   ``04``, ``05``   core or detector reset, asserted [31:0] ps after the last handshake and held
+                            [63:32] ps
+stimulus   ``06``           wait until [31:0] ``m_axis`` beats have been taken, and with [32] set hold
+                            ``m_axis_tready`` low from then until the next core reset
+stimulus   ``07``           wait [31:0] ps
+stimulus   ``08``           the next accepted beat starts the workload measurement
+stimulus   ``09``           idle window: once [31:0] codewords are out, wait [63:32] ns, then stay idle for
+                            [95:64] ns
+expect     ``a5``           header: line count [31:0], codeword count [63:32]
+expect     ``01``           status word: iterations [5:0], error [11:8], converged [16], counted in the
+                            workload [17], row-latency probe [18], cut by a core reset [19], cycle count free
+                            [20], map packet in force [31:24], beats [47:32], beats taken before the cut
+                            [63:48]
+expect     ``02``           ``m_axis`` beat: data [63:0], last [64]
+=========  ===============  ==================================================================================
+
+The map packet in force is counted from 1 in the order of the stream's map packets. The bench rebuilds the code from
+the map words it sent, so it can check the parity of a converged codeword without the model.
+
+Checks
+------
+
+These checks run in every run, on every cycle after the eighth ``core_clk`` cycle of the power-up reset.
+
+==========================================  ============================================================================
+check                                       rule
+==========================================  ============================================================================
+beat contents                               every ``m_axis`` beat equals the model's, with ``m_axis_tlast`` on the last
+status word                                 ``status_converged``, ``status_iterations`` and ``status_error`` equal the
+                                            model's. ``status_cycles`` is nonzero when the codeword was decoded and 0
+                                            when not. It is free after a repeated column, which stops decoding before
+                                            any LLR write
+status timing                               ``status_valid`` is high exactly in the first cycle in which a codeword's
+                                            first beat is valid, and the other status outputs change only then
+stream rules                                a beat held by ``m_axis_tready`` low keeps ``m_axis_tvalid``, data and last
+parity                                      with ``status_converged`` = 1, every row of the code in force has even
+                                            parity on the output bits
+reset state                                 ``s_axis_tready`` is low 10 ps after either reset is asserted and at every
+                                            ``det_clk`` edge while one is low. ``m_axis_tvalid``, ``status_valid`` and
+                                            every status output are 0 10 ps after a core reset is asserted and at every
+                                            ``core_clk`` edge in it
+release                                     ``s_axis_tready`` is high within ten ``det_clk`` cycles (16 ns) after the
+                                            later release, plus one ``det_clk`` edge to see it
+no lost or repeated output                  a codeword that the case does not expect, or one missing at the end, fails
+watchdog                                    no handshake on either stream for the header's number of cycles, or the
+                                            time limit reached, fails
+==========================================  ============================================================================
+
+Resets are asserted and released at odd picosecond times, so they never meet a clock edge. The bench presents the
+next beat (``s_axis_tvalid`` high) from one ``det_clk`` cycle after the assertion, and keeps ``m_axis_tready`` high
+around each release, so both streams see an access in the first cycle after every release. The log gives, for each
+reset, its time after the last edge of either clock.
+
+Runs
+----
+
+==============  ============================================================================  ============
+run             content                                                                       covers
+==============  ============================================================================  ============
+workload        the bank-balanced full-size code, six codewords back to back (three end       DR-8, DR-9,
+                after one iteration), an idle window, and the row-latency probe               figures
+irregular       rows alternating 64 and 17 ones, then 56 and 32, on 1,024 columns and 192     DR-1
+                rows
+packing         the 33/25 code packed across row ends into 2,048 words, a 2,049-word map      DR-2
+                rejected with error 2, and the same code loaded again
+lanes           lanes in reverse and in shuffled bank order, with limit 1 (hard decisions     DR-5
+                after the first iteration) and limit 8
+sign_change     three small dense codes in which an LLR changes sign while every row's        DR-6
+                parity as read is even, in iterations 2, 4 and 5, so decoding must go on
+malformed       error codes 1 and 3 to 14, several causes each, every one followed by a good  DR-7
+                codeword; the lower code on one beat, the first error kept, a failed code
+                packet that keeps the column count, a code packet with an extra beat that
+                still takes effect, unknown packets that keep the tables, a repeated column
+                in row 0 and in row 5, and a row exactly as long as the in-flight table that
+                still decodes
+reset_detector  detector resets in map packets (beats 9 to 130) and LLR packets (beats 8 to   DR-3
+                64), with a code packet and with part of a map packet waiting behind a
+                decode (both lost without an error), between packets during decoding, and
+                during read-out
+reset_core      core resets in map and LLR packets with the rest dropped, between packets     DR-3, DR-4
+                (once with an error waiting, which is cleared), in decoding (then the same
+                codeword on the same columns), and in read-out after 7 and 15 beats; an LLR
+                packet of no beats after a reset
+mixed           the smallest code (one row of 17 ones), rows of 17 to 64 ones on 1,000        limits
+                columns, every ignored bit set at random, a limit met with even parity, the
+                limit of 63 on a codeword that never settles, 50% back-pressure
+==============  ============================================================================  ============
+
+All runs but ``workload`` use random back-pressure on ``m_axis`` and random gaps on ``s_axis``. The two reset runs
+also run with ``+seed=2``, which shifts every reset to other phases of both clocks. Cases are built so that the
+outcome never depends on the decoder's timing: a detector reset cuts a packet only after its header has passed the
+FIFO with no decoding in progress, a core reset in decoding comes at least twice as early as the fastest possible
+end of the codeword, and a cut in read-out waits for its beat count with ``m_axis`` held.
+
+Figures
+-------
+
+The workload run prints the lines below, which the sign-off command and the power script read.
+
+``edges_per_cycle``
+    The edges of the workload's codewords (the map's valid lanes, 16,384, times each codeword's
+    ``status_iterations``, summed) over the ``core_clk`` cycles from the acceptance of the first codeword's LLR
+    header beat to the last output beat of the last codeword. Load and read-out are inside the window.
+
+``row_latency_cycles``
+    A code of one row of 24 ones packed into exactly W = 3 full map words is decoded with an iteration limit of 1.
+    The three words issue back to back and are written back one a cycle, so ``status_cycles`` spans 2(W - 1)
+    cycles of issue and write-back besides the latency from the last word's issue to the first LLR write. The
+    figure is ``status_cycles`` - 4.
+
+``load_start_ns``, ``load_end_ns``
+    The same window as ``edges_per_cycle``, in simulation time, for full-load power.
+
+``idle_start_ns``, ``idle_end_ns``
+    A 2 µs window that starts 200 ns after the last workload codeword, with both clocks running and no packet.
+
+Results
+-------
+
+These are the runs on the RTL at the time of writing, in Verilator 5.046 (``--binary --timing``) on one thread.
+
+==============  =========  ========  ================================================
+run             codewords  time (s)  figures or notes
+==============  =========  ========  ================================================
+workload        7          0.6       edges_per_cycle 7.340, row_latency_cycles 10
+irregular       6          0.8       1 to 8 iterations
+packing         4          0.6
+lanes           8          0.4
+sign_change     3          0.1       12 iterations each
+malformed       39         0.2       fails: error 14 not reported (codeword 21)
+reset_detector  20         1.0       11 detector resets
+reset_core      16         1.4       11 core resets
+mixed           11         1.0       up to 63 iterations
+==============  =========  ========  ================================================
+
+Each check was seen to fail on a hand-made fault in a copy of the RTL:
+
+=======================================================  ==========================================================
+fault                                                    first failure
+=======================================================  ==========================================================
+sign change taken from q instead of λ as read            sign_change: status_iterations 2, expected 12
+every output word's bit 0 inverted (expectation to       workload: codeword 1 converged but row 5 fails its parity
+match)
+FIFO write half reset by the detector reset alone        reset_core: ``s_axis_tready`` high after a reset was
+                                                         asserted
+``s_axis_tready`` not gated by reset                     reset_core: ``s_axis_tready`` high while a reset is
+                                                         asserted
+``m_axis_tvalid`` not gated by the core reset            reset_core: m_axis or status not cleared at core reset
+``status_valid`` stuck low                               mixed: first beat of a codeword without status_valid
+decoding never started                                   sign_change: watchdog, no progress in 20,000 cycles
+=======================================================  ==========================================================
+
+What is not checked
+-------------------
+
+Posterior LLRs are seen only through their signs at read-out. ``scan_out`` is not checked, because it carries the
+chains once they are stitched. The reset value of the iteration limit cannot be seen, since every code packet sets
+it, and ``status_cycles`` never reaches its saturation value in these runs. The case generator takes the in-flight
+table's size from ``ROWS_IN_FLIGHT`` at its top, which must match the RTL's parameter.

@@ -1,0 +1,787 @@
+#!/usr/bin/env python3
+"""Writes the testbench's case files in tests/cases/ from the reference model."""
+
+import argparse
+import math
+import os
+import random
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, ROOT)
+
+from model import codes, decoder, packets, packing  # noqa: E402
+from model.device import Device  # noqa: E402
+
+CASES = os.path.join(ROOT, "tests", "cases")
+
+# stimulus operations, as tb/corsica_ldpc_tb.sv reads them
+OP_END = 0x00
+OP_BEAT = 0x01
+OP_LAST = 0x02
+OP_GAP = 0x03
+OP_CORE_RESET = 0x04
+OP_DET_RESET = 0x05
+OP_WAIT_OUTPUT = 0x06
+OP_WAIT_NS = 0x07
+OP_MARK_LOAD = 0x08
+OP_IDLE = 0x09
+OP_HEADER = 0xA5
+
+EXPECT_END = 0x00
+EXPECT_STATUS = 0x01
+EXPECT_BEAT = 0x02
+
+STIMULUS_DEPTH = 16384
+EXPECT_DEPTH = 8192
+MAP_LIMIT = 255
+
+CORE_NS = 1.176
+DET_NS = 1.6
+
+# the RTL's sizing parameter; a row may span 8 words for each row in flight
+ROWS_IN_FLIGHT = 2
+
+
+class Case:
+    """One bench run: the stimulus stream, the model fed with it, and the expected outputs."""
+
+    def __init__(self, name, title, backpressure=0, gaps=0):
+        self.name = name
+        self.title = title
+        self.backpressure = backpressure
+        self.gaps = gaps
+        self.device = Device(rows_in_flight=ROWS_IN_FLIGHT)
+        self.stimulus = []
+        self.expected = []
+        self.seen_outputs = 0
+        self.header_next = True
+        self.packet_type = None
+        self.map_ordinal = 0
+        self.map_in_force = 0
+        self.maps = {}
+        self.flags_next = {}
+        self.time_ns = 0.0
+        self.longest_decode = 0
+
+    # stream
+    def beats(self, beats, collect=True):
+        """Beats accepted on s_axis. Without collect the model is not asked for outputs, so
+        complete packets stay in its queue and a detector reset can still lose them."""
+        for data, last in beats:
+            if self.header_next:
+                self.packet_type = data & 0xF
+                if self.packet_type == packets.MAP:
+                    self.map_ordinal += 1
+                    self.map_in_force = self.map_ordinal
+                    self.maps[self.map_ordinal] = []
+            elif self.packet_type == packets.MAP:
+                self.maps[self.map_ordinal].append(data & ((1 << 117) - 1))
+            self.header_next = last
+            self.stimulus.append((OP_LAST if last else OP_BEAT, data))
+            self.device.push(data, last)
+            self.time_ns += DET_NS
+        if collect:
+            self.collect()
+
+    def code(self, columns, rows, words, limit, ignored=0):
+        self.beats(packets.code_packet(columns, rows, words, limit, ignored=ignored))
+
+    def table(self, rows, columns, limit, lane_order="bank", share_words=True, words=None, ignored=0):
+        """Code and map packets for a code given by its rows; returns the map words."""
+        if words is None:
+            words = packing.pack_rows(rows, columns, lane_order=lane_order, share_words=share_words, seed=len(self.stimulus))
+        self.code(columns, len(rows), len(words), limit, ignored=ignored)
+        self.beats(packets.map_packet(words, ignored=ignored))
+        return words
+
+    def codeword(self, llrs, measured=False, probe=False, ignored=0, error=None):
+        """An LLR packet; error, when given, is the status error the case is built to provoke."""
+        before = len(self.expected)
+        self.flags_next = {"measured": measured, "probe": probe}
+        self.beats(packets.llr_packet(llrs, ignored=ignored))
+        self.flags_next = {}
+        if error is not None:
+            if len(self.expected) != before + 1 or self.expected[-1]["error"] != error:
+                found = [entry["error"] for entry in self.expected[before:]]
+                raise ValueError(f"{self.name}: codeword {before + 1} expected error {error}, model gives {found}")
+        return self.expected[-1] if len(self.expected) > before else None
+
+    def gap(self, cycles):
+        self.stimulus.append((OP_GAP, cycles))
+        self.time_ns += cycles * DET_NS
+
+    def wait_ns(self, nanoseconds):
+        self.stimulus.append((OP_WAIT_NS, int(nanoseconds * 1000)))
+        self.time_ns += nanoseconds
+
+    def wait_output(self, beats=None, hold=False):
+        """Wait until that many m_axis beats (default: every beat expected so far) have been taken."""
+        if beats is None:
+            beats = self.expected_beats()
+        self.stimulus.append((OP_WAIT_OUTPUT, beats | (1 << 32 if hold else 0)))
+        return beats
+
+    def mark_load(self):
+        self.stimulus.append((OP_MARK_LOAD, 0))
+
+    def idle(self, settle_ns, length_ns):
+        self.stimulus.append((OP_IDLE, len(self.expected) | settle_ns << 32 | length_ns << 64))
+        self.time_ns += settle_ns + length_ns
+
+    def core_reset(self, delay_ps, hold_ps, delivered=None, wait_ns=0):
+        """A core reset once delivered m_axis beats have been taken (default: all expected so far).
+
+        The bench holds m_axis there, so a codeword in read-out is cut and later ones are lost.
+        """
+        if delivered is None:
+            delivered = self.expected_beats()
+        self.wait_output(delivered, hold=True)
+        if wait_ns:
+            self.wait_ns(wait_ns)
+        taken = 0
+        kept = []
+        for entry in self.expected:
+            count = len(entry["beats"]) if entry["cut"] is None else entry["cut"]
+            if taken + count <= delivered:
+                kept.append(entry)
+            elif taken < delivered:
+                entry["cut"] = delivered - taken
+                kept.append(entry)
+            taken += count
+        self.expected = kept
+        check_hold(hold_ps)
+        self.stimulus.append((OP_CORE_RESET, delay_ps | hold_ps << 32))
+        self.device.core_reset()
+        self.seen_outputs = len(self.device.outputs())
+        self.time_ns += (delay_ps + hold_ps) / 1000.0
+
+    def det_reset(self, delay_ps, hold_ps, in_packet=True, beats_lost=0):
+        check_hold(hold_ps)
+        self.stimulus.append((OP_DET_RESET, delay_ps | hold_ps << 32))
+        self.device.det_reset(in_packet_started=in_packet, beats_lost=beats_lost)
+        self.header_next = True
+        self.time_ns += (delay_ps + hold_ps) / 1000.0
+        self.collect()
+
+    # expectations
+    def collect(self):
+        outputs = self.device.outputs()
+        for output in outputs[self.seen_outputs:]:
+            entry = dict(output)
+            entry["map"] = self.map_in_force if output["iterations"] else 0
+            entry["measured"] = self.flags_next.get("measured", False)
+            entry["probe"] = self.flags_next.get("probe", False)
+            entry["cut"] = None
+            self.expected.append(entry)
+            if output["iterations"]:
+                words = self.maps[self.map_in_force]
+                row_ends = sum(packing.decode_word(value)["row_end"] for value in words)
+                bound = output["iterations"] * (3 * len(words) + 60 * row_ends) + 2000
+                self.longest_decode = max(self.longest_decode, bound)
+                self.time_ns += output["iterations"] * (2 * len(words) + 20 * row_ends) * CORE_NS
+            self.time_ns += len(output["beats"]) * CORE_NS * 2
+        self.seen_outputs = len(outputs)
+
+    def expected_beats(self):
+        return sum(len(entry["beats"]) if entry["cut"] is None else entry["cut"] for entry in self.expected)
+
+    # files
+    def write(self):
+        watchdog = max(20000, self.longest_decode)
+        limit_us = int(math.ceil(4 * self.time_ns / 1000.0)) + 50
+        count = len(self.stimulus) + 2
+        if count > STIMULUS_DEPTH:
+            raise ValueError(f"{self.name}: {count} stimulus entries")
+        if self.map_ordinal > MAP_LIMIT:
+            raise ValueError(f"{self.name}: {self.map_ordinal} map packets")
+        header = count | watchdog << 32 | self.backpressure << 64 | self.gaps << 72 | limit_us << 96
+        stimulus_lines = [line(OP_HEADER, header)]
+        stimulus_lines += [line(op, data) for op, data in self.stimulus]
+        stimulus_lines.append(line(OP_END, 0))
+
+        expect_lines = []
+        for entry in self.expected:
+            status = entry["iterations"] | entry["error"] << 8 | int(entry["converged"]) << 16
+            status |= int(entry["measured"]) << 17 | int(entry["probe"]) << 18
+            status |= int(entry["cut"] is not None) << 19 | int(entry["error"] == 10) << 20 | entry["map"] << 24
+            status |= len(entry["beats"]) << 32 | (entry["cut"] or 0) << 48
+            expect_lines.append(line(EXPECT_STATUS, status))
+            for data, last in entry["beats"]:
+                expect_lines.append(line(EXPECT_BEAT, data | int(last) << 64))
+        count = len(expect_lines) + 2
+        if count > EXPECT_DEPTH:
+            raise ValueError(f"{self.name}: {count} expectation entries")
+        expect_lines.insert(0, line(OP_HEADER, count | len(self.expected) << 32))
+        expect_lines.append(line(EXPECT_END, 0))
+
+        note = f"// {self.name}: {self.title}. Made by tests/gen_cases.py from the model; do not edit.\n"
+        for suffix, lines in (("stimulus", stimulus_lines), ("expect", expect_lines)):
+            with open(os.path.join(CASES, f"{self.name}.{suffix}.hex"), "w") as handle:
+                handle.write(note)
+                handle.write("\n".join(lines))
+                handle.write("\n")
+
+    def summary(self):
+        decoded = [entry for entry in self.expected if entry["iterations"]]
+        iterations = sorted({entry["iterations"] for entry in decoded})
+        errors = sorted({entry["error"] for entry in self.expected if entry["error"]})
+        return (f"{self.name}: {len(self.stimulus)} stimulus entries, {len(self.expected)} codewords, "
+                f"iterations {iterations}, errors {errors}, about {self.time_ns / 1000:.1f} us")
+
+
+def check_hold(hold_ps):
+    # the bench presents the next beat one det_clk cycle after the assertion, inside the reset
+    if hold_ps < 2 * DET_NS * 1000:
+        raise ValueError(f"reset held {hold_ps} ps, too short to hold a beat waiting")
+
+
+def line(op, data):
+    return f"{op:02x}{data:032x}"
+
+
+# codes and maps
+def word(lanes, row_end_lane=None):
+    """A map word from (lane, column) pairs; row_end_lane sets the row-end flag."""
+    columns = [0] * packing.LANES
+    mask = 0
+    for lane, column in lanes:
+        columns[lane] = column
+        mask |= 1 << lane
+    ends = row_end_lane is not None
+    return packing.encode_word(columns, mask, ends, row_end_lane if ends else 0)
+
+
+def one_lane_row(columns):
+    """A row with one valid lane per word, the lane moving along."""
+    words = []
+    for index, column in enumerate(columns):
+        lane = index % packing.LANES
+        last = index == len(columns) - 1
+        words.append(word([(lane, column)], lane if last else None))
+    return words
+
+
+def merged_first_words(words):
+    """The first two one-lane words of a row joined into one, when their banks differ, else left apart."""
+    first = packing.decode_word(words[0])
+    second = packing.decode_word(words[1])
+    first_lane = first["mask"].bit_length() - 1
+    second_lane = second["mask"].bit_length() - 1
+    first_column = first["columns"][first_lane]
+    second_column = second["columns"][second_lane]
+    if packing.bank_of(first_column) == packing.bank_of(second_column) or first_lane == second_lane:
+        raise ValueError("the first two words of the row cannot share a word")
+    return [word([(first_lane, first_column), (second_lane, second_column)], None)] + words[2:]
+
+
+def medium_code(seed, columns=1024, rows=128, length=32):
+    return codes.random_code([length] * rows, columns, seed)
+
+
+# runs
+def workload():
+    case = Case("workload", "back-to-back full-size codewords, an idle window and the row-latency probe")
+    rows = codes.full_size_code(seed=1)
+    case.table(rows, 4096, limit=8)
+    case.mark_load()
+    for index, flips in enumerate([0, 20, 0, 40, 0, 10]):
+        case.codeword(codes.noisy_llrs(4096, flips, seed=100 + index), measured=True)
+    case.idle(settle_ns=200, length_ns=2000)
+
+    # one row of exactly three full words, decoded for one iteration
+    words = case.table([list(range(24))], 24, limit=1)
+    if len(words) != 3 or any(packing.decode_word(value)["mask"] != 0xFF for value in words):
+        raise ValueError("the row-latency probe is not three full words")
+    case.codeword(codes.noisy_llrs(24, 0, seed=5), probe=True)
+    return case
+
+
+def irregular():
+    case = Case("irregular", "rows of 64 and 17 ones, then 56 and 32, falling row length", backpressure=30, gaps=20)
+    for pattern, seed, flips in (([64, 17], 2, [10, 0, 20]), ([56, 32], 3, [5, 20, 60])):
+        rows = codes.irregular_code(pattern, columns=1024, seed=seed, rows=192)
+        case.table(rows, 1024, limit=8)
+        for index, count in enumerate(flips):
+            case.codeword(codes.noisy_llrs(1024, count, seed=200 + 10 * seed + index))
+    return case
+
+
+def packing_case():
+    case = Case("packing", "33/25 code packed across row ends, and a 2,049-word map", backpressure=20, gaps=10)
+    rows = codes.code_33_25(seed=4)
+    shared = packing.pack_rows(rows, 4096)
+    separate = packing.pack_rows(rows, 4096, share_words=False)
+    if len(shared) > codes.MAX_WORDS or len(separate) <= codes.MAX_WORDS:
+        raise ValueError("33/25 code does not need shared words")
+    case.table(rows, 4096, limit=6, words=shared)
+    for index, count in enumerate([30, 0]):
+        case.codeword(codes.noisy_llrs(4096, count, seed=300 + index))
+
+    # one row per word group needs more than 2,048 words: rejected with error 2
+    case.code(4096, len(rows), codes.MAX_WORDS, 6)
+    case.beats(packets.map_packet(separate[:codes.MAX_WORDS + 1]))
+    case.codeword(codes.noisy_llrs(4096, 10, seed=310), error=2)
+
+    case.table(rows, 4096, limit=6, words=shared)
+    case.codeword(codes.noisy_llrs(4096, 20, seed=311))
+    return case
+
+
+def lanes():
+    case = Case("lanes", "map words whose lanes are not in bank order", backpressure=25, gaps=15)
+    rows = medium_code(seed=5)
+    for order in ("reverse", "shuffle"):
+        words = case.table(rows, 1024, limit=1, lane_order=order)
+        if all(ascending_banks(word_value) for word_value in words):
+            raise ValueError("packing left every word in bank order")
+        for index in range(2):
+            case.codeword(codes.noisy_llrs(1024, 40, seed=400 + index))
+        case.table(rows, 1024, limit=8, lane_order=order)
+        for index in range(2):
+            case.codeword(codes.noisy_llrs(1024, 8, seed=410 + index))
+    return case
+
+
+def ascending_banks(word_value):
+    banks = [packing.bank_of(column) for lane, column, ending in packing.word_edges(word_value)]
+    return banks == sorted(banks)
+
+
+def with_column(words, index, lane, column):
+    fields = packing.decode_word(words[index])
+    fields["columns"][lane] = column
+    changed = list(words)
+    changed[index] = packing.encode_word(fields["columns"], fields["mask"], fields["row_end"], fields["row_end_lane"])
+    return changed
+
+
+def repeat_in_row(words, row):
+    """The map with one column of the row repeated in a later word of the same row."""
+    places = []
+    current = 0
+    for index, value in enumerate(words):
+        fields = packing.decode_word(value)
+        for lane in range(packing.LANES):
+            if fields["mask"] >> lane & 1:
+                ending = fields["row_end"] and lane <= fields["row_end_lane"]
+                owner = current
+                if fields["row_end"] and not ending:
+                    owner = current + 1
+                if owner == row:
+                    places.append((index, lane, fields["columns"][lane]))
+        if fields["row_end"]:
+            current += 1
+    for first_index, first_lane, column in places:
+        for index, lane, other in places:
+            if index > first_index and packing.bank_of(other) == packing.bank_of(column):
+                return with_column(words, index, lane, column)
+    raise ValueError(f"row {row} has no two words sharing a bank")
+
+
+def malformed():
+    case = Case("malformed", "malformed code, map and LLR packets, each followed by a good codeword",
+                backpressure=20, gaps=10)
+    rows = medium_code(seed=7, columns=128, rows=8, length=24)
+    words = packing.pack_rows(rows, 128)
+    generator = random.Random(8)
+    rounds = [0]
+
+    def good(error, reload=True):
+        rounds[0] += 1
+        if reload:
+            case.table(rows, 128, limit=5, words=words)
+        case.codeword(codes.noisy_llrs(128, 3, seed=500 + rounds[0]), error=error)
+
+    def bad_map(bad, count=None, map_words=None):
+        case.code(128, count or len(rows), map_words or len(bad), 5)
+        case.beats(packets.map_packet(bad))
+
+    good(0)
+
+    # code range; a failed code packet leaves the column count, so an LLR packet of 128 columns still fits
+    case.code(0, 8, 40, 5)
+    if case.codeword(codes.noisy_llrs(128, 3, seed=510), error=1)["iterations"]:
+        raise ValueError("a codeword decoded after a failed code packet")
+    for columns, count, length, limit in ((4097, 8, 40, 5), (128, 0, 40, 5), (128, 513, 40, 5),
+                                           (128, 8, 0, 5), (128, 8, 2049, 5), (128, 8, 40, 0)):
+        case.code(columns, count, length, limit)
+        good(1)
+
+    # map length, short and long
+    for offset in (1, -1):
+        bad_map(words, map_words=len(words) + offset)
+        good(3)
+
+    # bank conflict, a column out of range, and both in one word (the lower code is kept)
+    fields = packing.decode_word(words[2])
+    conflict = with_column(words, 2, 1, fields["columns"][0] ^ 0x10)
+    outside = with_column(words, 5, 3, packing.decode_word(words[5])["columns"][3] + 128)
+    both = with_column(conflict, 2, 4, fields["columns"][4] + 128)
+    for bad, error in ((conflict, 4), (outside, 5), (both, 4)):
+        bad_map(bad)
+        good(error)
+
+    # row length: 16, 65 and 72 edges
+    for length in (16, 65, 72):
+        bad_rows = [generator.sample(range(128), length)] + rows[1:]
+        bad_map(packing.pack_rows(bad_rows, 128))
+        good(6)
+
+    # row count, one over and one short
+    for count in (len(rows) + 1, len(rows) - 1):
+        bad_map(words, count=count)
+        good(7)
+
+    # last word: a final row left open
+    open_row = packing.pack_rows(rows + [generator.sample(range(128), 24)], 128)
+    tail = packing.decode_word(open_row[-1])
+    open_row[-1] = packing.encode_word(tail["columns"], tail["mask"], False, 0)
+    bad_map(open_row)
+    good(8)
+    started = packing.pack_rows(rows[:-1] + [rows[-1][:20]], 128)
+    tail = packing.decode_word(started[-1])
+    spare = bin(tail["mask"]).count("1")
+    used = {packing.bank_of(tail["columns"][lane]) for lane in range(spare)}
+    tail["columns"][spare] = [column for column in range(128) if packing.bank_of(column) not in used][0]
+    started[-1] = packing.encode_word(tail["columns"], tail["mask"] | 1 << spare, True, spare - 1)
+    bad_map(started)
+    good(8)
+
+    # row-end lane without an edge
+    fields = packing.decode_word(words[2])
+    if not fields["row_end"]:
+        raise ValueError("row 0 does not end in word 2")
+    empty_end = list(words)
+    mask = fields["mask"] & ~(1 << fields["row_end_lane"])
+    empty_end[2] = packing.encode_word(fields["columns"], mask, True, fields["row_end_lane"])
+    bad_map(empty_end)
+    good(14)
+
+    # row words: a row of 17 edges spread over as many words as the in-flight table holds decodes, and spread
+    # over one word more it is rejected
+    span = 8 * ROWS_IN_FLIGHT
+    for words_used, error in ((span, 0), (span + 1, 9)):
+        long_rows = [generator.sample(range(128), 17)] + rows[1:]
+        spread = one_lane_row(long_rows[0])
+        while len(spread) > words_used:
+            spread = merged_first_words(spread)
+        bad_map(spread + packing.pack_rows(long_rows[1:], 128))
+        good(error, reload=error != 0)
+
+    # repeated column in row 0: read out as received, then no tables
+    first = packing.decode_word(words[0])
+    third = packing.decode_word(words[2])
+    end_lane = third["row_end_lane"] if third["row_end"] else 7
+    pairs = [(a, b) for a in range(8) for b in range(end_lane + 1)
+             if packing.bank_of(first["columns"][a]) == packing.bank_of(third["columns"][b])]
+    bad_map(with_column(words, 2, pairs[0][1], first["columns"][pairs[0][0]]))
+    good(10, reload=False)
+    good(12, reload=False)
+
+    # repeated column in row 5: rows 0 to 4 are written back first
+    later = repeat_in_row(words, 5)
+    bad_map(later)
+    result = case.codeword(codes.noisy_llrs(128, 6, seed=530), error=10)
+    if result["iterations"] != 1:
+        raise ValueError("the repeated column is not found in the first iteration")
+    good(0)
+
+    # no tables after a code packet alone
+    case.code(128, len(rows), len(words), 5)
+    good(12, reload=False)
+
+    # packet errors: unknown types keep the tables, a two-beat code packet clears them
+    good(0)
+    for packet_type in (0, 4, 15):
+        case.beats(packets.retyped(packets.map_packet(words[:3]), packet_type))
+        good(13, reload=False)
+    case.beats(packets.extended(packets.code_packet(128, len(rows), len(words), 5), 1))
+    case.beats(packets.map_packet(words))
+    if not case.codeword(codes.noisy_llrs(128, 3, seed=540), error=13)["iterations"]:
+        raise ValueError("a code packet with an extra beat did not take effect")
+
+    # LLR packets one beat short and one beat long give no codeword
+    llrs = codes.noisy_llrs(128, 2, seed=520)
+    for bad in (packets.cut(packets.llr_packet(llrs), 8), packets.extended(packets.llr_packet(llrs), 1)):
+        before = len(case.expected)
+        case.beats(bad)
+        if len(case.expected) != before:
+            raise ValueError("a malformed LLR packet gave a codeword")
+        good(13, reload=False)
+
+    # the first error is kept: a column out of range, then an unknown packet
+    bad_map(outside)
+    case.beats(packets.retyped(packets.code_packet(1, 1, 1, 1), 7))
+    good(5)
+
+    # truncated: a detector reset in an LLR packet, then in a map packet
+    case.wait_output()
+    case.beats(packets.unterminated(packets.llr_packet(llrs))[:6])
+    case.det_reset(delay_ps=613, hold_ps=4800)
+    good(11, reload=False)
+    case.wait_output()
+    case.code(128, len(rows), len(words), 5)
+    case.beats(packets.unterminated(packets.map_packet(words))[:9])
+    case.det_reset(delay_ps=1377, hold_ps=6100)
+    good(11, reload=False)
+    good(0)
+    return case
+
+
+# A column's posterior moves to the other sign while every row's parity as read is even.
+# Each entry is a 24-column code of rows of 17 ones, its channel LLRs, and the iteration
+# of the hidden change (found by search over small dense codes).
+SIGN_CHANGE_CODES = [
+    ([[0, 2, 6, 8, 9, 10, 11, 12, 13, 14, 15, 17, 18, 19, 20, 21, 23],
+      [1, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16, 18, 22],
+      [0, 2, 3, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16, 17, 20, 21, 22],
+      [0, 1, 2, 4, 5, 6, 8, 9, 10, 11, 12, 13, 14, 15, 16, 19, 23],
+      [3, 4, 5, 8, 9, 10, 11, 12, 13, 14, 15, 16, 17, 18, 19, 22, 23],
+      [0, 1, 2, 3, 7, 8, 9, 10, 11, 12, 13, 14, 15, 17, 20, 21, 22]],
+     [25, -5, 21, 24, 27, 1, 8, 17, 31, 25, 25, 31, 25, 24, 30, 15, 9, 29, 10, 20, 23, 28, 13, 24], 2),
+    ([[3, 4, 6, 8, 9, 10, 11, 12, 13, 14, 15, 16, 17, 18, 20, 21, 23],
+      [0, 1, 2, 5, 7, 8, 9, 10, 11, 12, 13, 14, 15, 19, 20, 21, 22],
+      [0, 4, 5, 8, 9, 10, 11, 12, 13, 14, 15, 16, 17, 18, 19, 22, 23],
+      [1, 2, 3, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16, 20, 21, 23],
+      [0, 1, 2, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 18, 19],
+      [2, 3, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16, 17, 20, 22]],
+     [22, 26, 25, 18, 1, 27, 28, 4, 28, 26, 25, 19, 25, -21, 26, 31, 27, 10, 13, 26, -27, 14, 22, 20], 5),
+    ([[0, 2, 6, 8, 9, 10, 11, 12, 13, 14, 15, 17, 18, 19, 20, 21, 23],
+      [1, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16, 18, 22],
+      [0, 2, 3, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16, 17, 20, 21, 22],
+      [0, 1, 2, 4, 5, 6, 8, 9, 10, 11, 12, 13, 14, 15, 16, 19, 23],
+      [3, 4, 5, 8, 9, 10, 11, 12, 13, 14, 15, 16, 17, 18, 19, 22, 23],
+      [0, 1, 2, 3, 7, 8, 9, 10, 11, 12, 13, 14, 15, 17, 20, 21, 22],
+      [1, 3, 4, 6, 8, 9, 10, 11, 12, 13, 14, 15, 16, 18, 19, 21, 23],
+      [0, 1, 2, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 18, 19, 20]],
+     [-31, 13, 8, -9, -22, 27, -22, -20, 5, 15, 12, 30, 26, 25, 27, 15, 31, -17, 22, 15, 17, 26, 27, -18], 4),
+]
+
+
+def hidden_sign_changes(rows, llrs, limit):
+    """Iterations with even parity in every row as read and a sign change that q
+    already shows, replayed row by row with the model's check-node function."""
+    posteriors = list(llrs)
+    messages = [None] * len(rows)
+    found = []
+    for iteration in range(1, limit + 1):
+        odd = False
+        changes = []
+        for index, row in enumerate(rows):
+            reads = [posteriors[column] for column in row]
+            old = messages[index] or [0] * len(row)
+            q_values = [read - message for read, message in zip(reads, old)]
+            odd = odd or sum(read < 0 for read in reads) % 2 == 1
+            messages[index] = decoder.check_row(q_values)
+            for column, read, q, message in zip(row, reads, q_values, messages[index]):
+                value = max(decoder.LLR_MIN, min(decoder.LLR_MAX, q + message))
+                if (value < 0) != (read < 0):
+                    changes.append((q < 0) == (value < 0))
+                posteriors[column] = value
+        if not odd and changes and all(changes):
+            found.append(iteration)
+        if not odd and not changes:
+            break
+    return found
+
+
+def sign_change():
+    case = Case("sign_change", "sign changes behind even parities must not end decoding", backpressure=20, gaps=10)
+    for rows, llrs, iteration in SIGN_CHANGE_CODES:
+        words = case.table(rows, 24, limit=12)
+        edge_rows = packing.unpack_rows(words)[0]
+        if iteration not in hidden_sign_changes(edge_rows, llrs, 12):
+            raise ValueError(f"no hidden sign change in iteration {iteration}")
+        result = case.codeword(llrs)
+        if result["iterations"] <= iteration:
+            raise ValueError("decoding ends at the hidden sign change")
+    return case
+
+
+def reset_detector():
+    case = Case("reset_detector", "detector resets alone, in packets and between them, at several phases",
+                backpressure=20, gaps=10)
+    rows = medium_code(seed=6)
+    words = case.table(rows, 1024, limit=8)
+    case.codeword(codes.noisy_llrs(1024, 8, seed=600), error=0)
+
+    # in a map packet: the loader reports it and the tables must be loaded again
+    for index, (beats, delay, hold) in enumerate(((9, 37, 3300), (40, 777, 5100), (130, 1589, 9700), (12, 2371, 4100))):
+        case.wait_output()
+        case.code(1024, len(rows), len(words), 8)
+        case.beats(packets.unterminated(packets.map_packet(words))[:beats])
+        case.det_reset(delay, hold)
+        case.codeword(codes.noisy_llrs(1024, 10, seed=610 + index), error=11)
+        case.table(rows, 1024, limit=8, words=words)
+        case.codeword(codes.noisy_llrs(1024, 8, seed=620 + index), error=0)
+
+    # in an LLR packet: no codeword, and the tables stay valid
+    for index, (beats, delay, hold) in enumerate(((8, 413, 3300), (33, 1211, 7300), (64, 951, 6000))):
+        case.wait_output()
+        case.beats(packets.unterminated(packets.llr_packet(codes.noisy_llrs(1024, 5, seed=630 + index)))[:beats])
+        case.det_reset(delay, hold)
+        case.codeword(codes.noisy_llrs(1024, 8, seed=640 + index), error=11)
+
+    # between packets, during decoding and during read-out: nothing is lost
+    case.wait_output()
+    case.codeword(codes.noisy_llrs(1024, 60, seed=650), error=0)
+    case.wait_ns(400)
+    case.det_reset(1111, 5300, in_packet=False)
+    case.codeword(codes.noisy_llrs(1024, 8, seed=651), error=0)
+
+    # a code packet, then part of a map packet, waiting behind a decode: lost without an error,
+    # so the tables stay valid
+    heavy = codes.noisy_llrs(1024, 200, seed=660)
+    for index, (beats, delay, hold) in enumerate(((1, 1733, 4700), (5, 259, 3900))):
+        case.wait_output()
+        result = case.codeword(heavy, error=0)
+        if result["iterations"] * len(words) * CORE_NS < 2 * 700:
+            raise ValueError("the heavy codeword ends too soon")
+        case.wait_ns(500)
+        stream = packets.code_packet(1024, len(rows), len(words), 3) if beats == 1 else packets.map_packet(words)
+        case.beats(stream[:beats], collect=False)
+        case.det_reset(delay, hold, in_packet=False, beats_lost=beats)
+        case.codeword(codes.noisy_llrs(1024, 8, seed=661 + index), error=0)
+
+    start = case.wait_output()
+    case.codeword(codes.noisy_llrs(1024, 8, seed=652), error=0)
+    case.wait_output(start + 5)
+    case.det_reset(301, 4400, in_packet=False)
+    case.codeword(codes.noisy_llrs(1024, 8, seed=653), error=0)
+    return case
+
+
+def reset_core():
+    case = Case("reset_core", "core resets alone, in packets, in decoding and in read-out, at several phases",
+                backpressure=20, gaps=10)
+    rows = medium_code(seed=6)
+    words = case.table(rows, 1024, limit=8)
+    case.codeword(codes.noisy_llrs(1024, 8, seed=700), error=0)
+    seed = [700]
+
+    def reload_and_decode(limit=8, llrs=None):
+        seed[0] += 1
+        case.table(rows, 1024, limit=limit, words=words)
+        return case.codeword(llrs or codes.noisy_llrs(1024, 8, seed=seed[0]), error=0)
+
+    # in a map packet: the rest of it is dropped
+    for beats, delay, hold in ((10, 37, 4100), (77, 1589, 3500), (200, 777, 11700)):
+        case.wait_output()
+        case.code(1024, len(rows), len(words), 8)
+        stream = packets.map_packet(words)
+        case.beats(stream[:beats])
+        case.core_reset(delay, hold)
+        case.beats(stream[beats:])
+        reload_and_decode()
+
+    # in an LLR packet: the code registers are back at their reset values, so an LLR
+    # packet of no beats reads out one beat of zeros
+    for beats, delay, hold in ((5, 413, 3700), (50, 2371, 6100)):
+        case.wait_output()
+        stream = packets.llr_packet(codes.noisy_llrs(1024, 5, seed=710 + beats))
+        case.beats(stream[:beats])
+        case.core_reset(delay, hold)
+        case.beats(stream[beats:])
+        case.codeword([], error=12)
+        reload_and_decode()
+
+    # between packets, once with an error waiting: the reset clears it
+    case.wait_output()
+    case.core_reset(1211, 5000)
+    reload_and_decode()
+    bad = list(words)
+    fields = packing.decode_word(bad[7])
+    fields["columns"][2] += 1024
+    bad[7] = packing.encode_word(fields["columns"], fields["mask"], fields["row_end"], fields["row_end_lane"])
+    case.table(rows, 1024, limit=8, words=bad)
+    case.wait_output()
+    case.core_reset(859, 4300)
+    reload_and_decode()
+
+    # in decoding, then the same codeword on the same columns
+    heavy = codes.noisy_llrs(1024, 200, seed=720)
+    for delay, hold, wait in ((951, 4500, 1500), (37, 8300, 2600)):
+        delivered = case.wait_output()
+        result = reload_and_decode(limit=12, llrs=heavy)
+        if result["iterations"] * len(words) * CORE_NS < 2 * (wait + 300):
+            raise ValueError("the heavy codeword ends too soon to be reset in decoding")
+        case.core_reset(delay, hold, delivered=delivered, wait_ns=wait)
+        reload_and_decode(limit=12, llrs=heavy)
+
+    # in read-out
+    for taken, delay, hold in ((7, 613, 3900), (15, 1377, 5500)):
+        delivered = case.wait_output()
+        reload_and_decode()
+        case.core_reset(delay, hold, delivered=delivered + taken)
+        reload_and_decode()
+    return case
+
+
+def mixed():
+    case = Case("mixed", "codes of odd sizes, ignored bits set, limits met, heavy back-pressure and gaps",
+                backpressure=50, gaps=30)
+    generator = random.Random(9)
+
+    def garbage():
+        return generator.getrandbits(128)
+
+    def padded(llrs):
+        """LLRs with random values in the lanes past the last column."""
+        extra = -len(llrs) % 16
+        return llrs + [generator.randint(-32, 31) for _ in range(extra)]
+
+    # the smallest code: one row of 17 ones
+    case.table([list(range(17))], 17, limit=3, ignored=garbage())
+    case.codeword(codes.noisy_llrs(17, 0, seed=800), ignored=garbage())
+    case.codeword(codes.noisy_llrs(17, 1, seed=801), ignored=garbage())
+
+    # rows of mixed length on 1,000 columns, codewords back to back
+    lengths = [generator.randint(17, 64) for _ in range(90)]
+    rows = codes.random_code(lengths, 1000, seed=10)
+    case.table(rows, 1000, limit=10, ignored=garbage())
+    for index, flips in enumerate((0, 4, 12, 30, 2, 200)):
+        case.codeword(padded(codes.noisy_llrs(1000, flips, seed=810 + index)), ignored=garbage())
+
+    # the limit met with every parity even reports convergence
+    case.table(rows, 1000, limit=1, ignored=garbage())
+    result = case.codeword(padded(codes.noisy_llrs(1000, 0, seed=820)), ignored=garbage())
+    if not (result["converged"] and result["iterations"] == 1):
+        raise ValueError("a clean codeword does not converge in one iteration")
+    case.codeword(padded(codes.noisy_llrs(1000, 8, seed=821)), ignored=garbage())
+
+    # the highest limit, on a codeword that never settles
+    rows, llrs, iteration = SIGN_CHANGE_CODES[0]
+    case.table(rows, 24, limit=63, ignored=garbage())
+    result = case.codeword(padded(llrs), ignored=garbage())
+    if result["iterations"] != 63 or result["converged"]:
+        raise ValueError("the oscillating codeword settles")
+    return case
+
+
+RUNS = {
+    "workload": workload,
+    "irregular": irregular,
+    "packing": packing_case,
+    "lanes": lanes,
+    "malformed": malformed,
+    "sign_change": sign_change,
+    "reset_detector": reset_detector,
+    "reset_core": reset_core,
+    "mixed": mixed,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("runs", nargs="*", help="runs to write (default: all)")
+    arguments = parser.parse_args()
+    os.makedirs(CASES, exist_ok=True)
+    for name in arguments.runs or RUNS:
+        case = RUNS[name]()
+        case.write()
+        print(case.summary())
+
+
+if __name__ == "__main__":
+    main()
