@@ -25,7 +25,7 @@ define record_inputs
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth platform floorplan pdn place ci-flow check-floorplan check-floorplan-bad early equivalence clean FORCE
+.PHONY: all ci synth platform floorplan pdn place ci-flow check-floorplan check-floorplan-bad early equivalence clean FORCE
 
 all: place
 
@@ -83,6 +83,11 @@ check-floorplan-bad: $(PLATFORM)
 	fi
 
 ci-flow: place check-floorplan check-floorplan-bad
+
+# The test command: model tests, sign-off's function checks, the flow through
+# placement with its checks, equivalence and the early sign-off checks
+ci:
+	bash scripts/ci_steps.sh
 
 early: $(FLOW)/4_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/4_place.def
