@@ -25,7 +25,7 @@ define record_inputs
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all ci synth platform floorplan pdn place ci-flow check-floorplan check-floorplan-bad early equivalence clean FORCE
+.PHONY: all ci picture stage-report synth platform floorplan pdn place ci-flow check-floorplan check-floorplan-bad early equivalence clean FORCE
 
 all: place
 
@@ -83,6 +83,16 @@ check-floorplan-bad: $(PLATFORM)
 	fi
 
 ci-flow: place check-floorplan check-floorplan-bad
+
+# Small picture of the placed block for the README
+picture: $(FLOW)/4_place.def
+	DEF_FILE=$(FLOW)/4_place.def PNG_FILE=doc/images/placed.png QT_QPA_PLATFORM=offscreen \
+		openroad -exit -no_splash scripts/layout_picture.tcl > $(FLOW)/picture.log 2>&1
+
+# Worst setup slack per stage of the row loop, on the placed block
+stage-report: $(FLOW)/4_place.odb
+	$(LAYOUT_RUN) scripts/stage_paths.tcl > $(FLOW)/stage_paths.log 2>&1 || { tail -20 $(FLOW)/stage_paths.log; exit 1; }
+	python3 scripts/stage_paths.py $(FLOW)/4_place_endpoints.rpt | tee $(FLOW)/stage_paths.rpt
 
 # The test command: model tests, sign-off's function checks, the flow through
 # placement with its checks, equivalence and the early sign-off checks

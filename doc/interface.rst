@@ -76,15 +76,15 @@ Map words
 A map packet writes its words into the map memory from address 0. Each beat carries one 117-bit map word in bits
 [116:0]; bits [127:117] are ignored.
 
-=========  ==================  ==================================================================
-bits       field               meaning
-=========  ==================  ==================================================================
-[12k+11:12k]  column k         column index of lane k, for k = 0 to 7
-[103:96]   lane valid          bit k set when lane k holds an edge
-[104]      row end             a row ends in this word
-[107:105]  row-end lane        the last lane of the ending row
-[116:108]  reserved            written as zero
-=========  ==================  ==================================================================
+=============  ============  ============================================
+bits           field         meaning
+=============  ============  ============================================
+[12k+11:12k]   column k      column index of lane k, for k = 0 to 7
+[103:96]       lane valid    bit k set when lane k holds an edge
+[104]          row end       a row ends in this word
+[107:105]      row-end lane  the last lane of the ending row
+[116:108]      reserved      written as zero
+=============  ============  ============================================
 
 Rows are given in order, row 0 first. A row's edges are its valid lanes taken in order of word and then lane, and
 that order numbers them 0, 1, 2 and so on within the row. When a word has its row-end flag set, lanes 0 up to the
@@ -133,7 +133,7 @@ code  name              cause
 7     row count         the number of row ends differs from the code's row count
 8     last word         the last map word does not end a row
 9     row words         a row spans more map words than the in-flight table holds (8 × ``ROWS_IN_FLIGHT``,
-                        24 words at the planned 3)
+                        16 words as built)
 10    repeated column   one column appears twice in one row, found during decoding
 11    truncated         a packet cut off by a reset of the ``det_clk`` domain
 12    no tables         an LLR packet arrived while tables valid was 0

@@ -105,13 +105,13 @@ module                  function
 Memories
 --------
 
-==================== ===== ========================= ==================================================
-macro                count use                       organisation
-==================== ===== ========================= ==================================================
-``fakeram7_2048x39`` 3     row-to-column map         bits [38:0], [77:39] and [116:78] of one map word
-``fakeregfile_64x64`` 16   LLR banks                 bank = c[3:0], address = c[11:6], lane = c[5:4]
-``fakeram_256x128``  2     compressed messages       row r in macro r[0] at address r[8:1]
-==================== ===== ========================= ==================================================
+=====================  =====  ===================  ==================================================
+macro                  count  use                  organisation
+=====================  =====  ===================  ==================================================
+``fakeram7_2048x39``   3      row-to-column map    bits [38:0], [77:39] and [116:78] of one map word
+``fakeregfile_64x64``  16     LLR banks            bank = c[3:0], address = c[11:6], lane = c[5:4]
+``fakeram_256x128``    2      compressed messages  row r in macro r[0] at address r[8:1]
+=====================  =====  ===================  ==================================================
 
 Every macro sits behind a wrapper and is disabled whenever it is not accessed. The kit's model of
 ``fakeregfile_64x64`` has other ports than its LEF, so the project keeps its own behavioural model
@@ -173,9 +173,14 @@ In-flight capacity
 
 The in-flight table and the q buffer hold N × 8 words, where N is ``ROWS_IN_FLIGHT`` (planned 3, accepted 2 to 4).
 A word stays in flight for 10 cycles plus the words that follow it in its row. On the full-size code (32 ones per
-row, four words), the first word of a row is in flight for 13 cycles, so 14 words are in flight at once and
-N = 3 (24 words) leaves room. A row of 64 ones in eight words keeps up to 18 words in flight. A row that needs more
-map words than the table holds can never issue its last word, so the loader rejects it (error 9).
+row, four words), the first word of a row is in flight for 13 cycles, so 14 words are in flight at once. A row of
+64 ones in eight words keeps up to 18 words in flight, and the sequencer then waits for a free slot now and then.
+A row that needs more map words than the table holds can never issue its last word, so the loader rejects it
+(error 9).
+
+N moves the area most, so it was chosen after the first synthesis. At N = 3 the block placed 54,236 cells and at
+N = 2 46,481, so N = 2 (16 words) was taken as the nearer to the planned 48,000 (run 1 and 2 in ``runs/``). The full-
+size code still fits, with two slots to spare.
 
 Throughput
 ----------

@@ -11,9 +11,4 @@ foreach macro {fakeram7_2048x39 fakeregfile_64x64 fakeram_256x128} {
 }
 read_def $::env(DEF_FILE)
 
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Layers/M1" visible true
-gui::set_display_controls "Layers/M6" visible true
-gui::set_display_controls "Layers/M7" visible true
-gui::set_display_controls "Instances/*" visible true
-save_image -resolution 0.25 $::env(PNG_FILE)
+save_image -resolution 0.4 $::env(PNG_FILE)

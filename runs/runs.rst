@@ -1,0 +1,54 @@
+Runs
+====
+
+One row per layout run that decided something. Slack is at the slow corner (SS, 0.63 V, 100 C, 5% OCV, 35 ps
+setup uncertainty) with ideal clocks until a tree is built. Area is standard-cell area without taps, fill and
+macros. Overflow and DRC count are blank where the run stopped before routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC count
+     - cells
+     - area (µm²)
+     - record
+   * - 1
+     - working tree before ``1a95791``, N = 3
+     - placement
+     - +97.2
+     - 0
+     - +18.4
+     -
+     -
+     - 54,236
+     - 8,915
+     - :doc:`001-sizing`
+   * - 2
+     - working tree before ``1a95791``, N = 2
+     - placement
+     - -13.4
+     - -13.4
+     - +12.6
+     -
+     -
+     - 46,481
+     - 7,407
+     - :doc:`001-sizing`
+   * - 3
+     - ``800ec51``
+     - placement
+     - +97.9
+     - 0
+     - +21.1
+     -
+     -
+     - 46,609
+     - 7,431
+     - :doc:`002-trial-placement`
