@@ -104,10 +104,10 @@ after DR-10 are faults found later.
        that row r also uses. The plan compares the queue head with the in-flight slots but not with itself, so the
        word waits for ever on its own row.
      - The sequencer issues such a word in two halves when only its upper lanes are held: the ending row's lanes
-       as a row-end word, then the rest as the next row's first word. Reviewed afresh before it was kept: the
-       13-cycle bound, the hold rule, the in-flight capacity, the old-message read, the check-node unit's row
-       contexts, edge numbering, repeated columns in a split word and the iteration drain were worked through
-       and simulated (740 random codes of small width against the model), with no fault shown.
+       as a row-end word, then the rest as the next row's first word. A fresh review of the change worked
+       through the 13-cycle bound, the hold rule, the in-flight capacity, the old-message read, the check-node
+       unit's row contexts, edge numbering, repeated columns in a split word and the iteration drain, and
+       simulated 740 random codes of small width against the model, with no fault shown.
      - bench run ``test=packing`` (the 33/25 code, which splits words) and the random split-word codes of the
        core's review runs
    * - DR-12
