@@ -72,6 +72,7 @@
       "+test=reset_detector",
       "+test=reset_core",
       "+test=mixed",
+      "+test=dense",
       "+test=reset_detector +seed=2",
       "+test=reset_core +seed=2"
     ]

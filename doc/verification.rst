@@ -57,9 +57,11 @@ check                                       rule
 ==========================================  ============================================================================
 beat contents                               every ``m_axis`` beat equals the model's, with ``m_axis_tlast`` on the last
 status word                                 ``status_converged``, ``status_iterations`` and ``status_error`` equal the
-                                            model's. ``status_cycles`` is nonzero when the codeword was decoded and 0
-                                            when not. It is free after a repeated column, which stops decoding before
-                                            any LLR write
+                                            model's. ``status_cycles`` is 0 when the codeword was not decoded, and
+                                            otherwise at least the map word count times ``status_iterations``,
+                                            because every iteration issues each map word and no more than one word
+                                            issues in a cycle. It is free after a repeated column, which stops
+                                            decoding before any LLR write
 status timing                               ``status_valid`` is high exactly in the first cycle in which a codeword's
                                             first beat is valid, and the other status outputs change only then
 stream rules                                a beat held by ``m_axis_tready`` low keeps ``m_axis_tvalid``, data and last
@@ -114,7 +116,31 @@ reset_core      core resets in map and LLR packets with the rest dropped, betwee
 mixed           the smallest code (one row of 17 ones), rows of 17 to 64 ones on 1,000        limits
                 columns, every ignored bit set at random, a limit met with even parity, the
                 limit of 63 on a codeword that never settles, 50% back-pressure
+dense           small codes whose neighbouring rows share columns: a stall on each bank       DR-1, DR-12
+                alone at each in-flight slot, long and short rows alternating on codewords
+                that never settle, long rows in words with holes and with weak wrong bits
+                at edge 32 and later in every lane, random signs read out again with no
+                tables, limits of 1 to 63
 ==============  ============================================================================  ============
+
+The ``dense`` run is built for faults that strong, quickly converging codewords hide. Codewords of low
+magnitude do not serve, because rows of 17 or more weak edges give messages of magnitude 0 after the
+correction, so the decode never moves. The run uses strong codewords instead, whose few weak bits decide the
+outcome:
+
+- In a chain of 17 rows, row i and row i + 1 share one column, in bank i mod 16, and rows two apart share none.
+  The shared column and a column of row i + 1 alone are weak and wrong. Row i fixes the shared column in the
+  first iteration, so a read that does not wait for that write leaves row i + 1 with two wrong bits, and both
+  stay wrong. The code takes an odd number of words, so 32 codewords at limit 1 stop each bank alone at each
+  of the 16 in-flight slots.
+- Rows of 32 to 48 ones alternate with rows of 17, so that a long row's new message arrives as the row after
+  the short one reads its old message from the same macro. Codewords that the model finds still changing signs
+  at the limit keep every message in use.
+- Long rows (48 to 64 ones) are packed into words with holes, a row end on any lane, lanes of both rows on
+  either side of it, random column fields in invalid lanes, and rows of 64 that start after a row end with lane
+  7 empty. A weak wrong bit counts for its edge number and lane once the model shows that losing its sign from
+  the new message changes the outcome, and codewords are added until nearly every pair of edge 32 or later and
+  lane has counted.
 
 All runs but ``workload`` use random back-pressure on ``m_axis`` and random gaps on ``s_axis``. The two reset runs
 also run with ``+seed=2``, which shifts every reset to other phases of both clocks. Cases are built so that the
@@ -148,20 +174,24 @@ Results
 -------
 
 These are the runs on the RTL at the time of writing, in Verilator 5.046 (``--binary --timing``) on one thread.
+Together they take about 14 s.
 
-==============  =========  ========  ================================================
-run             codewords  time (s)  figures or notes
-==============  =========  ========  ================================================
-workload        7          0.6       edges_per_cycle 7.340, row_latency_cycles 10
-irregular       6          0.8       1 to 8 iterations
-packing         4          0.6
-lanes           8          0.4
-sign_change     3          0.1       12 iterations each
-malformed       39         0.2       fails: error 14 not reported (codeword 21)
-reset_detector  20         1.0       11 detector resets
-reset_core      16         1.4       11 core resets
-mixed           11         1.0       up to 63 iterations
-==============  =========  ========  ================================================
+=======================  =========  ========  ================================================
+run                      codewords  time (s)  figures or notes
+=======================  =========  ========  ================================================
+workload                 7          1.1       edges_per_cycle 7.340, row_latency_cycles 10
+irregular                6          1.3       1 to 8 iterations
+packing                  4          0.9
+lanes                    8          0.4
+sign_change              3          0.1       12 iterations each
+malformed                39         0.2       2 detector resets
+reset_detector           20         1.3       11 detector resets
+reset_core               16         1.6       11 core resets
+mixed                    11         1.0       up to 63 iterations
+dense                    198        3.6       1 to 56 iterations
+reset_detector, seed 2   20         1.1
+reset_core, seed 2       16         1.2
+=======================  =========  ========  ================================================
 
 Each check was seen to fail on a hand-made fault in a copy of the RTL:
 
@@ -178,12 +208,50 @@ FIFO write half reset by the detector reset alone        reset_core: ``s_axis_tr
 ``m_axis_tvalid`` not gated by the core reset            reset_core: m_axis or status not cleared at core reset
 ``status_valid`` stuck low                               mixed: first beat of a codeword without status_valid
 decoding never started                                   sign_change: watchdog, no progress in 20,000 cycles
+``status_cycles`` reported as a quarter of the decoding  workload: codeword 1, status_cycles 515 below its 2048
+time                                                     word issues
 =======================================================  ==========================================================
+
+Mutants
+-------
+
+The sign-off mutant check catches 25 of the 30 mutants drawn over all modules and 18 of the 20 drawn in control
+logic. The seven that survive change no output for any input, so no test can catch them:
+
+=====================================================  ===========================================================
+mutant                                                 why no output changes
+=====================================================  ===========================================================
+Ψ(a + Z) index bit 0 lost, or f bit 0 inverted, for    Both only move Ψ(2) and Ψ(3) to 0. With a + Z of 2 or 3 the
+a leading one at bit 1 (``ldpc_psi_table``, both       correct m(a) is already 0, and a smaller Ψ(a + Z) only
+corrections)                                           lowers a value that is clamped to 0.
+Φ(2) read as Φ(3) in lane 3 (``ldpc_phi_table``)       Where lane 3 holds one of the two smallest magnitudes, its
+                                                       Φ is added and taken off again. Otherwise zmin and zmin2
+                                                       are 2 or less and R is at least 432, so Z is at most 3,
+                                                       and m(a) is 0 for every such a and Z.
+``message_pos[2]`` inverted at the register output     The register holds its value through its own output, so the
+(``ldpc_cnu_final``)                                   inverted bit toggles on every clock. Exactly one edge lies
+                                                       between the load and ``message_valid``, which is the only
+                                                       cycle in which the position is used, so it is then right.
+loader clock-gate enable stuck at 1                    Every loader register that the enable keeps idle either
+(``corsica_ldpc``)                                     holds its value anyway or is loaded again from the same
+                                                       state before anything reads it.
+map prefetch on in every sequencer state               The extra reads and queue loads come after the last word or
+(``ldpc_row_seq``)                                     while the sequencer is stopped, and a decode start clears
+                                                       the queue, the head and the read address.
+``drained`` inverted where ``decode_iterations`` is    The first drain cycle of an iteration always has a word in
+loaded (``ldpc_row_seq``)                              the issue register, so the final iteration writes the same
+                                                       count before it drains, and the count is read only at the
+                                                       end of decoding.
+=====================================================  ===========================================================
+
+For the tables the claims were checked over every input: every (a, Z) pair for the Ψ mutants, and every R for
+the Φ one.
 
 What is not checked
 -------------------
 
 Posterior LLRs are seen only through their signs at read-out. ``scan_out`` is not checked, because it carries the
 chains once they are stitched. The reset value of the iteration limit cannot be seen, since every code packet sets
-it, and ``status_cycles`` never reaches its saturation value in these runs. The case generator takes the in-flight
-table's size from ``ROWS_IN_FLIGHT`` at its top, which must match the RTL's parameter.
+it. ``status_cycles`` is held only to its lower bound, since the interface gives no exact figure for it, and it
+never reaches its saturation value in these runs. The case generator takes the in-flight table's size from
+``ROWS_IN_FLIGHT`` at its top, which must match the RTL's parameter.

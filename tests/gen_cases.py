@@ -59,6 +59,7 @@ class Case:
         self.packet_type = None
         self.map_ordinal = 0
         self.map_in_force = 0
+        self.map_before = 0
         self.maps = {}
         self.flags_next = {}
         self.time_ns = 0.0
@@ -73,6 +74,7 @@ class Case:
                 self.packet_type = data & 0xF
                 if self.packet_type == packets.MAP:
                     self.map_ordinal += 1
+                    self.map_before = self.map_in_force
                     self.map_in_force = self.map_ordinal
                     self.maps[self.map_ordinal] = []
             elif self.packet_type == packets.MAP:
@@ -160,6 +162,8 @@ class Case:
         check_hold(hold_ps)
         self.stimulus.append((OP_DET_RESET, delay_ps | hold_ps << 32))
         self.device.det_reset(in_packet_started=in_packet, beats_lost=beats_lost)
+        if not in_packet and not self.header_next and self.packet_type == packets.MAP:
+            self.map_in_force = self.map_before
         self.header_next = True
         self.time_ns += (delay_ps + hold_ps) / 1000.0
         self.collect()
@@ -759,6 +763,285 @@ def mixed():
     return case
 
 
+# dense: small codes, holes, stalls and live decodes
+def holey_words(rows, generator, span=8 * ROWS_IN_FLIGHT):
+    """Map words with holes. Each word takes a random set of lanes, a row may end on any lane, and the next
+    row may start in some of the lanes above it. Invalid lanes carry random column fields."""
+    words = []
+    open_word = None
+
+    def emit(lanes, end_lane):
+        columns = [generator.getrandbits(12) for _ in range(packing.LANES)]
+        mask = 0
+        for lane, column in lanes.items():
+            columns[lane] = column
+            mask |= 1 << lane
+        words.append(packing.encode_word(columns, mask, end_lane is not None, end_lane or 0))
+
+    for row in rows:
+        by_bank = {}
+        for column in row:
+            by_bank.setdefault(packing.bank_of(column), []).append(column)
+        remaining = len(row)
+        spanned = 0
+
+        def take(count, banned):
+            banks = sorted((bank for bank in by_bank if by_bank[bank] and bank not in banned),
+                           key=lambda bank: (-len(by_bank[bank]), generator.random()))
+            return [by_bank[bank].pop() for bank in banks[:count]]
+
+        # some of the free lanes above the previous row's end
+        if open_word is not None:
+            lanes, end_lane = open_word
+            if generator.random() < 0.7:
+                free = list(range(end_lane + 1, packing.LANES))
+                chosen = sorted(generator.sample(free, generator.randint(1, len(free))))
+                columns = take(len(chosen), {packing.bank_of(column) for column in lanes.values()})
+                lanes.update(zip(chosen, columns))
+                remaining -= len(columns)
+                spanned = 1 if columns else 0
+            emit(lanes, end_lane)
+            open_word = None
+
+        while remaining:
+            least = -(-remaining // (span - spanned))
+            count = min(packing.LANES, max(least, generator.randint(2, packing.LANES)))
+            if remaining <= count:
+                end_lane = generator.randint(remaining - 1, packing.LANES - 1)
+                chosen = sorted(generator.sample(range(end_lane), remaining - 1)) + [end_lane]
+            else:
+                chosen = sorted(generator.sample(range(packing.LANES), count))
+            columns = take(len(chosen), set())
+            lanes = dict(zip(chosen, columns))
+            remaining -= len(columns)
+            spanned += 1
+            if remaining:
+                emit(lanes, None)
+            elif max(lanes) < packing.LANES - 1:
+                open_word = (lanes, max(lanes))
+            else:
+                emit(lanes, max(lanes))
+    if open_word is not None:
+        emit(*open_word)
+    return words
+
+
+def row_words(rows):
+    """Each row in words of its own, filled in the row's column order. A column whose bank the word already
+    holds waits for the next word."""
+    words = []
+    for row in rows:
+        waiting = list(row)
+        while waiting:
+            lanes = []
+            for column in list(waiting):
+                if len(lanes) < packing.LANES and all(packing.bank_of(column) != packing.bank_of(other)
+                                                       for other in lanes):
+                    lanes.append(column)
+                    waiting.remove(column)
+            end = len(lanes) - 1 if not waiting else None
+            words.append(word(list(enumerate(lanes)), end))
+    return words
+
+
+def edge_lanes(words):
+    """Rows as lists of (column, lane) in edge order."""
+    rows = []
+    current = []
+    for value in words:
+        for lane, column, ending in packing.word_edges(value):
+            if ending:
+                current.append((column, lane))
+        if packing.decode_word(value)["row_end"]:
+            rows.append(current)
+            current = []
+        for lane, column, ending in packing.word_edges(value):
+            if not ending:
+                current.append((column, lane))
+    return rows
+
+
+def linked_rows(generator, columns=256, count=17, length=17):
+    """Rows in which row i and row i + 1 share exactly one column (the link of boundary i, in bank i mod 16)
+    and rows two apart share none. Every row also has a private column. Links and private columns appear in
+    no other row. A row lists its incoming link first and its outgoing link last."""
+    links = [generator.randrange(index % packing.BANKS, columns, packing.BANKS) for index in range(count - 1)]
+    reserved = set(links)
+    private = []
+    for index in range(count):
+        column = generator.choice([column for column in range(columns) if column not in reserved])
+        private.append(column)
+        reserved.add(column)
+    rows = []
+    for index in range(count):
+        banned = set(reserved)
+        for earlier in rows[-2:]:
+            banned.update(earlier)
+        incoming = [links[index - 1]] if index else []
+        outgoing = [links[index]] if index < count - 1 else []
+        inner = generator.sample([column for column in range(columns) if column not in banned],
+                                 length - 1 - len(incoming) - len(outgoing))
+        rows.append(incoming + [private[index]] + inner + outgoing)
+    return rows, links, private
+
+
+def sign_dropped(edge_rows, llrs, limit, edge, lane):
+    """Hard decisions and iterations of the model's decode when the q sign of edge number edge in lane lane
+    is left out of its new message, for rows given as (column, lane) pairs."""
+    posteriors = list(llrs)
+    messages = [None] * len(edge_rows)
+    for iteration in range(1, limit + 1):
+        changed = False
+        odd = False
+        for index, row in enumerate(edge_rows):
+            reads = [posteriors[column] for column, where in row]
+            old = messages[index] or [0] * len(row)
+            q_values = [read - message for read, message in zip(reads, old)]
+            odd = odd or sum(read < 0 for read in reads) % 2 == 1
+            new = decoder.check_row(q_values)
+            if len(row) > edge and row[edge][1] == lane and q_values[edge] < 0:
+                new[edge] = -new[edge]
+            messages[index] = new
+            for (column, where), read, q, message in zip(row, reads, q_values, new):
+                value = max(decoder.LLR_MIN, min(decoder.LLR_MAX, q + message))
+                changed = changed or (value < 0) != (read < 0)
+                posteriors[column] = value
+        if not changed and not odd:
+            break
+    return [1 if value < 0 else 0 for value in posteriors], iteration
+
+
+def oscillating(rows, llrs, limit):
+    """True when the model still changes signs in most of the last 20 iterations at the limit."""
+    decoding = decoder.LayeredDecoder(rows, llrs)
+    changes = []
+    for _ in range(limit):
+        changed, odd, repeated = decoding.iteration()
+        if not changed and not odd:
+            return False
+        changes.append(changed)
+    return sum(changes[-20:]) >= 10
+
+
+def random_llrs(columns, generator):
+    return [generator.randint(-32, 31) for _ in range(columns)]
+
+
+def dense():
+    case = Case("dense", "small codes with shared columns, holes, weak bits and decodes that never settle",
+                backpressure=20, gaps=10)
+    generator = random.Random(12)
+
+    # Links: every row's first word waits for the row before, on one bank alone. A link read too early loses
+    # the fix of the row before, so both weak bits of the next row stay wrong. The odd word count moves each
+    # link's in-flight slot by an odd step from one codeword to the next, so that 16 codewords of each
+    # parity stop on every bank at every slot.
+    rows, links, private = linked_rows(generator)
+    words = row_words(rows)
+    if len(words) % 2 == 0:
+        raise ValueError("linked rows take an even number of words")
+    case.table(rows, 256, limit=1, words=words)
+    for parity in (0, 1):
+        llrs = [31] * 256
+        for index, column in enumerate(links):
+            if index % 2 == parity:
+                llrs[column] = -1
+                llrs[private[index + 1]] = -1
+        for repeat in range(16):
+            result = case.codeword(llrs, error=0)
+            if any(data for data, last in result["beats"]):
+                raise ValueError("a weak link is not fixed in the first iteration")
+
+    # Alternating long and short rows: a long row's new message arrives as the row after the short one
+    # reads its old message from the same macro. Codewords that never settle keep the messages moving.
+    for seed in (49, 59, 53, 63, 64, 73):
+        draw = random.Random(seed)
+        long_rows = draw.choice([32, 40, 48])
+        columns = draw.choice([96, 128, 160])
+        count = 2 * draw.randint(3, 6)
+        lengths = [long_rows if index % 2 == 0 else 17 for index in range(count)]
+        rows = codes.random_code(lengths, columns, seed=seed, spacing=2)
+        words = packing.pack_rows(rows, columns)
+        edge_rows = packing.unpack_rows(words)[0]
+        limit = 40 + seed % 24
+        for attempt in range(30):
+            llrs = [draw.randint(24, 31) for _ in range(columns)]
+            for column in draw.sample(range(columns), draw.randint(1, columns // 8)):
+                llrs[column] = -draw.randint(1, 8 if attempt % 2 else 31)
+            if oscillating(edge_rows, llrs, limit):
+                break
+        else:
+            raise ValueError(f"no codeword that keeps changing on code {seed}")
+        case.table(rows, columns, limit, words=words)
+        case.codeword(llrs, error=0)
+
+    # Long rows with holes and weak wrong bits at edge 32 or later. A weak bit counts for its edge number and
+    # lane once the model shows that dropping its sign from the row's new message changes the outcome, and
+    # codewords are added until every such pair the rows hold has counted. Rows of 64 follow row ends that
+    # leave lane 7 empty.
+    for pattern in ([64, 48, 56, 64], [64, 60, 52]):
+        lengths = [pattern[index % len(pattern)] for index in range(8)]
+        rows = codes.random_code(lengths, 256, seed=generator.randrange(1000), spacing=1)
+        while True:
+            words = holey_words(rows, generator)
+            edge_rows = edge_lanes(words)
+            ending = 0
+            after_gap = []
+            for value in words[:-1]:
+                fields = packing.decode_word(value)
+                ending += fields["row_end"]
+                if fields["row_end"] and not fields["mask"] >> 7:
+                    after_gap.append(len(edge_rows[ending]))
+            if 64 in after_gap:
+                break
+        plain_rows = [[column for column, lane in row] for row in edge_rows]
+        case.table(rows, 256, limit=20, words=words)
+        wanted = {(edge, lane) for row in edge_rows for edge, (column, lane) in enumerate(row) if edge >= 32}
+        pairs = len(wanted)
+        owners = {}
+        for index, row in enumerate(edge_rows):
+            for column, lane in row:
+                owners.setdefault(column, set()).add(index)
+        for attempt in range(400):
+            if not wanted:
+                break
+            llrs = [31] * 256
+            busy = set()
+            placed = []
+            for index in generator.sample(range(len(edge_rows)), 3):
+                choices = [(edge, column, lane) for edge, (column, lane) in enumerate(edge_rows[index])
+                           if (edge, lane) in wanted and not owners[column] & busy]
+                if index in busy or not choices:
+                    continue
+                edge, column, lane = generator.choice(choices)
+                llrs[column] = -2
+                busy |= owners[column]
+                placed.append((edge, lane))
+            result = decoder.decode(plain_rows, llrs, 20)
+            if not result["converged"]:
+                continue
+            seen = {(edge, lane) for edge, lane in placed
+                    if sign_dropped(edge_rows, llrs, 20, edge, lane) != (result["hard"], result["iterations"])}
+            if seen:
+                case.codeword(llrs, error=0)
+                wanted -= seen
+        if 10 * len(wanted) > pairs:
+            raise ValueError(f"{len(wanted)} edge and lane pairs without a weak bit that counts")
+
+    # Codewords of random signs, each followed by a code packet alone, an LLR packet that is read out as
+    # received for want of tables, and the map again
+    rows = codes.random_code([generator.randint(17, 40) for _ in range(12)], 160, seed=13, spacing=1)
+    words = holey_words(rows, generator)
+    case.table(rows, 160, limit=24, words=words)
+    for repeat in range(4):
+        case.codeword(random_llrs(160, generator), error=0)
+        case.code(160, len(rows), len(words), 24)
+        case.codeword(random_llrs(160, generator), error=12)
+        case.beats(packets.map_packet(words))
+    case.codeword(random_llrs(160, generator), error=0)
+    return case
+
+
 RUNS = {
     "workload": workload,
     "irregular": irregular,
@@ -769,6 +1052,7 @@ RUNS = {
     "reset_detector": reset_detector,
     "reset_core": reset_core,
     "mixed": mixed,
+    "dense": dense,
 }
 
 
