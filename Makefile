@@ -6,13 +6,15 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 FUNC_SDC := constraints/corsica_ldpc.func.sdc
+SHIFT_SDC := constraints/corsica_ldpc.shift.sdc
 SIGNOFF_CONFIG := signoff/corsica_ldpc.toml
 
 include tools/tools.mk
+include tools/sim.mk
 
 FLOW := build/flow
 PLATFORM := $(FLOW)/platform/asap7_tech_7m.lef
-LAYOUT_SCRIPTS := flow/setup.tcl $(FUNC_SDC)
+LAYOUT_SCRIPTS := flow/setup.tcl $(FUNC_SDC) $(SHIFT_SDC)
 KIT_LEFS := $(foreach flavour,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
 	$(foreach macro,fakeram7_2048x39 fakeregfile_64x64 fakeram_256x128,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
 
@@ -68,6 +70,42 @@ $(FLOW)/4_place.odb: $(FLOW)/place.inputs
 	$(LAYOUT_RUN) flow/place.tcl > $(FLOW)/4_place.log 2>&1 || { tail -20 $(FLOW)/4_place.log; exit 1; }
 $(FLOW)/4_place.def $(FLOW)/4_place.v: $(FLOW)/4_place.odb
 
+.PHONY: cts route final signoff checks check-layout check-layout-bad check-clocks check-clocks-bad
+
+cts: $(FLOW)/5_clock.odb
+$(FLOW)/clock.inputs: flow/clock.tcl $(LAYOUT_SCRIPTS) $(FLOW)/4_place.odb FORCE
+	$(record_inputs)
+$(FLOW)/5_clock.odb: $(FLOW)/clock.inputs
+	rm -f $@
+	$(LAYOUT_RUN) flow/clock.tcl > $(FLOW)/5_clock.log 2>&1 || { tail -20 $(FLOW)/5_clock.log; exit 1; }
+
+route: $(FLOW)/6_route.odb
+$(FLOW)/route.inputs: flow/route.tcl $(LAYOUT_SCRIPTS) $(FLOW)/5_clock.odb FORCE
+	$(record_inputs)
+$(FLOW)/6_route.odb: $(FLOW)/route.inputs
+	rm -f $@
+	$(LAYOUT_RUN) flow/route.tcl > $(FLOW)/6_route.log 2>&1 || { tail -20 $(FLOW)/6_route.log; exit 1; }
+
+# Final DEF, netlist and the merged GDS
+final: $(FLOW)/6_final.gds
+$(FLOW)/finish.inputs: flow/finish.tcl $(LAYOUT_SCRIPTS) $(FLOW)/6_route.odb FORCE
+	$(record_inputs)
+$(FLOW)/6_final.def: $(FLOW)/finish.inputs
+	rm -f $@
+	$(LAYOUT_RUN) flow/finish.tcl > $(FLOW)/6_final.log 2>&1 || { tail -20 $(FLOW)/6_final.log; exit 1; }
+$(FLOW)/6_final.v: $(FLOW)/6_final.def
+
+# The macros have no GDS of their own and stay empty abstracts.
+KIT_GDS := $(foreach flavour,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+$(FLOW)/gds.inputs: scripts/merge_gds.py $(FLOW)/6_final.def $(PLATFORM) FORCE
+	$(record_inputs)
+$(FLOW)/6_final.gds: $(FLOW)/gds.inputs
+	rm -f $@
+	klayout -zz -r scripts/merge_gds.py -rd tech_file=$(FLOW)/platform/asap7_7m.lyt \
+		-rd lefs="$(KIT_LEFS)" -rd gds_files="$(KIT_GDS)" -rd def_file=$(FLOW)/6_final.def \
+		-rd top=corsica_ldpc -rd out=$@ -rd allow_empty='fake.*' > $(FLOW)/6_final_gds.log 2>&1 \
+		|| { tail -20 $(FLOW)/6_final_gds.log; exit 1; }
+
 # Checks on the placed design
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --tech-lef $(PLATFORM) --setup flow/setup.tcl --lef $(KIT_LEFS)
 
@@ -82,7 +120,116 @@ check-floorplan-bad: $(PLATFORM)
 		echo "check-floorplan-bad: the check refused the bad floorplan, as it must"; \
 	fi
 
+# Checks on the routed design
+CHECK_LAYOUT = python3 scripts/check_layout.py --tech-lef $(PLATFORM) --lyt $(FLOW)/platform/asap7_7m.lyt --lef $(KIT_LEFS)
+CLOCK_CORNERS := SS TT FF
+
+check-layout: $(FLOW)/6_final.gds
+	$(CHECK_LAYOUT) --def $(FLOW)/6_final.def --gds $(FLOW)/6_final.gds --floorplan-report $(FLOW)/2_floorplan.rpt
+
+# The check must refuse a layout with shapes above M7, too much SLVT and an overfull core.
+check-layout-bad: $(PLATFORM)
+	@mkdir -p build/checks
+	python3 tests/cases/layout_bad/write_gds.py build/checks/layout_bad.gds
+	@if $(CHECK_LAYOUT) --def tests/cases/layout_bad/routed.def --gds build/checks/layout_bad.gds --top layout_bad \
+		--floorplan-report tests/cases/layout_bad/floorplan.rpt; then \
+		echo "check-layout-bad: the check passed a bad layout"; exit 1; \
+	else \
+		echo "check-layout-bad: the check refused the bad layout, as it must"; \
+	fi
+
+check-clocks: $(FLOW)/6_final.def
+	@mkdir -p build/checks
+	@for corner in $(CLOCK_CORNERS); do \
+		DEF_FILE=$(FLOW)/6_final.def CORNER=$$corner REPORT=build/checks/clocks_$$corner.rpt \
+			$(LAYOUT_RUN) scripts/check_clocks.tcl > build/checks/clocks_$$corner.log 2>&1 \
+			|| { grep -h "check_clocks" build/checks/clocks_$$corner.log; tail -3 build/checks/clocks_$$corner.log; exit 1; }; \
+		grep -h "check_clocks" build/checks/clocks_$$corner.log; \
+	done
+
+# The check must refuse a tree whose skew is far over its budget.
+check-clocks-bad: $(PLATFORM)
+	@mkdir -p build/checks
+	@if DEF_FILE=tests/cases/clock_bad/placed.def SDC_FILE=tests/cases/clock_bad/clocks.sdc CORNER=SS \
+		REPORT=build/checks/clock_bad.rpt $(LAYOUT_RUN) scripts/check_clocks.tcl > build/checks/clock_bad.log 2>&1; then \
+		echo "check-clocks-bad: the check passed a bad tree"; exit 1; \
+	else \
+		grep -h "check_clocks" build/checks/clock_bad.log; \
+		echo "check-clocks-bad: the check refused the bad tree, as it must"; \
+	fi
+
+checks: check-floorplan check-layout check-clocks check-floorplan-bad check-layout-bad check-clocks-bad
+
+# Full sign-off from a clean checkout: every stage to the GDS, the sign-off
+# command and the project's own checks. It goes on after a failure, so that
+# every check has its figure, and fails if any of them failed.
+signoff: $(FLOW)/6_final.gds
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/full || status=1; \
+	$(MAKE) --no-print-directory -k checks || status=1; \
+	exit $$status
+
 ci-flow: place check-floorplan check-floorplan-bad
+
+# Scan shift through every chain of the placed netlist, with the kit's cell
+# models and the macros' models
+DFT := build/dft
+KIT_VERILOG := $(FLOW_HOME)/platforms/asap7/verilog
+CELL_MODELS := $(foreach group,AO INVBUF OA SIMPLE,$(KIT_VERILOG)/stdcell/asap7sc7p5t_$(group)_RVT_TT_201020.v) \
+	$(KIT_VERILOG)/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $(KIT_VERILOG)/stdcell/empty.v
+MACRO_MODELS := $(KIT_VERILOG)/fakeram7_2048x39.v $(KIT_VERILOG)/fakeram_256x128.v models/fakeregfile_64x64.v
+SCAN_CHAINS = python3 scripts/scan_chains.py --netlist $(FLOW)/4_place.v --stitch-report $(FLOW)/4_place.log
+scan_shift = $(call sim_netlist,scan_shift_tb,dut,$(1)/netlist.sdf,tests/scan/scan_shift_tb.v $(1)/netlist.v \
+	$(CELL_MODELS) $(MACRO_MODELS)) +chains=$(1)/chains.hex > $(1)/shift.log 2>&1
+
+.PHONY: scan-shift scan-shift-bad reset-x reset-x-bad
+
+scan-shift: $(FLOW)/4_place.v
+	$(SCAN_CHAINS) --out $(DFT)/scan
+	@$(call scan_shift,$(DFT)/scan); status=$$?; \
+	grep -E '^chain |SCAN SHIFT' $(DFT)/scan/shift.log || tail -20 $(DFT)/scan/shift.log; \
+	[ $$status -eq 0 ] && grep -q 'SCAN SHIFT PASS' $(DFT)/scan/shift.log
+
+# The simulation must find the chain that the case breaks, and no other.
+scan-shift-bad: $(FLOW)/4_place.v
+	$(SCAN_CHAINS) --out $(DFT)/scan_bad --reconnect tests/cases/scan_chain_break.txt
+	@broken=$$(awk '!/^#/ && NF {printf "%s%s", separator, $$1; separator = " "}' tests/cases/scan_chain_break.txt); \
+	if $(call scan_shift,$(DFT)/scan_bad); then \
+		echo "scan-shift-bad: the simulation passed a broken chain"; exit 1; \
+	fi; \
+	grep -E '^chain |SCAN SHIFT' $(DFT)/scan_bad/shift.log; \
+	if grep -qx ".*SCAN SHIFT FAIL: chains $$broken" $(DFT)/scan_bad/shift.log; then \
+		echo "scan-shift-bad: the simulation found chain $$broken broken, as it must"; \
+	else \
+		echo "scan-shift-bad: the simulation did not single out chain $$broken"; exit 1; \
+	fi
+
+# Four-state reset simulation of the RTL, and of a copy with one register's
+# reset removed, which it must catch
+RESET_MODELS := $(KIT_VERILOG)/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $(MACRO_MODELS)
+reset_x = $(call sim_rtl,reset_x_tb,tests/reset/reset_x_tb.v $(1) $(RESET_MODELS)) > $(2) 2>&1
+
+reset-x: $(RTL_FILES)
+	@test -n "$(RTL_FILES)" || { echo "no RTL: design.json lists no files"; exit 1; }
+	@mkdir -p $(DFT)
+	@$(call reset_x,$(RTL_FILES),$(DFT)/reset_x.log); status=$$?; \
+	grep -E '^unknown|RESET X' $(DFT)/reset_x.log || tail -20 $(DFT)/reset_x.log; \
+	[ $$status -eq 0 ] && grep -q 'RESET X PASS' $(DFT)/reset_x.log
+
+reset-x-bad: $(RTL_FILES) tests/cases/reset_x_bad.patch
+	rm -rf $(DFT)/reset_x_bad
+	mkdir -p $(DFT)/reset_x_bad
+	cp -r rtl $(DFT)/reset_x_bad/
+	patch -s -p1 -d $(DFT)/reset_x_bad < tests/cases/reset_x_bad.patch
+	@if $(call reset_x,$(addprefix $(DFT)/reset_x_bad/,$(RTL_FILES)),$(DFT)/reset_x_bad.log); then \
+		echo "reset-x-bad: the simulation passed an RTL with a register left out of reset"; exit 1; \
+	fi; \
+	grep -E '^unknown|RESET X' $(DFT)/reset_x_bad.log; \
+	if grep -q 'RESET X FAIL' $(DFT)/reset_x_bad.log; then \
+		echo "reset-x-bad: the simulation found the unknown output, as it must"; \
+	else \
+		echo "reset-x-bad: the simulation failed without finding an unknown output"; exit 1; \
+	fi
 
 # Small picture of the placed block for the README
 picture: $(FLOW)/4_place.def
@@ -103,4 +250,4 @@ early: $(FLOW)/4_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/4_place.def
 
 clean:
-	rm -rf build/synth/* build/flow/* build/equivalence
+	rm -rf build/synth/* build/flow/* build/equivalence build/checks

@@ -61,6 +61,14 @@ set_input_delay {*}$core_arrival -min 0 $scan_inputs
 set_output_delay {*}$core_arrival -max 3000 $scan_outputs
 set_output_delay {*}$core_arrival -min 0 $scan_outputs
 
+# Clock crossings
+# Every chain stays within one clock domain, so a path from a register of one
+# clock to a register of the other ends at a scan flop's D input, which scan_en
+# holds deselected in this mode. Such a path has no hold to meet, and its setup
+# stays bounded by the shift period. The chain ports keep their hold checks.
+set_false_path -hold -from [all_registers -clock det_clk] -to [all_registers -clock core_clk]
+set_false_path -hold -from [all_registers -clock core_clk] -to [all_registers -clock det_clk]
+
 # Resets
 # Both resets are asserted asynchronously and released through a synchronizer in
 # their own domain, so only the delay to the synchronizers is bounded. Hold has no

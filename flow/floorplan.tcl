@@ -80,7 +80,8 @@ lassign [size_of fakeram_256x128] message_width message_height
 
 # Keep-outs
 # Every macro keeps 2 um free on each side, but the LLR banks of one column
-# abut above and below. Halos may overlap each other, never another macro.
+# stand next to each other above and below. Halos may overlap each other,
+# never another macro.
 set halo 2.0
 set halos [dict create fakeram7_2048x39 [list $halo $halo $halo $halo] \
   fakeregfile_64x64 [list $halo 0 $halo 0] fakeram_256x128 [list $halo $halo $halo $halo]]
@@ -126,10 +127,16 @@ set sequencer_share 0.65
 set free_width [expr {$core_x1 - $sequencer_x0 - 2 * $halo - $block_width}]
 set west_bank_x [expr {$sequencer_x0 + $halo + $sequencer_share * $free_width}]
 set east_bank_x [expr {$west_bank_x + $bank_width + $channel}]
+# The banks of a column are stacked at a whole number of M4 tracks, so that
+# the pins of every bank lie on track, with the wide-metal spacing of M4
+# (0.072 um) between their supply pins: 28.080 um for banks 28.0 um tall.
+# Abutted banks put five of eight off track, where the router finds no access.
+set wide_spacing 0.072
 set bank_y [on_track_up [expr {$core_y0 + $halo}]]
+set bank_pitch [on_track_up [expr {$bank_height + $wide_spacing}]]
 set banks [dict get $macros fakeregfile_64x64]
 for {set row 0} {$row < 8} {incr row} {
-  set y [expr {$bank_y + $row * $bank_height}]
+  set y [expr {$bank_y + $row * $bank_pitch}]
   put_macro [lindex $banks $row] $west_bank_x $y MY
   put_macro [lindex $banks [expr {$row + 8}]] $east_bank_x $y R0
 }

@@ -15,7 +15,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# M5 pairs every 2.7 um cross each LLR bank (8.36 um wide) at least three
+# times. At 5.4 um some banks met a single VSS strap, which fed them over one
+# cut a supply stripe and dropped 3% there.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 8.64 -offset 1.08
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 12.96 -offset 2.16
 add_pdn_connect -grid core -layers {M1 M2}

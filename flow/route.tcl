@@ -1,19 +1,52 @@
 # Routing on M2 to M7
 source flow/setup.tcl
-open_stage $flow_dir/5_clock.odb
 set ::clock_tree_built 1
-read_constraints
+open_stage $flow_dir/5_clock.odb
 
-global_route -congestion_report_file $flow_dir/6_route_congestion.rpt
+# Global route
+# The route must end without overflow, so the stage stops on congestion.
+global_route -congestion_report_file $flow_dir/6_route_congestion.rpt -verbose
 estimate_parasitics -global_routing
-repair_timing -setup
-repair_timing -hold
-detailed_placement
+write_stage_report 6_global_route
+
+# Repair on global routes
 global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 5
+repair_design -slew_margin 10 -cap_margin 10
+detailed_placement
 global_route -end_incremental
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $flow_dir/6_route_drc.rpt
-filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R}
+estimate_parasitics -global_routing
+check_placement
+
+# Fill before detailed routing, so that the router sees every cell
+# Each gap is filled in the flavour of its neighbours, so all three are given.
+set fill_cells {}
+foreach flavour {R L SL} {
+  foreach cell {DECAPx10 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavour
+  }
+}
+filler_placement $fill_cells
 global_connect
 check_placement
 
+# Detailed route
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $flow_dir/6_route_drc.rpt
+check_antennas -report_file $flow_dir/6_route_antenna.rpt
+global_connect
+check_supplies
+
 save_stage 6_route
+
+# Figures on extracted wires
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+write_stage_report 6_route
+set drc_report [open $flow_dir/6_route_drc.rpt r]
+set violations [regexp -all -line {^violation type} [read $drc_report]]
+close $drc_report
+set report [open $flow_dir/6_route.rpt a]
+puts $report "router_violations $violations"
+close $report
+report_wire_length -summary >> $flow_dir/6_route.rpt

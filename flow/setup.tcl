@@ -21,16 +21,25 @@ foreach macro $macro_masters {
   lappend lef_files $platform_dir/lef/$macro.lef
 }
 
-# Slow corner, standard cells first since they set the units
+# Slow and fast corners, standard cells first since they set the units. The
+# file names are those that sign-off reads. The macros have a typical view
+# only, which serves both corners.
 set lib_dir $platform_dir/lib/NLDM
-foreach flavour {R L SL} {
-  foreach group {AO INVBUF OA SIMPLE} {
-    read_liberty [lindex [glob $lib_dir/asap7sc7p5t_${group}_${flavour}VT_SS_nldm_*.lib.gz] 0]
+define_corners slow fast
+set corner_libs {}
+foreach {corner process} {slow SS fast FF} {
+  foreach flavour {RVT LVT SLVT} {
+    foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+      dict lappend corner_libs $corner $lib_dir/asap7sc7p5t_${group}_${flavour}_${process}_nldm_$date.lib.gz
+    }
+    dict lappend corner_libs $corner $lib_dir/asap7sc7p5t_SEQ_${flavour}_${process}_nldm_220123.lib
   }
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${flavour}VT_SS_nldm_220123.lib
-}
-foreach macro $macro_masters {
-  read_liberty $lib_dir/$macro.lib
+  foreach macro $macro_masters {
+    dict lappend corner_libs $corner $lib_dir/$macro.lib
+  }
+  foreach lib [dict get $corner_libs $corner] {
+    read_liberty -corner $corner $lib
+  }
 }
 
 # Wires and layers of the seven-layer stack
@@ -42,12 +51,24 @@ proc apply_stack_settings {} {
 }
 
 # Constraints
-# scan_en stays free in the flow, so that repair buffers it and sees the shift
-# paths. A constraint whose object is missing stops the stage.
+# Both modes are timed, as at sign-off: func at both corners, and shift, whose
+# hold checks cover the scan inputs and chains. In func, scan_en stays free, so
+# that repair buffers it. A constraint whose object is missing stops the stage.
+set shift_sdc_file constraints/corsica_ldpc.shift.sdc
 proc read_constraints {} {
-  set ::scan_enable_free 1
   utl::teeStringBegin
+  set_mode func
+  set ::scan_enable_free 1
   read_sdc $::sdc_file
+  unset ::scan_enable_free
+  read_sdc -mode shift $::shift_sdc_file
+  if {![info exists ::shift_scenes]} {
+    set ::shift_scenes {shift_slow shift_fast}
+    foreach scene $::shift_scenes corner {slow fast} {
+      define_scene $scene -mode shift -liberty [dict get $::corner_libs $corner]
+    }
+  }
+  set_mode func
   set messages [utl::teeStringEnd]
   set misses [regexp -all -inline -line {^.*(?:not found|there is no clock).*$} $messages]
   if {[llength $misses]} {
@@ -107,4 +128,47 @@ proc check_supplies {} {
       exit 1
     }
   }
+}
+
+# Stage figures: cells without taps and fill, area, flavours, utilization and
+# slack at each corner, in ps
+proc write_stage_report {name} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set cells 0
+  set area 0.0
+  set fixed_area 0.0
+  set flavours {R 0 L 0 SL 0}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set inst_area [expr {double([$master getWidth]) * [$master getHeight] / $micron / $micron}]
+    if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
+      set fixed_area [expr {$fixed_area + $inst_area}]
+      continue
+    }
+    if {[$master getType] eq "CORE_SPACER" || [regexp {^(FILLER|DECAP)} [$master getName]]} continue
+    incr cells
+    set area [expr {$area + $inst_area}]
+    if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> flavour]} { dict incr flavours $flavour }
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {double([$core dx]) * [$core dy] / $micron / $micron}]
+
+  set report [open $::flow_dir/$name.rpt w]
+  puts $report "placed_cells $cells"
+  puts $report "cell_area_um2 [format %.1f $area]"
+  puts $report "utilization_pct [format %.1f [expr {100.0 * ($area + $fixed_area) / $core_area}]]"
+  dict for {flavour count} $flavours {
+    puts $report "cells_${flavour}vt_pct [format %.1f [expr {100.0 * $count / $cells}]]"
+  }
+  foreach corner {slow fast shift_slow shift_fast} {
+    puts $report "setup_wns_${corner}_ps [format %.1f [sta::worst_slack -max -corner $corner]]"
+    puts $report "setup_tns_${corner}_ps [format %.1f [sta::total_negative_slack -max -corner $corner]]"
+    puts $report "hold_wns_${corner}_ps [format %.1f [sta::worst_slack -min -corner $corner]]"
+    puts $report "hold_tns_${corner}_ps [format %.1f [sta::total_negative_slack -min -corner $corner]]"
+  }
+  close $report
+  report_checks -path_delay max -group_path_count 5 -format end > $::flow_dir/${name}_paths.rpt
+  report_checks -path_delay max -digits 1 >> $::flow_dir/${name}_paths.rpt
+  report_checks -path_delay min -digits 1 >> $::flow_dir/${name}_paths.rpt
 }

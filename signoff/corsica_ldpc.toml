@@ -40,6 +40,46 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+# Stream bits that no packet uses
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tdata[117]", "s_axis_tdata[118]", "s_axis_tdata[119]", "s_axis_tdata[120]",
+         "s_axis_tdata[121]", "s_axis_tdata[122]", "s_axis_tdata[123]", "s_axis_tdata[124]",
+         "s_axis_tdata[125]", "s_axis_tdata[126]", "s_axis_tdata[127]"]
+reason = "a map word fills bits [116:0] and an LLR beat bits [95:0], so the loader never reads bits [127:117] of the input stream"
+
+# Clock-domain crossings, all in the input FIFO
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_in_fifo.read_gray", "u_in_fifo.write_gray"]
+reason = "Gray-coded FIFO pointers, one bit changing per push or pop, each bit through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_in_fifo.u_read_peer_sync.stage_second", "u_in_fifo.u_read_reset.release_stages[1]",
+        "u_in_fifo.u_write_reset.release_stages[1]"]
+reason = "peer-release flags: each half of the FIFO leaves reset only after its two-flop synchronizer has seen the other half released; the flags rise once after reset and stay high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_in_fifo.g_entry[*].stored"]
+to = ["u_loader.beat_data", "u_loader.beat_last", "u_loader.error_code", "u_loader.state"]
+reason = "FIFO storage: an entry is written on det_clk and read on core_clk only once the synchronized write pointer has passed it, and it is not written again until the synchronized read pointer has passed it"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.release_stages", "u_in_fifo.u_read_reset.release_stages", "u_in_fifo.u_write_reset.release_stages"]
+modes = ["func"]
+reason = "core reset, asserted asynchronously and released through the reset synchronizers of core_clk and of both FIFO halves"
+
+[[crossing]]
+scheme = "reset"
+from = ["det_rst_n"]
+to = ["u_det_reset.release_stages", "u_in_fifo.u_read_reset.release_stages", "u_in_fifo.u_write_reset.release_stages"]
+modes = ["func"]
+reason = "detector reset, asserted asynchronously and released through the reset synchronizers of det_clk and of both FIFO halves"
+
 [power]
 workload = "test=workload"
 from_ns = "load_start_ns"
