@@ -27,7 +27,7 @@ define record_inputs
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all ci picture stage-report synth platform floorplan pdn place ci-flow check-floorplan check-floorplan-bad early equivalence clean FORCE
+.PHONY: all ci idle-power idle-power-bad checks signoff picture stage-report synth platform floorplan pdn place ci-flow check-floorplan check-floorplan-bad early equivalence clean FORCE
 
 all: place
 
@@ -158,7 +158,24 @@ check-clocks-bad: $(PLATFORM)
 		echo "check-clocks-bad: the check refused the bad tree, as it must"; \
 	fi
 
-checks: check-floorplan check-layout check-clocks check-floorplan-bad check-layout-bad check-clocks-bad
+# Idle against full-load standard-cell power: power over the workload's idle
+# window, against the full-load window of the whole sign-off run
+idle-power: build/signoff/full/report.json
+	@mkdir -p build/checks
+	signoff run $(SIGNOFF_CONFIG) --only power -j 4 -D power_from=idle_start_ns -D power_to=idle_end_ns \
+		--out build/signoff/power-idle > build/checks/power_idle.log 2>&1 || { tail -20 build/checks/power_idle.log; exit 1; }
+	python3 scripts/idle_power.py --idle build/signoff/power-idle/report.json --load build/signoff/full/report.json
+
+# The check must refuse an idle window that draws too much.
+idle-power-bad:
+	@if python3 scripts/idle_power.py --idle tests/cases/idle_power_bad/idle.json --load tests/cases/idle_power_bad/load.json; then \
+		echo "idle-power-bad: the check passed a bad idle window"; exit 1; \
+	else \
+		echo "idle-power-bad: the check refused the bad idle window, as it must"; \
+	fi
+
+checks: check-floorplan check-layout check-clocks check-floorplan-bad check-layout-bad check-clocks-bad \
+	scan-shift scan-shift-bad reset-x reset-x-bad idle-power idle-power-bad
 
 # Full sign-off from a clean checkout: every stage to the GDS, the sign-off
 # command and the project's own checks. It goes on after a failure, so that

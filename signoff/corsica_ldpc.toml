@@ -2,6 +2,10 @@ include = "signoff/corsica_ldpc.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+power_from = "load_start_ns"
+power_to = "load_end_ns"
+
 [files]
 synth = "build/synth/corsica_ldpc.v"
 def = "build/flow/6_final.def"
@@ -80,7 +84,8 @@ to = ["u_det_reset.release_stages", "u_in_fifo.u_read_reset.release_stages", "u_
 modes = ["func"]
 reason = "detector reset, asserted asynchronously and released through the reset synchronizers of det_clk and of both FIFO halves"
 
+# The workload's full-load window by default; the idle check reruns power over the idle window.
 [power]
 workload = "test=workload"
-from_ns = "load_start_ns"
-to_ns = "load_end_ns"
+from_ns = "$power_from"
+to_ns = "$power_to"
