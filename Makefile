@@ -27,7 +27,7 @@ define record_inputs
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all ci idle-power idle-power-bad checks signoff picture stage-report synth platform floorplan pdn place ci-flow check-floorplan check-floorplan-bad early equivalence clean FORCE
+.PHONY: all ci views idle-power idle-power-bad checks signoff picture stage-report synth platform floorplan pdn place ci-flow check-floorplan check-floorplan-bad early equivalence clean FORCE
 
 all: place
 
@@ -158,6 +158,16 @@ check-clocks-bad: $(PLATFORM)
 		echo "check-clocks-bad: the check refused the bad tree, as it must"; \
 	fi
 
+# Integration views: abstract LEF and a timing model per corner, from the routed
+# database and sign-off's extracted parasitics
+views: build/signoff/full/report.json
+	@mkdir -p build/views
+	@for corner in SS TT FF; do \
+		VIEW_CORNER=$$corner $(LAYOUT_RUN) flow/views.tcl > build/views/views_$$corner.log 2>&1 \
+			|| { tail -20 build/views/views_$$corner.log; exit 1; }; \
+	done
+	ls build/views
+
 # Idle against full-load standard-cell power: power over the workload's idle
 # window, against the full-load window of the whole sign-off run
 idle-power: build/signoff/full/report.json
@@ -182,8 +192,9 @@ checks: check-floorplan check-layout check-clocks check-floorplan-bad check-layo
 # every check has its figure, and fails if any of them failed.
 signoff: $(FLOW)/6_final.gds
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/full || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 --record --out build/signoff/full || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
 	exit $$status
 
 ci-flow: place check-floorplan check-floorplan-bad

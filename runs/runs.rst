@@ -52,3 +52,25 @@ macros. Overflow and DRC count are blank where the run stopped before routing.
      - 46,609
      - 7,431
      - :doc:`002-trial-placement`
+   * - 4
+     - working tree before ``25beb7d``
+     - full sign-off
+     - +102.0
+     - 0
+     - -76.0 (shift)
+     - 4
+     - 0
+     - 54,850
+     - 8,198
+     - :doc:`003-first-signoff`
+   * - 5
+     - ``25beb7d``
+     - full sign-off
+     - +72.8
+     - 0
+     - +9.4
+     - 1
+     - 0
+     - 54,095
+     - 8,174
+     - :doc:`003-first-signoff`
