@@ -5,6 +5,10 @@ One row per layout run that decided something. Slack is at the slow corner (SS, 
 setup uncertainty) with ideal clocks until a tree is built. Area is standard-cell area without taps, fill and
 macros. Overflow and DRC count are blank where the run stopped before routing.
 
+The RTL was frozen at commit ``25beb7d``, after run 5. The outline at freeze is a core of 197.91 µm × 247.32 µm
+(48,947 µm², 47.02% starting utilization, aspect 1.25) in a die of 202.23 µm × 251.64 µm (50,889 µm²). Later RTL
+changes need a reason from a report, a review or a failing test.
+
 .. list-table::
    :header-rows: 1
 
