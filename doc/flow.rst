@@ -4,27 +4,35 @@ Physical flow
 ``corsica_ldpc`` is placed and routed as one flat block on the seven-layer ASAP7
 stack (M1 to M7). The flow is a short Tcl library in ``flow/``, one script for
 each stage, driven by ``make``. Each layout stage reads the database of the
-stage before it and leaves its own database and DEF in ``build/flow/``. The
-tools behind each step, and their versions, are listed in ``tools/README.rst``.
+stage before it and leaves its own database and DEF in ``build/flow/``.
+The tools behind each step, and their versions, are listed in
+``tools/README.rst``.
 
-=========================  ============================  ================================
-Stage                      Script                        Result
-=========================  ============================  ================================
-seven-layer stack          ``flow/stack_reduction.tcl``  ``build/flow/platform/``
-synthesis                  ``tools/synth.tcl``           ``build/synth/corsica_ldpc.v``
-floorplan and scan swap    ``flow/floorplan.tcl``        ``2_floorplan.odb``, ``.def``
-power grid                 ``flow/pdn.tcl``              ``3_pdn.odb``, ``.def``
-placement and stitching    ``flow/place.tcl``            ``4_place.odb``, ``.def``, ``.v``
-clock tree                 ``flow/clock.tcl``            ``5_clock.odb``
-routing                    ``flow/route.tcl``            ``6_route.odb``
-timing ECO                 ``flow/eco.tcl``              ``7_eco.odb``
-=========================  ============================  ================================
+=========================  ==============  ==========================================  ==========================================
+Stage                      ``make``        Script                                      Result in ``build/``
+=========================  ==============  ==========================================  ==========================================
+seven-layer stack          ``platform``    ``flow/stack_reduction.tcl``                ``flow/platform/``
+synthesis                  ``synth``       ``tools/synth.tcl``                         ``synth/corsica_ldpc.v``
+floorplan and scan swap    ``floorplan``   ``flow/floorplan.tcl``, ``flow/scan.tcl``   ``flow/2_floorplan.odb``, ``.def``
+power grid                 ``pdn``         ``flow/pdn.tcl``                            ``flow/3_pdn.odb``, ``.def``
+placement and stitching    ``place``       ``flow/place.tcl``, ``flow/scan.tcl``       ``flow/4_place.odb``, ``.def``, ``.v``
+clock tree                 ``cts``         ``flow/clock.tcl``                          ``flow/5_clock.odb``, ``.def``
+routing                    ``route``       ``flow/route.tcl``                          ``flow/6_route.odb``, ``.def``
+finish                     ``final``       ``flow/finish.tcl``,                        ``flow/6_final.def``, ``.v``, ``.gds``
+                                           ``scripts/merge_gds.py``
+integration views          ``views``       ``flow/views.tcl``                          ``views/corsica_ldpc.lef``,
+                                                                                       ``views/corsica_ldpc_SS.lib`` (TT, FF)
+=========================  ==============  ==========================================  ==========================================
+
+``make`` alone stops after placement. ``flow/eco.tcl`` is a scripted timing ECO
+on the routed database, which would write ``7_eco.odb``. No ECO has been needed
+yet, so ``make`` does not run it and it has not been run.
 
 ``flow/setup.tcl`` is sourced by every layout stage. It reads the libraries of
-the slow corner, applies the seven-layer settings and reads the functional
-constraints. A stage is run again when the content of one of its inputs changes
-(the Makefile keeps a hash of each stage's inputs), so touching a file does not
-rebuild anything.
+the slow and fast corners, applies the seven-layer settings and reads the
+constraints of both modes. A stage is run again when the content of one of its
+inputs changes (the Makefile keeps a hash of each stage's inputs), so touching a
+file does not rebuild anything.
 
 Seven-layer stack
 -----------------
@@ -57,19 +65,21 @@ Floorplan
 ---------
 
 The core holds the synthesized cells and the 21 macros at 47% utilization and is
-1.25 times as tall as wide. With 7,530 um\ :sup:`2` of cells and 16,715 um\
-:sup:`2` of macros, the core is
+1.25 times as tall as wide. With the netlist of run 5, at which the RTL was
+frozen (6,298 um\ :sup:`2` of cells and 16,715 um\ :sup:`2` of macros), the
+core is
 
 .. math::
 
-   A = (7530 + 16715) / 0.47 = 51590\ \mathrm{um}^2, \quad
-   W = \sqrt{A / 1.25} = 203.1\ \mathrm{um}, \quad H = 1.25\,W = 254.1\ \mathrm{um}
+   A = (6298 + 16715) / 0.47 = 48964\ \mathrm{um}^2, \quad
+   W = \sqrt{A / 1.25} = 197.9\ \mathrm{um}, \quad H = 1.25\,W = 247.4\ \mathrm{um}
 
-after snapping the width to the site (0.054 um) and the height to the row
-(0.270 um). The die adds a margin of 2.16 um on every side, which is a whole
-number of rows and of M4 tracks (0.048 um), so that macros placed on the M4
-track grid have their pins on track. The script recomputes all of this from the
-netlist in every run.
+and 197.910 by 247.320 um after snapping the width to the site (0.054 um) and
+the height to the row (0.270 um), which gives a starting utilization of 47.02%
+(the outline at freeze in :doc:`../runs/runs`). The die adds a margin of
+2.16 um on every side, which is a whole number of rows and of M4 tracks
+(0.048 um), so that macros placed on the M4 track grid have their pins on
+track. The script recomputes all of this from the netlist in every run.
 
 Macros are found by their master and placed from their LEF sizes. Their signal
 pins lie on the west edge on M4 in R0, so only R0 and MY (pins east) are used.
@@ -83,7 +93,7 @@ fakeram_256x128     16.72 x 84.0            2      south end of the bank channel
 ==================  ======================  =====  =======================================
 
 Each macro keeps a halo of 2 um, in which no row is left. The banks of one
-column abut, so their halo is on the east and west sides only. Halos may overlap
+column stand 0.08 um apart, so their halo is on the east and west sides only. Halos may overlap
 each other, never another macro. The map macros stand 4 um apart, which leaves
 room for the pin vias of the macro to the west.
 
@@ -94,7 +104,14 @@ on either side:
 
    2 \times 2 + 2 \times 16.72 + 10 = 47.4\ \mathrm{um}
 
-The bank columns stand on the south edge and are 224 um tall. The region between
+The banks of a column are stacked 28.080 um apart, which is a whole number of
+M4 tracks (585) and leaves the wide-metal spacing of M4 (0.072 um) between the
+supply pins of neighbours. Every bank then has its pins on track. Before run 4
+the banks abutted at 28.0 um, and the router found no pin access on five of the
+eight banks of each column. At 28.032 um, the next whole number of tracks,
+neighbours broke the M4 spacing (:doc:`../runs/003-first-signoff`).
+
+The bank columns stand on the south edge and are 224.56 um tall. The region between
 the map macros' pin edge and the west bank column holds the sequencer and the
 in-flight table. It takes 65% of the width that the macros leave, and the strip
 east of the east bank column holds the output unit. The south-west corner below
@@ -128,7 +145,7 @@ Power grid
 Layer       Direction   Width (um)  Pitch (um)  Use
 ==========  ==========  ==========  ==========  ================================
 M1, M2      rails       0.018       0.54        follow the rows
-M5          vertical    0.12        5.4         joins rails, M6 and the macros
+M5          vertical    0.12        2.7         joins rails, M6 and the macros
 M6          horizontal  0.288       8.64        joins M5 and M7
 M7          vertical    0.544       12.96       block supply pins
 ==========  ==========  ==========  ==========  ================================
@@ -143,6 +160,11 @@ rule deck wants 45 nm.
 
 The macros' supply pins run across them on M4. The macros block M1 to M4 only,
 so the M5 straps pass over them, and vias from M4 to M5 join them to the grid.
+The M5 pairs stand 2.7 um apart, so that every LLR bank (8.36 um wide) meets at
+least three of them. At 5.4 um some banks met a single VSS strap, and the static
+drop on VSS reached 3.04% against the limit of 3%. At 2.7 um the worst rail
+drops 1.29% (runs 4 and 5, :doc:`../runs/003-first-signoff`).
+
 The stage stops when a supply pin of any cell is on no net, or on the wrong
 one, or when either supply net fails the grid's connectivity check.
 
@@ -177,34 +199,196 @@ Placement
 Placement runs a timing-driven global placement at a target density of 0.6,
 stitches the chains, places again from there, buffers the ports, repairs slew,
 capacitance and fanout, and legalizes. The stage stops on an unconstrained
-endpoint and writes the slack at the slow corner, before the clock tree, to
-``build/flow/4_place.rpt``.
+endpoint or a loose supply pin. It writes the cell count, area, flavour shares,
+utilization and the slack of both modes at both corners, with ideal clocks, to
+``build/flow/4_place.rpt``, and the placed netlist without taps to
+``4_place.v``, which the equivalence check and the scan shift simulation read.
+
+Clock tree
+----------
+
+``flow/clock.tcl`` builds one tree for each clock from its port, with BUFx4,
+BUFx8 and BUFx12 (RVT) and a BUFx12 at the root. The RTL's clock gates stay in
+the trees. The builder gets a skew bound of 40 ps, which keeps it from spending
+skew on timing, and a slew aim of 60 ps, which is sign-off's limit for a clock
+pin at the typical corner. Clock wires are estimated on M5 until they are
+routed.
+
+The 37 SRAM clock pins (one on each map and message macro, and a read and a
+write clock on each LLR bank) stay ordinary leaves of the ``core_clk`` tree. In
+the layout of run 5 they arrive at 333 to 370 ps at SS, inside the 333 to 384 ps
+spread of all ``core_clk`` sinks, so they were not balanced by hand.
+
+Once the trees stand, the constraints are read again with propagated clocks
+(see below), and timing is repaired in both modes (func and shift) at the slow
+and fast corners. Routing repeats the repair on its global routes.
+
+=================  ===============================  ============  ===========
+Stage              Slew, capacitance, fanout        Setup margin  Hold margin
+=================  ===============================  ============  ===========
+clock tree         before setup repair, and again   20 ps         15 ps
+                   after hold repair with 10%
+routing            before setup repair and after    10 ps         5 ps
+                   hold repair, both with 10%
+=================  ===============================  ============  ===========
+
+Slew and capacitance are repaired again after hold repair because a hold buffer
+can be too weak for the wire it drives. In run 4 one such buffer missed the
+slew limit (0.349 ns against 0.32 ns). Hold repair adds about 5,800 buffers at
+the clock stage, most of them on the scan paths, and about 1,080 more on the
+global routes (run 5, :doc:`../runs/003-first-signoff`). The stage then
+legalizes, checks supplies and endpoints, and writes ``5_clock.rpt`` and the
+latency and skew of both clocks to ``5_clock_latency.rpt``.
+
+Routing
+-------
+
+``flow/route.tcl`` routes signals on M2 to M7 and clock nets on M4 to M7. Global
+routing writes its congestion to ``6_route_congestion.rpt``. In run 5 one gcell
+edge on M6 stayed one track over, and detailed routing ended without a
+violation.
+
+Fill goes in after the repair on the global routes and before detailed routing,
+so that the router sees every cell. The fill cells are DECAPx10, DECAPx4,
+DECAPx2, DECAPx1, FILLER and FILLERxp5 in all three flavours, because a gap is
+filled in the flavour of the cells beside it. In run 4 fill first stopped for
+want of LVT fillers.
+
+Detailed routing writes its violations to ``6_route_drc.rpt``. Antennas and
+supplies are checked, and the database and DEF are saved before extraction. The
+stage then extracts parasitics with the kit's rules and writes the slack of both
+modes at both corners, the router's violation count and the wire length of each
+layer to ``6_route.rpt``.
+
+Finish
+------
+
+``flow/finish.tcl`` writes the final DEF (``6_final.def``) and the netlist
+without taps, fill and decap (``6_final.v``) from the routed database.
+``scripts/merge_gds.py`` then builds ``6_final.gds`` in KLayout. It reads the
+DEF with the seven-layer technology that the stack reduction wrote, and takes
+the layout of every standard cell from the kit's GDS of its flavour. The three
+SRAM masters have no GDS in the kit and stay empty abstracts. Any other cell
+without a layout, or a second top cell, stops the merge. Pins are written on
+datatype 251 of their metal (the M4 pins on 40/251, for example), which is the
+kit's pin datatype and the one that sign-off reads.
+
+Integration views
+-----------------
+
+``make views`` writes the block's abstract LEF and a timing model for each of
+SS, TT and FF into ``build/views/``. Each corner runs in a session of its own on
+the routed database, with that corner's libraries and sign-off's extracted
+parasitics, so it needs a full sign-off run first. The functional constraints
+are read with ``timing_view`` set, which leaves out the input drivers, because
+the model would otherwise count the driver of the clock port into every arc.
 
 Constraints in the flow
 -----------------------
 
-The flow reads ``constraints/corsica_ldpc.func.sdc``. It sets
-``scan_enable_free`` first, which leaves ``scan_en`` without its case analysis
-and gives ``scan_en`` and ``scan_in`` input delays. The shift paths then get
-hold repair and ``scan_en`` gets its buffer tree. Before the clock tree
-``clock_tree_built`` is unset and the port budgets count from the clock pins.
-The clock stage sets it and reads the file again, so that the budgets count
-from the mean arrival at the registers.
+Every layout stage times both modes, as sign-off does. The functional mode
+comes from ``constraints/corsica_ldpc.func.sdc`` and is timed at the slow and
+fast corners. The shift mode comes from ``constraints/corsica_ldpc.shift.sdc``
+and has two scenes of its own (``shift_slow``, ``shift_fast``), so that hold
+from the scan inputs and along the chains is repaired too. Run 4 had timed the
+functional mode only, and missed hold in shift by 76 ps from ``scan_in[6]``.
+
+For the functional mode the flow sets ``scan_enable_free``, which leaves
+``scan_en`` without its case analysis and gives ``scan_en`` and ``scan_in``
+input delays, so that ``scan_en`` gets its buffer tree from the electrical
+repair. Before the clock tree ``clock_tree_built`` is unset and the port
+budgets count from the clock pins. The clock stage sets it and reads both files
+again, so that clocks are propagated and the budgets count from the mean
+arrival at the registers. Routing and finish set it before they open their
+database.
 
 Every stage stops when a constraint names an object that does not exist.
 
 Checks
 ------
 
+Sign-off does not measure every target of the plan, so the project holds the
+rest with checks of its own. They read the files of the last build.
+
+==========================  ======================  ==========================================  ==============================
+Command                     Reads                   Holds                                       Run 5
+==========================  ======================  ==========================================  ==============================
+``make check-floorplan``    ``4_place.def``,        starting utilization 47% and aspect 1.25,   pass
+                            floorplan report        21 macros in R0 or MY with their pins
+                                                    towards the sequencer, halos clear and in
+                                                    the core, port sides, routing layers up to
+                                                    M7, straps within 25% of M6 and M7, 12
+                                                    chains, each in one clock domain
+``make check-layout``       ``6_final.def``,        nothing above M7 in the DEF and the GDS,    SLVT 1.7%, utilization 51.2%
+                            ``6_final.gds``         SLVT at most 28% of cells, placed
+                                                    utilization at most 60%
+``make check-clocks``       ``6_final.def`` at SS,  for each clock, skew at most 10% and        SS: ``core_clk`` 333 to 384 ps,
+                            TT and FF               latest arrival at most 50% of the period    skew 50.9 ps; ``det_clk`` 230
+                                                                                                to 235 ps, skew 4.5 ps
+``make scan-shift``         ``4_place.v``           a pattern shifts through each of the 12     pass, 10,421 flops
+                                                    chains
+``make reset-x``            RTL                     no control output unknown after reset, in   pass
+                                                    four states
+``make idle-power``         sign-off's power over   idle standard-cell power at most 15% of     1.36 against 14.55 mW, 9.4%
+                            two workload windows    full load
+==========================  ======================  ==========================================  ==============================
+
+Note that the 60% placed utilization of ``check-layout`` is the flow's own
+budget, not a target of the specification, and so are the skew and insertion
+budgets of ``check-clocks``. The utilization counts cells, taps and macros over
+the core. The clock check measures the rising edge at every register and SRAM
+clock pin, clock gates aside, on extracted wires. It also reports how far the
+port registers lie from the mean arrival, which sign-off holds to 30 ps (run 5
+at SS: 10.0 ps on ``core_clk``, 2.6 ps on ``det_clk``). The scan shift
+simulation runs the placed netlist with the kit's cell models. The idle check
+runs sign-off's power check again over the workload's idle window
+(``idle_start_ns`` to ``idle_end_ns``) and compares it with the full-load window
+of the last full sign-off run in ``build/signoff/full``. Standard-cell power is
+the total less the macros' share. Figures of run 5 are from
+:doc:`../runs/003-first-signoff`.
+
+Each check has a ``-bad`` target (``make check-floorplan-bad`` and so on), which
+runs it on a bad case and passes only when the check refuses that case:
+
+==========================  ======================================================
+Target                      Bad case
+==========================  ======================================================
+``check-floorplan-bad``     ``tests/cases/floorplan_bad/``: wrong utilization,
+                            turned and misplaced macros, M8, mixed chains
+``check-layout-bad``        ``tests/cases/layout_bad/``: M8 in DEF and GDS, 75%
+                            SLVT, an overfull core
+``check-clocks-bad``        ``tests/cases/clock_bad/``: a tree with 303 ps skew
+``scan-shift-bad``          ``tests/cases/scan_chain_break.txt``: chain 4 skips a
+                            flop, and the simulation must name chain 4 alone
+``reset-x-bad``             ``tests/cases/reset_x_bad.patch``: the register
+                            behind ``status_converged`` loses its reset
+``idle-power-bad``          ``tests/cases/idle_power_bad/``: an idle window at
+                            31% of full load
+==========================  ======================================================
+
+``make checks`` runs all twelve.
+
+Continuous integration
+----------------------
+
 ==============================  ===============================================
 Command                         What it holds
 ==============================  ===============================================
-``make ci-flow``                synthesis through placement, then both checks below
-``make check-floorplan``        utilization, halos, pin sides, macro count and
-                                orientation, 12 scan chains, layers up to M7,
-                                strap share on M6 and M7
-``make check-floorplan-bad``    the same check refuses the bad floorplan in
-                                ``tests/cases/floorplan_bad/``
+``make ci``                     the model's tests, sign-off's function checks,
+                                ``ci-flow``, ``equivalence`` and ``early``
+``make ci-flow``                synthesis through placement, then
+                                ``check-floorplan`` and ``check-floorplan-bad``
 ``make equivalence``            placed netlist equal to the RTL, scan held off
 ``make early``                  sign-off's early checks on the placed DEF
 ==============================  ===============================================
+
+Sign-off
+--------
+
+``make signoff`` builds every stage that is out of date up to the merged GDS
+(from a clean checkout, all of them), runs the sign-off command on
+``signoff/corsica_ldpc.toml`` with ``--record`` into ``build/signoff/full``,
+then ``make checks`` and ``make views``. It goes on after a failure, so that
+every check gives its figure, and fails if any of them failed. The power check
+of the sign-off run uses the workload's full-load window (``load_start_ns`` to
+``load_end_ns``), which the idle check compares against.

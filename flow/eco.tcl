@@ -12,7 +12,14 @@ repair_timing -hold
 detailed_placement
 global_route -end_incremental
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7
-filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R}
+# Fill of all three flavours, as in routing
+set fill_cells {}
+foreach flavour {R L SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavour
+  }
+}
+filler_placement $fill_cells
 global_connect
 
 save_stage 7_eco

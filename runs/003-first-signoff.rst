@@ -73,7 +73,7 @@ check                                      figure                              l
 =========================================  ==================================  ======
 idle against full-load cell power          1.36 mW against 14.55 mW, 9.4%      15%
 SLVT share                                 1.7% of cells                       28%
-M6 and M7 strap share                      11.0% and 11.3% of tracks           25%
+M6 and M7 strap share                      10.9% and 11.6% of tracks           25%
 core_clk insertion and skew, SS            333 to 384 ps, 50.9 ps              none
 det_clk insertion and skew, SS             230 to 235 ps, 4.5 ps               none
 port registers from the mean, SS           within 10.0 ps (core), 2.6 (det)    30 ps
