@@ -78,3 +78,14 @@ changes need a reason from a report, a review or a failing test.
      - 54,095
      - 8,174
      - :doc:`003-first-signoff`
+   * - 6
+     - ``8bcca89``, clean checkout
+     - ``make signoff``
+     - +72.8
+     - 0
+     - +9.4
+     - 1
+     - 0
+     - 54,095
+     - 8,174
+     - :doc:`004-make-signoff`
