@@ -34,11 +34,7 @@ set_timing_derate -early 0.90 -cell_delay $macro_cells
 set_timing_derate -late 1.10 -cell_delay $macro_cells
 
 # Drivers and loads
-# The block's timing views leave the drivers out, since the model would count the
-# driver of the clock port into every arc.
-if {![info exists ::timing_view] || !$::timing_view} {
-  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
-}
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 # Input stream, det_clk

@@ -21,9 +21,17 @@ foreach macro $macro_masters {
   read_liberty $lib_dir/$macro.lib
 }
 
+# The views are timed without the input drivers, since the model would count
+# the driver of the clock port into every arc.
+set sdc_in [open constraints/corsica_ldpc.func.sdc]
+set sdc_out [open $view_dir/views_$corner.sdc w]
+foreach line [split [read $sdc_in] \n] {
+  if {![string match set_driving_cell* $line]} { puts $sdc_out $line }
+}
+close $sdc_in
+close $sdc_out
 set ::clock_tree_built 1
-set ::timing_view 1
-read_sdc constraints/corsica_ldpc.func.sdc
+read_sdc $view_dir/views_$corner.sdc
 read_spef build/signoff/full/parasitics/$corner.spef
 
 write_timing_model -library_name corsica_ldpc_$corner $view_dir/corsica_ldpc_$corner.lib

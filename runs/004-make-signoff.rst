@@ -23,6 +23,17 @@ Sign-off's verdict lines:
 not exist yet. The target now passes ``--record``, and a second whole run on the same layout wrote
 ``runs/signoff.csv``. ``mutants`` stays open as ``signoff/pending`` says.
 
+That second run failed ``exceptions``, because the functional SDC had been edited in between: the driving cell was
+put inside a conditional so that the timing views could leave it out, and sign-off then read five exceptions
+without their comments and ten as matching no path::
+
+    FAIL  exceptions   1 of 3 items passed
+          fail reasons: 5 of 16 exceptions have no reason ... set_max_delay at constraints/corsica_ldpc.func.sdc:63 ...
+
+The SDC was restored to its state at ``8bcca89``, and the views script now reads a copy without the driving-cell
+line instead. ``--only sdc,constrained,exceptions --record`` then passed all three checks and left the recorded
+figures unchanged (16 exceptions over both modes, 485 excepted endpoints).
+
 The project's own checks, each followed by its bad case, which each refused:
 
 ::
