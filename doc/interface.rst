@@ -111,15 +111,19 @@ columns              0            code packet
 rows                 0            code packet
 map words            0            code packet
 iteration limit      10           code packet
-tables valid         0            set by a map packet that passes every check, cleared by a code
-                                  packet, by a failed map packet and by a repeated column
+tables valid         0            cleared by the header of every code or map packet and by a repeated
+                                  column, set only at the last word of a map packet that passes
+                                  every check
 ===================  ===========  ==================================================================
 
 Table checks
 ~~~~~~~~~~~~
 
-A map packet passes when the map words arrive and none of the checks below fails. A failure clears tables
-valid and records its error code. The rest of the packet is still read and dropped up to its ``tlast``.
+A map packet passes when the map words arrive and none of the checks below fails. Its words are written to the
+map memory as they arrive, so tables valid is cleared at its header and set again only after its last word has
+passed every check. A map packet that fails, or that a reset cuts off, therefore leaves tables valid at 0 and the
+code must be loaded again, even though the map memory may hold words of both the old and the new table. A failure
+records its error code, and the rest of the packet is still read and dropped up to its ``tlast``.
 
 ====  ================  ================================================================================
 code  name              cause
@@ -160,9 +164,13 @@ Each check fires on the first beat at which it is certain:
 Other packet errors behave as follows. A code packet with a field out of range changes no code register, clears
 tables valid and records error 1. A code packet with extra beats takes effect at its header and records 13 at the
 first extra beat, which is dropped with the rest. A packet of unknown type records 13 and changes nothing else.
-An LLR packet of the wrong length records 13 at its first extra beat or at an early ``tlast``, and produces no
-codeword. A codeword's ``status_error`` takes the errors recorded up to and including its own LLR packet and its
+An LLR packet of the wrong length records 13 at its first extra beat or at an early ``tlast``, and is not decoded.
+A codeword's ``status_error`` takes the errors recorded up to and including its own LLR packet and its
 decoding, never one from a later packet.
+
+Every LLR packet that reaches its ``tlast`` gives exactly one result on ``m_axis`` with one status word, in the
+order the packets arrived, whether it was decoded or not (see `Results that are not decoded`_). Only an LLR
+packet that a reset cuts off gives none.
 
 Decoding
 --------
@@ -234,12 +242,28 @@ status output          value
                        write, saturating at 1,048,575, 0 when the codeword was not decoded
 =====================  ==========================================================================
 
-An LLR packet that arrives with tables valid low is still written to the LLR memory and read out as its
-channel hard decisions, with ``status_iterations`` = 0 and ``status_error`` = 12 (unless an earlier error is
-waiting to be reported). A repeated column stops decoding when the second occurrence reaches issue. The rows
-before the repeating row are written back, and nothing of the repeating row is. That codeword is read out as its
-posterior LLRs then stand, with ``status_converged`` = 0, ``status_iterations`` counting the iteration in progress and
-``status_error`` = 10 (again unless an earlier error is waiting).
+Results that are not decoded
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A sector controller can count on one result for every LLR packet that ends with ``tlast``. Where the packet
+cannot be decoded, or its decoding is abandoned, the result still comes, in its turn, as follows.
+
+==============================  ==================================================================================
+LLR packet                      result
+==============================  ==================================================================================
+tables valid low (error 12)     written to the LLR memory and read out as its channel hard decisions in
+                                max(1, ceil(n / 64)) beats, ``status_iterations`` = 0, ``status_cycles`` = 0. After
+                                a core reset n is 0, so this is a single beat of zeros.
+wrong length (error 13)         one beat of zeros with ``m_axis_tlast``, ``status_converged`` = 0,
+                                ``status_iterations`` = 0 and ``status_cycles`` = 0, given once the packet's
+                                ``tlast`` has been taken. The LLR memory may hold some of its beats.
+repeated column (error 10)      decoding stops when the second occurrence reaches issue. The rows before the
+                                repeating row are written back, and nothing of the repeating row is. The codeword
+                                is read out as its posterior LLRs then stand, with ``status_converged`` = 0 and
+                                ``status_iterations`` counting the iteration in progress.
+==============================  ==================================================================================
+
+In each case ``status_error`` carries an earlier error instead, when one is waiting to be reported.
 
 Requests that meet
 ------------------
@@ -263,15 +287,25 @@ a repeated column within one row            error 10, as above
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a synchronizer in its own domain. The input FIFO is
-reset by either reset, and ``s_axis_tready`` is low from the moment either reset is asserted until both sides of
-the FIFO have left reset, which takes at most ten ``det_clk`` cycles after the later release. No beat is
-accepted, and no beat is passed on, while either side is in reset.
+Each reset is asserted asynchronously and released through a synchronizer in its own domain. It reaches the
+other domain only through a two-flop synchronizer of that domain, so every signal of a running domain, the
+handshake outputs included, changes only at its own clock's rising edge. The input FIFO is reset by either reset:
+
+- ``det_rst_n`` takes ``s_axis_tready`` low from its assertion. The loader sees the reset at a ``core_clk`` edge,
+  two to three cycles later.
+- ``core_rst_n`` reaches the ``det_clk`` side two to three ``det_clk`` edges after its assertion, and
+  ``s_axis_tready`` falls at that edge. Every beat accepted before then was accepted on both sides of the
+  handshake. Those that had not yet passed to the core are lost with the reset, as the core's own state is.
+
+``s_axis_tready`` stays low until both sides of the FIFO have left reset, which takes at most ten ``det_clk``
+cycles after the later release. No beat is accepted, and no beat is passed on, while either side is in reset.
 
 ``core_rst_n`` alone
     clears the code registers (to the values above), the decode state and the output stream. ``m_axis_tvalid``,
     ``status_valid`` and every status output are 0 from assertion. The input FIFO is emptied. If a packet was
-    being received, the rest of it is accepted after the release and dropped up to its ``tlast``. The memories
+    being received when the ``det_clk`` side stopped, the rest of it is accepted after the release and dropped up
+    to its ``tlast``. A packet whose last beat was accepted before that edge is complete, and the next packet is
+    taken whole. The memories
     keep their contents, but tables valid is 0 and the columns register is 0, so the code must be loaded again.
     An error waiting to be reported is cleared.
 

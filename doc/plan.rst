@@ -147,10 +147,31 @@ can pass a word reading a column that row wrote (edge 10), 11 cycles. Two of the
 closure. Bank read, lane select and read crossbar form one stage because every bank lies within about 120 µm of
 the check-node unit.
 
-Write-back takes one word per cycle in issue order. A short row that follows a long one would otherwise have to
-wait behind it, so the sequencer holds a row's last word until the previous row's write-back will have finished
-by the time this row reaches W1. Rows of equal length lose nothing, and each step down in row length costs that
-many idle cycles. The new messages of finished rows wait in a two-entry queue until their write-back starts. RTL
+Write-back takes one word per cycle in issue order. A word that ends one row and starts the next (a shared word)
+is issued once and written back once, as the first word of the next row's write-back. Its lanes of the ending row
+take the ending row's message, which the variable-node unit keeps for that one word, and its other lanes take the
+new row's message. The ending row's own write-back is one word shorter, so write-back needs exactly one cycle for
+each issued word and keeps pace with issue. Were a shared word written back in two parts, one with each row, a
+full-size code whose rows do not fill whole words would need up to 2,559 write-back cycles for 2,048 issued words.
+
+A short row that follows a long one would otherwise have to wait behind it, so the sequencer holds a row's last
+word until the previous row's write-back will have finished by the time this row reaches W1. Rows of equal length
+lose nothing, and each step down in row length costs that many idle cycles. The firmware therefore orders the rows
+by ascending length, which leaves one step down per iteration. The new messages of finished rows wait in a
+two-entry queue until their write-back starts.
+
+The ending row's lanes of a shared word stay in flight until the next row is written back, about that row's length
+longer than the rest of the ending row. The firmware keeps rows that share a column at least 12 map words apart, so
+that no read waits on such a lane.
+
+The LLR banks are two-port register files whose read data is undefined when a read and a write of the same
+address meet at one edge, even in different lanes. Two columns that share a bank and column[11:6] but not the
+lane (columns 0 and 16 in bank 0) pass the in-flight compare, which looks at column[11:4]. The compare therefore
+also checks the head against the word that loads the bank write registers at the same edge, and holds the head
+for one cycle when any bank would be read at the address (column[11:6]) that it writes at the next edge. The
+read-out and the LLR load never meet this way, because a load writes a bank address only after the read-out has
+read it and two cycles later at the earliest. The project's model of the macro returns unknown data for such a
+read, and the bank wrapper asserts in every simulation that none occurs. RTL
 assertions check in every simulation that each row's first write comes at most 13 cycles after its last map word.
 
 The bench measures the row latency at the ports. It decodes a one-row code of W = 3 full map words (24 edges) for
@@ -199,9 +220,16 @@ three iterations per codeword          49,152 / (350 + 6,186) = 7.5 edges per cy
 =====================================  ========================================================
 
 Every codeword needs at least one iteration, so the worst case is 6.8 edges per cycle, 4% above the required 6.5.
-Any stall costs directly. The bench's full-size code has two ones of each row in every bank, four ones per column,
-and no column shared by rows less than four apart, so each map word holds eight lanes in eight banks and a row's
-columns are written back before any later row reads them.
+Any stall costs directly. The bench's regular full-size code has two ones of each row in every bank, four ones per
+column, and no column shared by rows less than four apart, so each map word holds eight lanes in eight banks and a
+row's columns are written back before any later row reads them.
+
+The rate holds for any full-size code that the firmware packs by its rules: every word in eight banks, rows by
+ascending length, and rows that share a column at least 12 words apart. Irregular codes then differ from the regular
+one only by their shared words, which cost nothing, and by the one step down in row length at the end of each
+iteration. The workload run therefore measures an irregular full-size code as well as the regular one, and the rate
+reported is the lower of the two. Rows in another order are decoded just the same, but each step down in length
+costs issue cycles, and a code whose rows alternate between 17 and 47 ones would lose about a quarter of its rate.
 
 Clock gating and idle power
 ---------------------------
