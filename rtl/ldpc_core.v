@@ -168,6 +168,9 @@ module ldpc_core #(
   wire [15:0]  bank_read_enable;
   wire [127:0] bank_read_address;
   wire [127:0] release_address;
+  wire [15:0]  bank_write_enable;
+  wire [127:0] bank_write_address;
+  wire [159:0] bank_write_data;
 
   ldpc_hazard #(
     .ROWS_IN_FLIGHT (ROWS_IN_FLIGHT)
@@ -197,6 +200,7 @@ module ldpc_core #(
     .release_valid     (w1_valid),
     .release_slot      (w1_slot),
     .release_final     (w1_release_final),
+    .release_banks     (bank_write_enable),
     .release_address   (release_address)
   );
 
@@ -265,9 +269,6 @@ module ldpc_core #(
 
   // banks
   wire [159:0] bank_lambda;
-  wire [15:0]  bank_write_enable;
-  wire [127:0] bank_write_address;
-  wire [159:0] bank_write_data;
 
   // Read-out bit i is column 64 * address + i, which lies in bank i[3:0] at lane i[5:4].
   wire [63:0] readout_signs;

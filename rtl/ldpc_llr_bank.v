@@ -101,4 +101,12 @@ module ldpc_llr_bank (
 
   assign readout_signs = {macro_data[57], macro_data[41], macro_data[25], macro_data[9]};
 
+  // The macro's read data is undefined when a read meets a write of the same address at one edge.
+  always @(posedge clk) begin
+    if (!rst) begin
+      assert (!((read_enable || readout_enable) && write_pending && macro_read_address == write_row))
+        else $error("LLR bank read and write of one address at the same edge");
+    end
+  end
+
 endmodule
