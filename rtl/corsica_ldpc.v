@@ -60,10 +60,9 @@ module corsica_ldpc #(
 
   ldpc_in_fifo u_in_fifo (
     .det_clk       (det_clk),
-    .det_rst_n     (det_rst_n),
     .det_rst       (det_rst),
     .core_clk      (core_clk),
-    .core_rst_n    (core_rst_n),
+    .core_rst      (core_rst),
     .scan_en       (scan_en),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tvalid (s_axis_tvalid),
@@ -107,6 +106,7 @@ module corsica_ldpc #(
   wire [5:0]   readout_iterations;
   wire [3:0]   readout_error;
   wire [19:0]  readout_cycles;
+  wire         readout_blank;
   wire         readout_busy;
   wire [6:0]   readout_progress;
 
@@ -156,6 +156,7 @@ module corsica_ldpc #(
     .readout_iterations     (readout_iterations),
     .readout_error          (readout_error),
     .readout_cycles         (readout_cycles),
+    .readout_blank          (readout_blank),
     .readout_busy           (readout_busy),
     .readout_progress       (readout_progress)
   );
@@ -208,6 +209,7 @@ module corsica_ldpc #(
     .readout_iterations   (readout_iterations),
     .readout_error        (readout_error),
     .readout_cycles       (readout_cycles),
+    .readout_blank        (readout_blank),
     .code_columns         (code_columns),
     .readout_busy         (readout_busy),
     .readout_progress     (readout_progress),

@@ -1,14 +1,14 @@
 // Input FIFO from det_clk to core_clk, eight entries of 128 data bits and tlast, with Gray-coded pointers.
-// Either raw reset resets both halves at once. Each half has its own reset synchronizer and stays in reset
-// until it has seen, through a synchronizer, that the other half's synchronizer has released, so neither
-// side ever works against a stale pointer. A framing flag on the detector side, cleared only by the
-// detector reset, drops the rest of a packet that a core reset cut into, up to its tlast.
+// Each half is reset by its own domain's reset and sees the other domain's reset only through a two-flop
+// synchronizer. The core half leads a four-phase handshake: whenever it enters reset it requests a clear, the
+// detector half clears its pointers and acknowledges, the core half leaves reset, and the detector half accepts
+// beats again once the request has fallen. A packet still open on the detector side at the clear is dropped up
+// to its tlast.
 module ldpc_in_fifo (
   input  wire         det_clk,
-  input  wire         det_rst_n,
   input  wire         det_rst,
   input  wire         core_clk,
-  input  wire         core_rst_n,
+  input  wire         core_rst,
   input  wire         scan_en,
 
   input  wire [127:0] s_axis_tdata,
@@ -25,47 +25,75 @@ module ldpc_in_fifo (
 
   localparam DEPTH = 8;
 
-  // Reset of both halves
-  wire either_reset_n = det_rst_n & core_rst_n;
-  wire write_first_rst;
-  wire read_first_rst;
-  wire write_peer_released;
-  wire read_peer_released;
-  wire write_rst;
-  wire read_rst;
+  // Reset crossings, two-flop synchronizers fed from flops of the other domain
+  reg  clear_request;
+  wire core_running;
+  wire request_seen;
+  wire det_running;
+  wire done_seen;
 
-  ldpc_reset_sync u_write_reset (
-    .clk     (det_clk),
-    .reset_n (either_reset_n),
-    .rst     (write_first_rst)
-  );
-
-  ldpc_reset_sync u_read_reset (
-    .clk     (core_clk),
-    .reset_n (either_reset_n),
-    .rst     (read_first_rst)
-  );
-
-  // The release flags are cleared by their own half's reset, which lasts at least two edges, so a flag
-  // left high from before the reset is never seen.
-  // The write side waits for the read side's full release, so s_axis_tready never rises while the read side
-  // is still in reset.
-  ldpc_sync #(.WIDTH(1)) u_write_peer_sync (
+  ldpc_sync #(.WIDTH(1)) u_core_reset_sync (
     .clk      (det_clk),
-    .rst      (write_first_rst),
-    .data_in  (~read_rst),
-    .data_out (write_peer_released)
+    .rst      (1'b0),
+    .data_in  (~core_rst),
+    .data_out (core_running)
   );
 
-  ldpc_sync #(.WIDTH(1)) u_read_peer_sync (
+  // Held in the detector reset so that, once released, the detector half sees the request as it stands then
+  // and never acknowledges one that the core half dropped during the reset.
+  ldpc_sync #(.WIDTH(1)) u_clear_request_sync (
+    .clk      (det_clk),
+    .rst      (det_rst),
+    .data_in  (clear_request),
+    .data_out (request_seen)
+  );
+
+  ldpc_sync #(.WIDTH(1)) u_det_reset_sync (
     .clk      (core_clk),
-    .rst      (read_first_rst),
-    .data_in  (~write_first_rst),
-    .data_out (read_peer_released)
+    .rst      (1'b0),
+    .data_in  (~det_rst),
+    .data_out (det_running)
   );
 
-  assign write_rst = write_first_rst | ~write_peer_released;
-  assign read_rst = read_first_rst | ~read_peer_released;
+  // The acknowledge is the detector half's own copy of the request. The pointers clear one det_clk edge after
+  // it rises, and the core half samples them no sooner than three core_clk edges after it.
+  ldpc_sync #(.WIDTH(1)) u_clear_done_sync (
+    .clk      (core_clk),
+    .rst      (1'b0),
+    .data_in  (request_seen),
+    .data_out (done_seen)
+  );
+
+  // Core half: clear request
+  // A request is raised only while the acknowledge is low, so the detector half always sees the request of the
+  // previous reset fall first. A reset that comes before that waits as pending, in reset. Neither register is
+  // forced by the core reset, which would break that rule. In reset they follow it, and they are known once the
+  // acknowledge is, because the detector reset holds it low.
+  wire read_stop = core_rst | ~det_running;
+  reg  request_pending;
+  wire request_next = ((read_stop | request_pending) & ~done_seen) | (clear_request & (read_stop | ~done_seen));
+
+  always @(posedge core_clk) begin
+    clear_request <= request_next;
+    request_pending <= (read_stop | request_pending) & ~request_next;
+  end
+
+  wire read_rst = read_stop | clear_request | request_pending;
+
+  // Detector half: clear
+  // The pointers are cleared only while the core half requests it, because the core half is then in reset.
+  // After a detector reset the half stays closed until it has seen such a request.
+  reg  write_waiting;
+  wire write_clear = request_seen;
+  wire write_open = ~det_rst & core_running & ~write_clear & ~write_waiting;
+
+  always @(posedge det_clk) begin
+    if (det_rst) begin
+      write_waiting <= 1'b1;
+    end else if (request_seen) begin
+      write_waiting <= 1'b0;
+    end
+  end
 
   // Pointers
   reg  [3:0] write_binary;
@@ -82,12 +110,12 @@ module ldpc_in_fifo (
 
   ldpc_sync #(.WIDTH(4)) u_read_pointer_sync (
     .clk      (det_clk),
-    .rst      (write_rst),
+    .rst      (write_clear),
     .data_in  (read_gray),
     .data_out (read_gray_synced)
   );
 
-  assign s_axis_tready = ~write_rst & (dropping | ~full);
+  assign s_axis_tready = write_open & (dropping | ~full);
 
   wire       accept = s_axis_tvalid & s_axis_tready;
   wire       push = accept & ~dropping;
@@ -96,7 +124,7 @@ module ldpc_in_fifo (
   wire [3:0] full_pattern = {~read_gray_synced[3:2], read_gray_synced[1:0]};
 
   always @(posedge det_clk) begin
-    if (write_rst) begin
+    if (write_clear) begin
       write_binary <= 4'd0;
       write_gray <= 4'd0;
       full <= 1'b0;
@@ -108,6 +136,8 @@ module ldpc_in_fifo (
   end
 
   // Packet framing
+  // A core reset pauses the side before the clear arrives, so a packet open at the clear was open when the
+  // side stopped.
   always @(posedge det_clk) begin
     if (det_rst) begin
       packet_open <= 1'b0;
@@ -116,7 +146,7 @@ module ldpc_in_fifo (
       if (accept) begin
         packet_open <= ~s_axis_tlast;
       end
-      if (write_rst && packet_open) begin
+      if (write_clear && packet_open) begin
         dropping <= 1'b1;
       end else if (accept && s_axis_tlast) begin
         dropping <= 1'b0;
@@ -125,6 +155,8 @@ module ldpc_in_fifo (
   end
 
   // Storage, one gated clock per entry
+  // The entries have no reset, and the gates leave the detector reset out of their enables: the core half
+  // still reads the entries for up to three cycles after a detector reset, until it sees the reset.
   wire [128:0] entry [0:DEPTH-1];
 
   genvar index;
@@ -136,7 +168,7 @@ module ldpc_in_fifo (
 
       ldpc_clock_gate u_entry_clock_gate (
         .clk         (det_clk),
-        .enable      (entry_write | det_rst),
+        .enable      (entry_write),
         .test_enable (scan_en),
         .gated_clk   (entry_clk)
       );
@@ -186,7 +218,7 @@ module ldpc_in_fifo (
 
   // Checks
   always @(posedge det_clk) begin
-    if (!write_rst) begin
+    if (write_open) begin
       assert (!(push && full));
     end
   end

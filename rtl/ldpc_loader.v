@@ -2,7 +2,8 @@
 // Map words are written as they arrive and checked in a three-stage pipeline (checks within the word, running
 // row checks, lowest error code), which sets the tables valid at the packet's last word. LLR beats are written
 // behind the read-out of the previous codeword, and the codeword is then decoded, or read out as its channel
-// hard decisions when the tables are not valid. The loader keeps the first error since the last status word.
+// hard decisions when the tables are not valid. An LLR packet of the wrong length still takes its turn and is read
+// out as one beat of zeros. The loader keeps the first error since the last status word.
 module ldpc_loader #(
   parameter ROWS_IN_FLIGHT = 3
 ) (
@@ -44,6 +45,7 @@ module ldpc_loader #(
   output reg  [5:0]   readout_iterations,
   output reg  [3:0]   readout_error,
   output reg  [19:0]  readout_cycles,
+  output reg          readout_blank,
   input  wire         readout_busy,
   input  wire [6:0]   readout_progress
 );
@@ -78,6 +80,7 @@ module ldpc_loader #(
   reg  [3:0]   error_code;
   reg          map_failed;
   reg          llr_decode;
+  reg          llr_blank;
   reg          interlock_ok;
   reg          header_cut;
 
@@ -114,7 +117,7 @@ module ldpc_loader #(
   wire header_go = (state == S_HEADER) && !header_waits;
   wire code_update = header_go && is_code && code_legal;
   wire map_open = header_go && is_map;
-  wire llr_open = header_go && is_llr;
+  wire llr_header_short = beat_last && (code_llr_beats != 9'd0);
 
   // Packet counters are cleared between packets, from the state alone to keep the wide load shallow.
   wire packet_idle = (state == S_IDLE) || (state == S_HEADER);
@@ -500,7 +503,7 @@ module ldpc_loader #(
         S_HEADER: begin
           if (!header_waits) begin
             if (beat_last) begin
-              state <= (is_llr && (code_llr_beats == 9'd0)) ? S_LOADED : S_IDLE;
+              state <= is_llr ? S_LOADED : S_IDLE;
             end else if (header_cut || fifo_flush) begin
               state <= S_FLUSH;
             end else if (is_code) begin
@@ -531,9 +534,9 @@ module ldpc_loader #(
             state <= S_FLUSH;
           end else if (llr_take) begin
             if (llr_excess) begin
-              state <= fifo_last ? S_IDLE : S_DROP;
+              state <= fifo_last ? S_LOADED : S_DROP;
             end else if (fifo_last) begin
-              state <= llr_complete ? S_LOADED : S_IDLE;
+              state <= S_LOADED;
             end
           end
         end
@@ -548,7 +551,7 @@ module ldpc_loader #(
           if (fifo_flush) begin
             state <= S_FLUSH;
           end else if (fifo_pop && fifo_last) begin
-            state <= S_IDLE;
+            state <= llr_blank ? S_LOADED : S_IDLE;
           end
         end
         S_FLUSH: begin
@@ -579,6 +582,7 @@ module ldpc_loader #(
       tables_valid <= 1'b0;
       map_failed <= 1'b0;
       llr_decode <= 1'b0;
+      llr_blank <= 1'b0;
     end else begin
       if (header_go && (is_code || is_map)) begin
         tables_valid <= 1'b0;
@@ -592,8 +596,13 @@ module ldpc_loader #(
       end else if (map_word_error) begin
         map_failed <= 1'b1;
       end
-      if (llr_open) begin
-        llr_decode <= tables_valid;
+      // A packet of the wrong length is not decoded, and its result is one beat of zeros.
+      if (header_go) begin
+        llr_decode <= tables_valid && !llr_header_short;
+        llr_blank <= is_llr && llr_header_short;
+      end else if (llr_length_error) begin
+        llr_decode <= 1'b0;
+        llr_blank <= 1'b1;
       end
     end
   end
@@ -607,6 +616,7 @@ module ldpc_loader #(
       readout_iterations <= 6'd0;
       readout_error <= 4'd0;
       readout_cycles <= 20'd0;
+      readout_blank <= 1'b0;
     end else begin
       decode_start <= loaded_go && llr_decode;
       readout_start <= capture_decoded || capture_channel;
@@ -614,6 +624,7 @@ module ldpc_loader #(
         readout_converged <= decode_converged && !decode_repeated_column;
         readout_iterations <= decode_iterations;
         readout_cycles <= decode_cycles;
+        readout_blank <= 1'b0;
         if (error_code != 4'd0) begin
           readout_error <= error_code;
         end else if (decode_repeated_column) begin
@@ -626,6 +637,7 @@ module ldpc_loader #(
         readout_iterations <= 6'd0;
         readout_cycles <= 20'd0;
         readout_error <= error_code;
+        readout_blank <= llr_blank;
       end
     end
   end

@@ -3,6 +3,7 @@
 // them in front of m_axis. Reads are issued only while the queue, the words arriving and the read in flight
 // fit its three entries, so m_axis back-pressure stops the reads without a combinational path to the banks.
 // The status word is loaded with the first beat, and readout_progress tells the loader how far it may load.
+// A blank read-out is one beat with every bit masked, as for a code of no columns.
 module ldpc_out (
   input  wire        clk,
   input  wire        rst,
@@ -12,6 +13,7 @@ module ldpc_out (
   input  wire [5:0]  readout_iterations,
   input  wire [3:0]  readout_error,
   input  wire [19:0] readout_cycles,
+  input  wire        readout_blank,
   input  wire [12:0] code_columns,
   output reg         readout_busy,
   output reg  [6:0]  readout_progress,
@@ -39,7 +41,7 @@ module ldpc_out (
 
   always @(posedge clk) begin
     if (readout_start) begin
-      if (code_columns == 13'd0) begin
+      if ((code_columns == 13'd0) || readout_blank) begin
         last_address <= 6'd0;
         last_bits <= 7'd0;
       end else begin
