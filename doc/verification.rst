@@ -33,14 +33,16 @@ stimulus   ``04``, ``05``   core or detector reset, asserted [31:0] ps after the
 stimulus   ``06``           wait until [31:0] ``m_axis`` beats have been taken, and with [32] set hold
                             ``m_axis_tready`` low from then until the next core reset
 stimulus   ``07``           wait [31:0] ps
-stimulus   ``08``           the next accepted beat starts the workload measurement
+stimulus   ``08``           the next accepted beat starts workload window [0] (0 or 1)
 stimulus   ``09``           idle window: once [31:0] codewords are out, wait [63:32] ns, then stay idle for
                             [95:64] ns
+stimulus   ``0a``           core reset asserted [31:0] ps before the ``det_clk`` edge at which the next beat is
+                            first presented, and held [63:32] ps
 expect     ``a5``           header: line count [31:0], codeword count [63:32]
 expect     ``01``           status word: iterations [5:0], error [11:8], converged [16], counted in the
                             workload [17], row-latency probe [18], cut by a core reset [19], cycle count free
-                            [20], map packet in force [31:24], beats [47:32], beats taken before the cut
-                            [63:48]
+                            [20], workload window [21], map packet in force [31:24], beats [47:32], beats
+                            taken before the cut [63:48]
 expect     ``02``           ``m_axis`` beat: data [63:0], last [64]
 =========  ===============  ==================================================================================
 
@@ -67,21 +69,33 @@ status timing                               ``status_valid`` is high exactly in 
 stream rules                                a beat held by ``m_axis_tready`` low keeps ``m_axis_tvalid``, data and last
 parity                                      with ``status_converged`` = 1, every row of the code in force has even
                                             parity on the output bits
-reset state                                 ``s_axis_tready`` is low 10 ps after either reset is asserted and at every
-                                            ``det_clk`` edge while one is low. ``m_axis_tvalid``, ``status_valid`` and
-                                            every status output are 0 10 ps after a core reset is asserted and at every
-                                            ``core_clk`` edge in it
+reset state                                 ``s_axis_tready`` is low 10 ps after a detector reset is asserted and at
+                                            every ``det_clk`` edge while it is low. After a core reset is asserted it
+                                            does not fall at the first ``det_clk`` edge (when it was high), is low
+                                            after the third and stays low while the reset is. ``m_axis_tvalid``,
+                                            ``status_valid`` and every status output are 0 10 ps after a core reset is
+                                            asserted and at every ``core_clk`` edge in it
+clock edges                                 ``s_axis_tready`` changes only at a ``det_clk`` rising edge or as
+                                            ``det_rst_n`` is asserted. Every ``m_axis`` and status output changes only
+                                            at a ``core_clk`` rising edge or as ``core_rst_n`` is asserted
 release                                     ``s_axis_tready`` is high within ten ``det_clk`` cycles (16 ns) after the
                                             later release, plus one ``det_clk`` edge to see it
 no lost or repeated output                  a codeword that the case does not expect, or one missing at the end, fails
+one result per LLR packet                   the results equal the LLR packets whose beats were all taken, up to
+                                            ``tlast``, outside any reset, and no result begins before its packet's
+                                            ``tlast`` is taken. A core reset drops the packets whose results had not
+                                            begun
 watchdog                                    no handshake on either stream for the header's number of cycles, or the
                                             time limit reached, fails
 ==========================================  ============================================================================
 
 Resets are asserted and released at odd picosecond times, so they never meet a clock edge. The bench presents the
-next beat (``s_axis_tvalid`` high) from one ``det_clk`` cycle after the assertion, and keeps ``m_axis_tready`` high
-around each release, so both streams see an access in the first cycle after every release. The log gives, for each
-reset, its time after the last edge of either clock.
+next beat (``s_axis_tvalid`` high) one ``det_clk`` cycle after a detector reset is asserted, and after the third
+``det_clk`` edge that follows a core reset, because the ``det_clk`` side may take beats until the core reset reaches
+it, and those beats would be lost. It keeps ``m_axis_tready`` high around each release, so both streams see an
+access in the first cycle after every release. Operation ``0a`` asserts a core reset 1 ps before the edge that
+takes a packet's last beat, which the ``det_clk`` side still takes, so the packet is complete there and the next
+one must be taken whole. The log gives, for each reset, its time after the last edge of either clock.
 
 Runs
 ----
@@ -89,30 +103,36 @@ Runs
 ==============  ============================================================================  ============
 run             content                                                                       covers
 ==============  ============================================================================  ============
-workload        the bank-balanced full-size code, six codewords back to back (three end       DR-8, DR-9,
-                after one iteration), an idle window, and the row-latency probe               figures
+workload        the bank-balanced full-size code and an irregular one (rows of 17 to 47       DR-8, DR-9,
+                ones), six codewords of each back to back (three end after one iteration),    figures
+                an idle window, and the row-latency probe
 irregular       rows alternating 64 and 17 ones, then 56 and 32, on 1,024 columns and 192     DR-1
                 rows
 packing         the 33/25 code packed across row ends into 2,048 words, a 2,049-word map      DR-2
                 rejected with error 2, and the same code loaded again
 lanes           lanes in reverse and in shuffled bank order, with limit 1 (hard decisions     DR-5
-                after the first iteration) and limit 8
+                after the first iteration) and limit 8, and a code whose neighbouring rows
+                read and write one bank address in other bank lanes
 sign_change     three small dense codes in which an LLR changes sign while every row's        DR-6
                 parity as read is even, in iterations 2, 4 and 5, so decoding must go on
 malformed       error codes 1 and 3 to 14, several causes each, every one followed by a good  DR-7
                 codeword; the lower code on one beat, the first error kept, a failed code
                 packet that keeps the column count, a code packet with an extra beat that
                 still takes effect, unknown packets that keep the tables, a repeated column
-                in row 0 and in row 5, and a row exactly as long as the in-flight table that
-                still decodes
-reset_detector  detector resets in map packets (beats 9 to 130) and LLR packets (beats 8 to   DR-3
+                in row 0 and in row 5 (once behind an unknown packet), LLR packets short,
+                long and of a header alone (one beat of zeros each, once with a
+                truncation waiting), and a row exactly as long as the in-flight table
+                that still decodes
+reset_detector  detector resets in map packets (beats 9 to 130, once in a map packet with no   DR-3
+                code packet before it, which leaves no tables) and LLR packets (beats 8 to
                 64), with a code packet and with part of a map packet waiting behind a
                 decode (both lost without an error), between packets during decoding, and
                 during read-out
 reset_core      core resets in map and LLR packets with the rest dropped, between packets     DR-3, DR-4
                 (once with an error waiting, which is cleared), in decoding (then the same
-                codeword on the same columns), and in read-out after 7 and 15 beats; an LLR
-                packet of no beats after a reset
+                codeword on the same columns), in read-out after 7 and 15 beats, and 1 ps
+                before the edge that takes the last beat of a map, an LLR and a code
+                packet; LLR packets of no beats and of a whole codeword after a reset
 mixed           the smallest code (one row of 17 ones), rows of 17 to 64 ones on 1,000        limits
                 columns, every ignored bit set at random, a limit met with even parity, the
                 limit of 63 on a codeword that never settles, 50% back-pressure
@@ -142,6 +162,15 @@ outcome:
   the new message changes the outcome, and codewords are added until nearly every pair of edge 32 or later and
   lane has counted.
 
+The last code of the ``lanes`` run keeps the LLR banks busy with reads and writes of one address in different bank
+lanes, which the register files cannot serve at the same edge. Its 24 rows of 24 ones lie in banks 0 to 7, in three
+full words each. The first word of a row reads the bank address that the row before writes in its last two words,
+one bank lane (16 columns) above the first of them and one below the second, and it also holds one column of the
+row before's first word, which keeps it waiting until that row's write-back starts. So at every row boundary the
+word is ready to read just as the row before writes that address, and the in-flight compare must hold it for a
+cycle, several hundred times in the run. Each codeword has one weak wrong bit, read first by such a word, and
+needs two iterations, so a read that returns the wrong word shows in the iteration count.
+
 All runs but ``workload`` use random back-pressure on ``m_axis`` and random gaps on ``s_axis``. The two reset runs
 also run with ``+seed=2``, which shifts every reset to other phases of both clocks. Cases are built so that the
 outcome never depends on the decoder's timing: a detector reset cuts a packet only after its header has passed the
@@ -151,12 +180,19 @@ end of the codeword, and a cut in read-out waits for its beat count with ``m_axi
 Figures
 -------
 
+The workload decodes the regular full-size code and then an irregular one, each with the same six codewords. The
+irregular code has 512 rows of 17 to 47 ones, none a multiple of 8, so most rows share a word with the next. It is
+packed by ``firmware_pack`` in ``model/packing.py``, which follows the drive firmware's rules: rows in ascending
+length, eight lanes in eight banks in every word, and rows that share a column at least 12 words apart, counted
+from the earlier row's last word to the later row's first and around from the end of the map to its start.
+
 The workload run prints the lines below, which the sign-off command and the power script read.
 
 ``edges_per_cycle``
-    The edges of the workload's codewords (the map's valid lanes, 16,384, times each codeword's
-    ``status_iterations``, summed) over the ``core_clk`` cycles from the acceptance of the first codeword's LLR
-    header beat to the last output beat of the last codeword. Load and read-out are inside the window.
+    For each of the two codes, the edges of its codewords (the map's valid lanes, 16,384, times each codeword's
+    ``status_iterations``, summed) over the ``core_clk`` cycles from the acceptance of its first codeword's LLR
+    header beat to the last output beat of its last codeword. Load and read-out are inside the window. The
+    figure is the lower of the two rates, and the run prints each code's rate on a line of its own.
 
 ``row_latency_cycles``
     A code of one row of 24 ones packed into exactly W = 3 full map words is decoded with an iteration limit of 1.
@@ -165,7 +201,7 @@ The workload run prints the lines below, which the sign-off command and the powe
     figure is ``status_cycles`` - 4.
 
 ``load_start_ns``, ``load_end_ns``
-    The same window as ``edges_per_cycle``, in simulation time, for full-load power.
+    The regular code's window, in simulation time, for full-load power.
 
 ``idle_start_ns``, ``idle_end_ns``
     A 2 µs window that starts 200 ns after the last workload codeword, with both clocks running and no packet.
@@ -174,24 +210,25 @@ Results
 -------
 
 These are the runs on the RTL at the time of writing, in Verilator 5.046 (``--binary --timing``) on one thread.
-Together they take about 14 s.
+Together they take about 16 s.
 
-=======================  =========  ========  ================================================
+=======================  =========  ========  =========================================================
 run                      codewords  time (s)  figures or notes
-=======================  =========  ========  ================================================
-workload                 7          1.1       edges_per_cycle 7.340, row_latency_cycles 10
-irregular                6          1.3       1 to 8 iterations
-packing                  4          0.9
-lanes                    8          0.4
-sign_change              3          0.1       12 iterations each
-malformed                39         0.2       2 detector resets
-reset_detector           20         1.3       11 detector resets
-reset_core               16         1.6       11 core resets
+=======================  =========  ========  =========================================================
+workload                 13         2.1       regular code 7.340 and irregular code 6.732 edges per cycle,
+                                              edges_per_cycle 6.732, row_latency_cycles 10
+irregular                6          1.2       1 to 8 iterations
+packing                  4          0.7
+lanes                    17         0.5
+sign_change              3          0.2       12 iterations each
+malformed                46         0.3       3 detector resets
+reset_detector           23         1.3       12 detector resets
+reset_core               20         2.0       14 core resets
 mixed                    11         1.0       up to 63 iterations
-dense                    198        3.6       1 to 56 iterations
-reset_detector, seed 2   20         1.1
-reset_core, seed 2       16         1.2
-=======================  =========  ========  ================================================
+dense                    198        3.7       1 to 56 iterations
+reset_detector, seed 2   23         1.4
+reset_core, seed 2       20         1.7
+=======================  =========  ========  =========================================================
 
 Each check was seen to fail on a hand-made fault in a copy of the RTL:
 
@@ -201,11 +238,26 @@ fault                                                    first failure
 sign change taken from q instead of λ as read            sign_change: status_iterations 2, expected 12
 every output word's bit 0 inverted (expectation to       workload: codeword 1 converged but row 5 fails its parity
 match)
-FIFO write half reset by the detector reset alone        reset_core: ``s_axis_tready`` high after a reset was
-                                                         asserted
-``s_axis_tready`` not gated by reset                     reset_core: ``s_axis_tready`` high while a reset is
-                                                         asserted
+core reset reaching the FIFO's ``det_clk`` side two      reset_core: ``s_axis_tready`` still high three
+edges late                                               ``det_clk`` edges after a core reset was asserted
+core reset reaching the FIFO's ``det_clk`` side through  reset_core: ``s_axis_tready`` fell at the first ``det_clk``
+one flop                                                 edge after a core reset was asserted
+``s_axis_tready`` gated by the core reset directly, as   reset_core: ``s_axis_tready`` changed 137 ps after a
+it was before the FIFO took the core reset through a     ``det_clk`` edge
+synchronizer
+``s_axis_tready`` not gated by reset                     workload (power-up reset): ``s_axis_tready`` high while a
+                                                         reset is asserted
+``m_axis_tvalid`` gated by ``det_rst_n``                 reset_detector: ``m_axis_tvalid`` or ``status_valid``
+                                                         changed 45 ps after a ``core_clk`` edge
 ``m_axis_tvalid`` not gated by the core reset            reset_core: m_axis or status not cleared at core reset
+``det_clk`` side taking no packet end while a core       reset_core: codeword 18, status_iterations 0, expected 3
+reset is asserted (the next code packet is dropped)
+no hold for a bank read that meets a write of the same   lanes: codeword 9, status_iterations 4, expected 2
+address (the RTL before the hold, with the macro model
+that returns unknown data)
+no result for an LLR packet of the wrong length          malformed: codeword 37, status_iterations 5, expected 0
+case files written under that rule, on the RTL that      malformed: 41 complete LLR packets gave 39 results
+follows it
 ``status_valid`` stuck low                               mixed: first beat of a codeword without status_valid
 decoding never started                                   sign_change: watchdog, no progress in 20,000 cycles
 ``status_cycles`` reported as a quarter of the decoding  workload: codeword 1, status_cycles 515 below its 2048
@@ -250,7 +302,9 @@ the Φ one.
 What is not checked
 -------------------
 
-Posterior LLRs are seen only through their signs at read-out. ``scan_out`` is not checked, because it carries the
+A detector reset loses, without a result, an LLR packet that lay wholly in the input FIFO. The bench cannot see
+how far the loader has read, so it counts every such packet as complete, and no case leaves one there. Posterior
+LLRs are seen only through their signs at read-out. ``scan_out`` is not checked, because it carries the
 chains once they are stitched. The reset value of the iteration limit cannot be seen, since every code packet sets
 it. ``status_cycles`` is held only to its lower bound, since the interface gives no exact figure for it, and it
 never reaches its saturation value in these runs. The case generator takes the in-flight table's size from

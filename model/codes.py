@@ -2,7 +2,7 @@
 
 import random
 
-from .packing import BANKS, pack_rows
+from .packing import BANKS, LANES, pack_rows
 
 MAX_COLUMNS = 4096
 MAX_ROWS = 512
@@ -70,11 +70,14 @@ def spread_over_banks(count, capacity, generator):
     return shares
 
 
-def random_code(lengths, columns, seed, spacing=4):
+def random_code(lengths, columns, seed, spacing=4, word_spacing=None):
     """Rows of the given lengths, ones spread evenly over banks and columns.
 
     Each row takes the least used columns of each bank, avoiding columns of the
-    spacing - 1 rows before it where the bank has enough others.
+    spacing - 1 rows before it where the bank has enough others. With
+    word_spacing, it avoids instead the columns of every row that lies fewer
+    than that many full map words away, counted around from the last row to
+    the first.
     """
     generator = random.Random(seed)
     bank_columns = [[column for column in range(bank, columns, BANKS)] for bank in range(BANKS)]
@@ -84,9 +87,12 @@ def random_code(lengths, columns, seed, spacing=4):
 
     for length in lengths:
         shares = spread_over_banks(length, capacity, generator)
-        recent = set()
-        for previous in rows[-(spacing - 1):] if spacing > 1 else []:
-            recent.update(previous)
+        if word_spacing is None:
+            recent = set()
+            for previous in rows[-(spacing - 1):] if spacing > 1 else []:
+                recent.update(previous)
+        else:
+            recent = near_columns(rows, length, sum(lengths), word_spacing)
         row = []
         for bank in range(BANKS):
             if not shares[bank]:
@@ -99,6 +105,24 @@ def random_code(lengths, columns, seed, spacing=4):
         generator.shuffle(row)
         rows.append(row)
     return rows
+
+
+def near_columns(rows, length, total, word_spacing):
+    """Columns of the rows placed so far that lie fewer than word_spacing full words before or after the
+    next row of the given length, around the end of the map."""
+    word_count = -(-total // LANES)
+    edges = sum(len(row) for row in rows)
+    start = edges // LANES
+    end = (edges + length - 1) // LANES
+    near = set()
+    before = 0
+    for row in rows:
+        first = before // LANES
+        last = (before + len(row) - 1) // LANES
+        if start - last < word_spacing or word_count + first - end < word_spacing:
+            near.update(row)
+        before += len(row)
+    return near
 
 
 def irregular_code(pattern, columns=MAX_COLUMNS, seed=1, rows=None):
@@ -152,3 +176,15 @@ def noisy_llrs(columns, flips=0, seed=1, magnitude=31):
     for column in generator.sample(range(columns), flips):
         llrs[column] = -generator.randint(1, magnitude // 2)
     return llrs
+
+
+def spread_code(seed=1, word_spacing=12):
+    """A full-size irregular code: 512 rows of 17 to 47 ones, none a multiple of 8, in pairs that add up to
+    64, so 16,384 ones in all. The rows are made in ascending length, and rows that share a column lie at
+    least word_spacing full map words apart in that order."""
+    generator = random.Random(seed)
+    lengths = []
+    for _ in range(MAX_ROWS // 2):
+        length = generator.choice([value for value in range(17, 32) if value % 8])
+        lengths += [length, 64 - length]
+    return random_code(sorted(lengths), MAX_COLUMNS, seed, word_spacing=word_spacing)

@@ -242,6 +242,7 @@ class Device:
                 self.record([CODE_RANGE])
             self.packet = None if last else ("code",)
         elif packet_type == packets.MAP:
+            self.valid = False
             self.packet = ("map", MapCheck(self))
             if last:
                 self.map_end([])
@@ -277,16 +278,19 @@ class Device:
     def llr_beat(self, data, last):
         beats = self.packet[1]
         beats.append(data)
-        if len(beats) > packets.llr_beat_count(self.columns):
-            self.fail([PACKET], last)
-        elif last:
+        if len(beats) == packets.llr_beat_count(self.columns) + 1:
+            self.record([PACKET])
+        if last:
             self.llr_end([])
 
     def llr_end(self, errors):
         beats = self.packet[1]
         self.packet = None
+
+        # a packet of the wrong length is read out as one beat of zeros
         if len(beats) != packets.llr_beat_count(self.columns):
             self.record(errors + [PACKET])
+            self.result([(0, True)], False, 0)
             return
         self.record(errors)
 
@@ -308,12 +312,10 @@ class Device:
             converged = False
             iterations = 0
 
-        self.codewords.append({
-            "beats": hard_beats(hard),
-            "converged": converged,
-            "iterations": iterations,
-            "error": self.error,
-        })
+        self.result(hard_beats(hard), converged, iterations)
+
+    def result(self, beats, converged, iterations):
+        self.codewords.append({"beats": beats, "converged": converged, "iterations": iterations, "error": self.error})
         self.error = 0
 
 

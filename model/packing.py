@@ -154,3 +154,100 @@ def words_distinct_banks(words):
         if len(set(banks)) != len(banks):
             return False
     return True
+
+
+def firmware_pack(rows, columns, spacing=12, seed=0, tries=200):
+    """The drive firmware's packing of a code: rows in ascending length, every word full with eight lanes
+    in eight banks, and rows that share a column at least spacing words apart.
+
+    The distance runs from the earlier row's last word to the later row's first word, and around from the
+    end of the map to its start, since the next iteration follows at once. Word positions are taken from
+    full words while rows are chosen, and the packing is checked afterwards. Returns the words and the rows
+    in the order packed.
+    """
+    total = sum(len(row) for row in rows)
+    word_count = -(-total // LANES)
+    by_length = {}
+    for row in rows:
+        by_length.setdefault(len(row), []).append(row)
+    generator = random.Random(seed)
+
+    order = []
+    last_end = {}
+    first_start = {}
+    for length in sorted(by_length):
+        group = by_length[length]
+        for attempt in range(tries):
+            placed = spaced_group(group, order, last_end, first_start, word_count, spacing)
+            if placed is not None:
+                break
+            group = generator.sample(group, len(group))
+        else:
+            raise ValueError(f"no order of the rows of {length} ones keeps them {spacing} words apart")
+        order += placed
+
+    words = pack_rows(order, columns)
+    if len(words) != word_count:
+        raise ValueError(f"the rows fill {len(words)} words, not {word_count} full ones")
+    if spacing_of(words) < spacing:
+        raise ValueError("rows that share a column are packed too close")
+    return words, order
+
+
+def spaced_group(group, order, last_end, first_start, word_count, spacing):
+    """Rows of one length in the given order where they fit, or else the first later one that fits. Updates
+    last_end and first_start (by column) only when the whole group fits, and returns the rows in order."""
+    edges = sum(len(row) for row in order)
+    waiting = list(group)
+    placed = []
+    ends = {}
+    starts = {}
+    while waiting:
+        length = len(waiting[0])
+        start = edges // LANES
+        end = (edges + length - 1) // LANES
+        for index, row in enumerate(waiting):
+            if all(start - ends.get(column, last_end.get(column, -spacing)) >= spacing
+                   and word_count + starts.get(column, first_start.get(column, word_count)) - end >= spacing
+                   for column in row):
+                break
+        else:
+            return None
+        row = waiting.pop(index)
+        placed.append(row)
+        for column in row:
+            if column not in first_start:
+                starts.setdefault(column, start)
+            ends[column] = end
+        edges += length
+    last_end.update(ends)
+    first_start.update(starts)
+    return placed
+
+
+def spacing_of(words):
+    """The least distance in words between two rows that share a column, counted as firmware_pack does."""
+    spans = []
+    start = 0
+    for index, word in enumerate(words):
+        fields = decode_word(word)
+        if fields["row_end"]:
+            spans.append((start, index))
+            above = fields["mask"] >> (fields["row_end_lane"] + 1)
+            start = index if above else index + 1
+
+    least = len(words)
+    first_start = {}
+    last_end = {}
+    uses = {}
+    for (start, end), row in zip(spans, unpack_rows(words)[0]):
+        for column in row:
+            if column in last_end:
+                least = min(least, start - last_end[column])
+            first_start.setdefault(column, start)
+            last_end[column] = end
+            uses[column] = uses.get(column, 0) + 1
+    for column, count in uses.items():
+        if count > 1:
+            least = min(least, len(words) + first_start[column] - last_end[column])
+    return least

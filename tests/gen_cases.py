@@ -26,6 +26,7 @@ OP_WAIT_OUTPUT = 0x06
 OP_WAIT_NS = 0x07
 OP_MARK_LOAD = 0x08
 OP_IDLE = 0x09
+OP_CORE_RESET_AT_BEAT = 0x0A
 OP_HEADER = 0xA5
 
 EXPECT_END = 0x00
@@ -97,8 +98,9 @@ class Case:
         self.beats(packets.map_packet(words, ignored=ignored))
         return words
 
-    def codeword(self, llrs, measured=False, probe=False, ignored=0, error=None):
-        """An LLR packet; error, when given, is the status error the case is built to provoke."""
+    def codeword(self, llrs, measured=None, probe=False, ignored=0, error=None):
+        """An LLR packet; error, when given, is the status error the case is built to provoke, and measured
+        the workload window that counts it."""
         before = len(self.expected)
         self.flags_next = {"measured": measured, "probe": probe}
         self.beats(packets.llr_packet(llrs, ignored=ignored))
@@ -124,8 +126,8 @@ class Case:
         self.stimulus.append((OP_WAIT_OUTPUT, beats | (1 << 32 if hold else 0)))
         return beats
 
-    def mark_load(self):
-        self.stimulus.append((OP_MARK_LOAD, 0))
+    def mark_load(self, window):
+        self.stimulus.append((OP_MARK_LOAD, window))
 
     def idle(self, settle_ns, length_ns):
         self.stimulus.append((OP_IDLE, len(self.expected) | settle_ns << 32 | length_ns << 64))
@@ -158,6 +160,19 @@ class Case:
         self.seen_outputs = len(self.device.outputs())
         self.time_ns += (delay_ps + hold_ps) / 1000.0
 
+    def core_reset_at_last_beat(self, packet, hold_ps, before_ps=1):
+        """A core reset asserted before_ps before the det_clk edge that takes the packet's last beat, with
+        every expected m_axis beat taken first. The det_clk side still takes that beat, so the packet is
+        complete there and the next one is taken whole, but the core never sees it."""
+        self.wait_output()
+        self.beats(packet[:-1], collect=False)
+        check_hold(hold_ps)
+        self.stimulus.append((OP_CORE_RESET_AT_BEAT, before_ps | hold_ps << 32))
+        self.beats(packet[-1:], collect=False)
+        self.device.core_reset()
+        self.seen_outputs = len(self.device.outputs())
+        self.time_ns += hold_ps / 1000.0
+
     def det_reset(self, delay_ps, hold_ps, in_packet=True, beats_lost=0):
         check_hold(hold_ps)
         self.stimulus.append((OP_DET_RESET, delay_ps | hold_ps << 32))
@@ -174,7 +189,7 @@ class Case:
         for output in outputs[self.seen_outputs:]:
             entry = dict(output)
             entry["map"] = self.map_in_force if output["iterations"] else 0
-            entry["measured"] = self.flags_next.get("measured", False)
+            entry["measured"] = self.flags_next.get("measured")
             entry["probe"] = self.flags_next.get("probe", False)
             entry["cut"] = None
             self.expected.append(entry)
@@ -207,7 +222,8 @@ class Case:
         expect_lines = []
         for entry in self.expected:
             status = entry["iterations"] | entry["error"] << 8 | int(entry["converged"]) << 16
-            status |= int(entry["measured"]) << 17 | int(entry["probe"]) << 18
+            status |= int(entry["measured"] is not None) << 17 | int(entry["probe"]) << 18
+            status |= (entry["measured"] or 0) << 21
             status |= int(entry["cut"] is not None) << 19 | int(entry["error"] == 10) << 20 | entry["map"] << 24
             status |= len(entry["beats"]) << 32 | (entry["cut"] or 0) << 48
             expect_lines.append(line(EXPECT_STATUS, status))
@@ -235,7 +251,7 @@ class Case:
 
 
 def check_hold(hold_ps):
-    # the bench presents the next beat one det_clk cycle after the assertion, inside the reset
+    # the bench presents the next beat while the reset is still asserted, so that it waits for the release
     if hold_ps < 2 * DET_NS * 1000:
         raise ValueError(f"reset held {hold_ps} ps, too short to hold a beat waiting")
 
@@ -285,12 +301,20 @@ def medium_code(seed, columns=1024, rows=128, length=32):
 
 # runs
 def workload():
-    case = Case("workload", "back-to-back full-size codewords, an idle window and the row-latency probe")
+    case = Case("workload", "back-to-back codewords of a regular and an irregular full-size code, an idle window "
+                "and the row-latency probe")
     rows = codes.full_size_code(seed=1)
     case.table(rows, 4096, limit=8)
-    case.mark_load()
+    case.mark_load(0)
     for index, flips in enumerate([0, 20, 0, 40, 0, 10]):
-        case.codeword(codes.noisy_llrs(4096, flips, seed=100 + index), measured=True)
+        case.codeword(codes.noisy_llrs(4096, flips, seed=100 + index), measured=0)
+
+    # rows of 17 to 47 ones, packed as the firmware does
+    words, rows = packing.firmware_pack(codes.spread_code(seed=2), 4096)
+    case.table(rows, 4096, limit=8, words=words)
+    case.mark_load(1)
+    for index, flips in enumerate([0, 20, 0, 40, 0, 10]):
+        case.codeword(codes.noisy_llrs(4096, flips, seed=110 + index), measured=1)
     case.idle(settle_ns=200, length_ns=2000)
 
     # one row of exactly three full words, decoded for one iteration
@@ -344,7 +368,58 @@ def lanes():
         case.table(rows, 1024, limit=8, lane_order=order)
         for index in range(2):
             case.codeword(codes.noisy_llrs(1024, 8, seed=410 + index))
+
+    # Neighbouring rows on one bank address in other bank lanes. Each codeword has one weak wrong bit, read
+    # first by a word whose read meets a write of the same address, so a read that loses the bit's sign
+    # ends decoding an iteration early.
+    rows, words, colliding = bank_lane_rows()
+    case.table(rows, BANK_LANE_COLUMNS, limit=4, words=words)
+    for index, (row, column) in enumerate(colliding):
+        llrs = codes.noisy_llrs(BANK_LANE_COLUMNS, 0, seed=420 + index)
+        llrs[column] = -3
+        result = case.codeword(llrs, error=0)
+        if (result["iterations"], result["converged"]) != (2, True):
+            raise ValueError(f"weak bit of row {row} does not take a second iteration")
+    for index, flips in enumerate((4, 12)):
+        case.codeword(codes.noisy_llrs(BANK_LANE_COLUMNS, flips, seed=440 + index), error=0)
     return case
+
+
+BANK_LANE_ADDRESSES = 8
+BANK_LANE_COLUMNS = 64 * BANK_LANE_ADDRESSES
+
+
+def bank_lane_rows(count=24):
+    """Rows of three full words in banks 0 to 7, each of whose reads meet the writes of the row before at
+    the same bank address in another bank lane.
+
+    Row k reads bank address k in word 0 and k + 1 in words 1 and 2 (modulo 8), so row k + 1's first word
+    reads the address that row k's last two words write, one bank lane up from word 1 and one down from
+    word 2. Word 0 of row k + 1 also holds one column of row k's word 0 (the link), which keeps it waiting
+    until row k's write-back starts, so its read meets the next write. Returns the rows, the words and,
+    for rows 1 to 7, a (row, column) that is first read there in such a word.
+    """
+    def column(address, bank, lane):
+        return bank + 16 * (lane % 4) + 64 * (address % BANK_LANE_ADDRESSES)
+
+    rows = []
+    words = []
+    colliding = []
+    for row in range(count):
+        base = [(row + bank) % 4 for bank in range(8)]
+        after = [(row + 1 + bank) % 4 for bank in range(8)]
+        first = [column(row, bank, base[bank] + 1) for bank in range(8)]
+        if row:
+            link = row % 8
+            first[link] = column(row - 1, link, (row - 1 + link) % 4 + 1)
+            if row < BANK_LANE_ADDRESSES:
+                colliding.append((row, first[(link + 3) % 8]))
+        second = [column(row + 1, bank, after[bank]) for bank in range(8)]
+        third = [column(row + 1, bank, after[bank] + 2) for bank in range(8)]
+        for index, lanes in enumerate((first, second, third)):
+            words.append(word(list(enumerate(lanes)), 7 if index == 2 else None))
+        rows.append(first + second + third)
+    return rows, words, colliding
 
 
 def ascending_banks(word_value):
@@ -491,6 +566,15 @@ def malformed():
         raise ValueError("the repeated column is not found in the first iteration")
     good(0)
 
+    # the same with an unknown packet before it: the earlier error is reported, and the tables are gone
+    bad_map(later)
+    case.beats(packets.retyped(packets.code_packet(1, 1, 1, 1), 6))
+    result = case.codeword(codes.noisy_llrs(128, 6, seed=531), error=13)
+    if result["iterations"] != 1 or result["converged"]:
+        raise ValueError("the repeated column does not stop decoding")
+    good(12, reload=False)
+    good(0)
+
     # no tables after a code packet alone
     case.code(128, len(rows), len(words), 5)
     good(12, reload=False)
@@ -505,14 +589,14 @@ def malformed():
     if not case.codeword(codes.noisy_llrs(128, 3, seed=540), error=13)["iterations"]:
         raise ValueError("a code packet with an extra beat did not take effect")
 
-    # LLR packets one beat short and one beat long give no codeword
+    # LLR packets one beat short, one beat long and of a header alone each give one beat of zeros in turn
     llrs = codes.noisy_llrs(128, 2, seed=520)
-    for bad in (packets.cut(packets.llr_packet(llrs), 8), packets.extended(packets.llr_packet(llrs), 1)):
-        before = len(case.expected)
+    for bad in (packets.cut(packets.llr_packet(llrs), 8), packets.extended(packets.llr_packet(llrs), 1),
+                packets.cut(packets.llr_packet(llrs), 1)):
         case.beats(bad)
-        if len(case.expected) != before:
-            raise ValueError("a malformed LLR packet gave a codeword")
-        good(13, reload=False)
+        if case.expected[-1]["beats"] != [(0, True)] or case.expected[-1]["error"] != 13:
+            raise ValueError("a malformed LLR packet is not read out as one beat of zeros")
+    good(0, reload=False)
 
     # the first error is kept: a column out of range, then an unknown packet
     bad_map(outside)
@@ -530,6 +614,15 @@ def malformed():
     case.det_reset(delay_ps=1377, hold_ps=6100)
     good(11, reload=False)
     good(0)
+
+    # a long LLR packet with the truncation still waiting: zeros, reported with the earlier error
+    case.wait_output()
+    case.beats(packets.unterminated(packets.llr_packet(llrs))[:4])
+    case.det_reset(delay_ps=2113, hold_ps=5300)
+    case.beats(packets.extended(packets.llr_packet(llrs), 2))
+    if case.expected[-1]["beats"] != [(0, True)] or case.expected[-1]["error"] != 11:
+        raise ValueError("the long LLR packet does not carry the truncation")
+    good(0, reload=False)
     return case
 
 
@@ -609,6 +702,20 @@ def reset_detector():
     rows = medium_code(seed=6)
     words = case.table(rows, 1024, limit=8)
     case.codeword(codes.noisy_llrs(1024, 8, seed=600), error=0)
+
+    # A map packet of another code with no code packet before it, cut after 100 words. Its header has
+    # cleared the tables, so the next codeword is read out as received with the truncation, and the one
+    # after that for want of tables.
+    other = packing.pack_rows(medium_code(seed=16), 1024)
+    case.wait_output()
+    case.beats(packets.unterminated(packets.map_packet(other))[:101])
+    case.det_reset(1913, 4700)
+    llrs = codes.noisy_llrs(1024, 30, seed=605)
+    for error in (11, 12):
+        if case.codeword(llrs, error=error)["iterations"]:
+            raise ValueError("a codeword decoded after a map packet was cut off")
+    case.table(rows, 1024, limit=8, words=words)
+    case.codeword(codes.noisy_llrs(1024, 8, seed=606), error=0)
 
     # in a map packet: the loader reports it and the tables must be loaded again
     for index, (beats, delay, hold) in enumerate(((9, 37, 3300), (40, 777, 5100), (130, 1589, 9700), (12, 2371, 4100))):
@@ -690,9 +797,11 @@ def reset_core():
         case.codeword([], error=12)
         reload_and_decode()
 
-    # between packets, once with an error waiting: the reset clears it
+    # between packets, once with an error waiting: the reset clears it. A whole codeword right after the
+    # reset is too long for the column count of 0, but the missing tables are reported first.
     case.wait_output()
     case.core_reset(1211, 5000)
+    case.codeword(codes.noisy_llrs(1024, 8, seed=715), error=12)
     reload_and_decode()
     bad = list(words)
     fields = packing.decode_word(bad[7])
@@ -719,6 +828,16 @@ def reset_core():
         reload_and_decode()
         case.core_reset(delay, hold, delivered=delivered + taken)
         reload_and_decode()
+
+    # 1 ps before the det_clk edge that takes a packet's last beat: that packet is complete on the det_clk
+    # side, so the code packet after it is taken whole
+    case.code(1024, len(rows), len(words), 8)
+    case.core_reset_at_last_beat(packets.map_packet(words), 4900)
+    reload_and_decode()
+    case.core_reset_at_last_beat(packets.llr_packet(codes.noisy_llrs(1024, 5, seed=730)), 6300)
+    reload_and_decode()
+    case.core_reset_at_last_beat(packets.code_packet(1024, len(rows), len(words), 8), 5700)
+    reload_and_decode()
     return case
 
 

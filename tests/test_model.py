@@ -11,8 +11,8 @@ sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
 from model import codes, packets, tables  # noqa: E402
 from model.decoder import LayeredDecoder, check_row, decode, decode_map  # noqa: E402
 from model.device import Device  # noqa: E402
-from model.packing import (bank_of, decode_word, encode_word, pack_rows, unpack_rows,  # noqa: E402
-                           word_edges, words_distinct_banks)
+from model.packing import (bank_of, decode_word, encode_word, firmware_pack, pack_rows, spacing_of,  # noqa: E402
+                           unpack_rows, word_edges, words_distinct_banks)
 
 
 @lru_cache(maxsize=None)
@@ -189,6 +189,33 @@ def test_packing_irregular():
         check_packing(rows, 4096, words)
         assert len(words) <= 2048 and sum(map(len, rows)) <= 16384
         assert [len(row) for row in rows[:4]] == pattern * 2
+
+
+def test_firmware_pack_full_size():
+    rows = codes.spread_code(1)
+    words, order = firmware_pack(rows, 4096)
+    check_packing(rows, 4096, words)
+    assert len(words) == 2048 and all(decode_word(word)["mask"] == 0xFF for word in words)
+    lengths = [len(row) for row in unpack_rows(words)[0]]
+    assert lengths == sorted(lengths) and sum(lengths) == 16384 and len(lengths) == 512
+    assert min(lengths) == 17 and max(lengths) == 47 and all(length % 8 for length in lengths)
+    assert spacing_of(words) >= 12
+
+
+def test_firmware_pack_order():
+    # Rows 1 and 2 share column 64, so the firmware moves row 3 between them. The longer row goes last
+    # whatever its place in the input.
+    rows = [list(range(320, 353))] + [list(range(64 * index, 64 * index + 24)) for index in range(1, 5)]
+    rows[2][0] = 64
+    words, order = firmware_pack(rows, 4096, spacing=3)
+    assert order == [rows[1], rows[3], rows[2], rows[4], rows[0]]
+    assert spacing_of(words) >= 3
+    try:
+        firmware_pack(rows[1:3], 4096, spacing=3)
+    except ValueError:
+        pass
+    else:
+        raise AssertionError("two rows that share a column packed 3 words apart")
 
 
 # codes
@@ -391,15 +418,81 @@ def test_error_no_tables():
 
 def test_error_packet():
     for packet in (packets.retyped(packets.code_packet(64, 3, 8, 10), 7),
-                   packets.extended(packets.code_packet(64, 3, len(SMALL_WORDS), 10), 2),
-                   packets.cut(packets.llr_packet(small_llrs()), 4),
-                   packets.extended(packets.llr_packet(small_llrs()), 1)):
+                   packets.extended(packets.code_packet(64, 3, len(SMALL_WORDS), 10), 2)):
         device = Device()
         load(device)
         send(device, packet)
         send(device, packets.llr_packet(small_llrs()))
         codewords = device.outputs()
         assert len(codewords) == 1 and codewords[0]["error"] == 13
+
+
+ZERO_RESULT = {"beats": [(0, True)], "converged": False, "iterations": 0}
+
+
+def test_wrong_length_results():
+    # Short, long and header-only LLR packets each give one beat of zeros in turn.
+    device = Device()
+    send(device, packets.code_packet(100, 3, len(SMALL_WORDS), 10))
+    send(device, packets.map_packet(SMALL_WORDS))
+    llrs = codes.noisy_llrs(100, 0, 6)
+    for packet in (packets.cut(packets.llr_packet(llrs), 4), packets.extended(packets.llr_packet(llrs), 3),
+                   packets.cut(packets.llr_packet(llrs), 1)):
+        send(device, packet)
+    send(device, packets.llr_packet(llrs))
+    codewords = device.outputs()
+    assert codewords[:3] == [dict(ZERO_RESULT, error=13)] * 3
+    assert codewords[3] == {"beats": [(0, False), (0, True)], "converged": True, "iterations": 1, "error": 0}
+
+
+def test_wrong_length_without_tables():
+    # Both rules apply: the result is the wrong-length one, and the missing tables are reported first.
+    device = Device()
+    send(device, packets.code_packet(100, 3, len(SMALL_WORDS), 10))
+    send(device, packets.cut(packets.llr_packet(codes.noisy_llrs(100, 9, 6)), 3))
+    assert device.outputs() == [dict(ZERO_RESULT, error=12)]
+
+
+def test_wrong_length_keeps_earlier_error():
+    device = Device()
+    load(device)
+    send(device, packets.unterminated(packets.llr_packet(small_llrs()))[:2])
+    device.det_reset()
+    send(device, packets.extended(packets.llr_packet(small_llrs()), 1))
+    send(device, packets.llr_packet(small_llrs()))
+    assert [codeword["error"] for codeword in device.outputs()] == [11, 0]
+    assert device.outputs()[0]["beats"] == [(0, True)]
+
+
+def test_llr_packet_after_core_reset():
+    # After a core reset the column count is 0: a header alone is the right length, and a full codeword is
+    # too long, but the missing tables are reported first in both.
+    device = Device()
+    load(device)
+    device.core_reset()
+    send(device, packets.llr_packet([]))
+    send(device, packets.llr_packet(small_llrs(3, 1)))
+    assert device.outputs() == [dict(ZERO_RESULT, error=12)] * 2
+
+
+def test_map_header_clears_tables():
+    # A map packet cut off by a detector reset leaves no tables, even without a code packet before it.
+    device = Device()
+    load(device)
+    send(device, packets.llr_packet(small_llrs()))
+    send(device, packets.unterminated(packets.map_packet(SMALL_WORDS))[:5])
+    device.det_reset()
+    assert not device.tables_valid
+    llrs = small_llrs(4, 7)
+    send(device, packets.llr_packet(llrs))
+    send(device, packets.llr_packet(llrs))
+    hard = sum(1 << column for column, value in enumerate(llrs) if value < 0)
+    first, second = device.outputs()[1:]
+    assert first == {"beats": [(hard, True)], "converged": False, "iterations": 0, "error": 11}
+    assert second["error"] == 12 and second["beats"] == first["beats"]
+    load(device)
+    send(device, packets.llr_packet(llrs))
+    assert device.outputs()[-1]["iterations"] and device.outputs()[-1]["error"] == 0
 
 
 def test_lowest_code_in_one_beat():
