@@ -121,8 +121,8 @@ Table checks
 
 A map packet passes when the map words arrive and none of the checks below fails. Its words are written to the
 map memory as they arrive, so tables valid is cleared at its header and set again only after its last word has
-passed every check. A map packet that fails, or that a reset cuts off, therefore leaves tables valid at 0 and the
-code must be loaded again, even though the map memory may hold words of both the old and the new table. A failure
+passed every check. A map packet that fails, or that a reset cuts off, therefore leaves tables valid at 0, even
+though the map memory may hold words of both the old and the new table, and a map packet must be sent again. A failure
 records its error code, and the rest of the packet is still read and dropped up to its ``tlast``.
 
 ====  ================  ================================================================================
@@ -168,9 +168,9 @@ An LLR packet of the wrong length records 13 at its first extra beat or at an ea
 A codeword's ``status_error`` takes the errors recorded up to and including its own LLR packet and its
 decoding, never one from a later packet.
 
-Every LLR packet that reaches its ``tlast`` gives exactly one result on ``m_axis`` with one status word, in the
-order the packets arrived, whether it was decoded or not (see `Results that are not decoded`_). Only an LLR
-packet that a reset cuts off gives none.
+Every LLR packet whose ``tlast`` the loader takes gives exactly one result on ``m_axis`` with one status word,
+in the order the packets arrived, whether it was decoded or not (see `Results that are not decoded`_). The only
+LLR packets without a result are those a reset loses, as `Resets`_ lists.
 
 Decoding
 --------
@@ -263,7 +263,9 @@ repeated column (error 10)      decoding stops when the second occurrence reache
                                 ``status_iterations`` counting the iteration in progress.
 ==============================  ==================================================================================
 
-In each case ``status_error`` carries an earlier error instead, when one is waiting to be reported.
+An LLR packet of the wrong length that also arrives with tables valid low gives the wrong-length result, one beat
+of zeros, with ``status_error`` = 12, the first error recorded. In each case ``status_error`` carries an earlier
+error instead, when one is waiting to be reported.
 
 Requests that meet
 ------------------
@@ -274,7 +276,8 @@ case                                        outcome
 a packet arrives during decoding            it waits in the input FIFO; ``s_axis_tready`` falls once the
                                             eight entries are full
 an LLR packet arrives during read-out       its beats are written only behind the read-out: LLR beat k
-                                            waits until read-out beat floor(k / 4) has been read
+                                            waits until read-out beat floor(k / 4) has been read, or the
+                                            read-out has ended
 a code or map packet arrives during         it waits until the last beat of the read-out has been taken
 read-out
 ``m_axis_tready`` low                       the beat holds, the read-out and any load behind it wait, and
@@ -292,20 +295,24 @@ other domain only through a two-flop synchronizer of that domain, so every signa
 handshake outputs included, changes only at its own clock's rising edge. The input FIFO is reset by either reset:
 
 - ``det_rst_n`` takes ``s_axis_tready`` low from its assertion. The loader sees the reset at a ``core_clk`` edge,
-  two to three cycles later.
-- ``core_rst_n`` reaches the ``det_clk`` side two to three ``det_clk`` edges after its assertion, and
-  ``s_axis_tready`` falls at that edge. Every beat accepted before then was accepted on both sides of the
-  handshake. Those that had not yet passed to the core are lost with the reset, as the core's own state is.
+  two to three cycles later, and may take beats already in the FIFO until then.
+- ``core_rst_n`` reaches the ``det_clk`` side at the second or third ``det_clk`` edge after its assertion, and
+  ``s_axis_tready`` is low from that edge. A reset shorter than a ``det_clk`` cycle may be missed there, and the
+  side then stops a core cycle later on the FIFO's clear request. The beats accepted in between were accepted on
+  both sides of the handshake, and they are lost with the reset together with everything else the core holds.
 
-``s_axis_tready`` stays low until both sides of the FIFO have left reset, which takes at most ten ``det_clk``
-cycles after the later release. No beat is accepted, and no beat is passed on, while either side is in reset.
+The ``det_clk`` side of the FIFO is not in reset during those few edges, which is why it may still accept beats
+then. ``s_axis_tready`` stays low until both sides of the FIFO have left reset and the clear handshake has ended,
+at most ten ``det_clk`` cycles after the later release. A second reset within ten ``det_clk`` cycles of the first
+one's release may also lose beats accepted after that release.
 
 ``core_rst_n`` alone
     clears the code registers (to the values above), the decode state and the output stream. ``m_axis_tvalid``,
     ``status_valid`` and every status output are 0 from assertion. The input FIFO is emptied. If a packet was
-    being received when the ``det_clk`` side stopped, the rest of it is accepted after the release and dropped up
-    to its ``tlast``. A packet whose last beat was accepted before that edge is complete, and the next packet is
-    taken whole. The memories
+    open on the ``det_clk`` side when it stopped, the rest of it is accepted after the release and dropped up to
+    its ``tlast``. A packet whose last beat was accepted before that edge is lost with the reset, like every packet
+    in the FIFO, being decoded or waiting for read-out, and none of them gives a result. The next packet is taken
+    whole. The memories
     keep their contents, but tables valid is 0 and the columns register is 0, so the code must be loaded again.
     An error waiting to be reported is cleared.
 
@@ -313,7 +320,9 @@ cycles after the later release. No beat is accepted, and no beat is passed on, w
     empties the input FIFO. A packet in progress on either side is lost. If the loader was in the middle of that
     packet it drops it and records error 11, which comes out with the next codeword's status. A map packet so cut
     off leaves tables valid at 0; an LLR packet so cut off produces no codeword. Decoding and read-out go on
-    undisturbed. The next beat accepted after the release is taken as a header. A packet that lay wholly in the
-    FIFO, with its header not yet taken by the loader, is lost without an error.
+    undisturbed. The next beat accepted after the release is taken as a header. The loader goes on taking beats
+    from the FIFO until it sees the reset, two to three ``core_clk`` cycles after the assertion, so a packet whose
+    last beat it takes in that time is complete and is acted on, a one-beat code packet included. The rest of the
+    FIFO is lost, and a packet that lay wholly in it, with its header not yet taken, is lost without an error.
 
 The first codeword after a reset needs a code packet and a map packet ahead of it.

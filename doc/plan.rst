@@ -49,11 +49,20 @@ The synchronizer's flops are the only flops with an asynchronous reset, and they
 other flops use a synchronous reset, because ASAP7 scan flops have none. Every clock-gate enable is ORed with its
 domain's synchronized reset, so that the reset reaches flops behind idle gates.
 
-The input FIFO is reset as a whole by either reset. Each half has its own reset synchronizer fed by both raw
-resets, so both halves enter reset at the same moment. A half leaves reset only after the other half's release
-has been seen through a synchronizer, and push, pop and ``s_axis_tready`` are gated directly by the asserted
-reset. A framing flag on the detector side, cleared only by ``det_rst_n``, drops the rest of a packet that a
-core reset interrupted. :doc:`interface` gives what each reset alone does at the ports.
+The input FIFO is reset as a whole by either reset, but each half takes only its own domain's synchronized reset.
+The other domain's reset reaches it through a two-flop synchronizer fed from that domain's reset synchronizer, so
+no signal of a running domain, ``s_axis_tready`` and the loader's pop included, ever changes between its clock
+edges. The core half leads a four-phase handshake. Whenever it is in reset, or sees the detector half in reset, it
+raises a clear request and holds it. The detector half stops accepting beats as soon as it sees the core reset or
+the request, clears its write pointer only while it sees the request, since the core half is then in reset and
+reads nothing, and returns the request as its acknowledge. The core half leaves reset on the acknowledge, and the
+detector half accepts beats again once the request has fallen. Clearing the write pointer only under the request
+keeps the core half from reading a half-cleared pointer after a detector reset, and holding the request as a level
+keeps a core reset shorter than a ``det_clk`` cycle from being missed. A framing flag on the detector side,
+cleared only by ``det_rst_n``, drops the rest of a packet that was open at the clear. The FIFO entries have no
+reset, and their clock gates leave the detector reset out of their enables, because the core half may still read
+them for up to three cycles after a detector reset. :doc:`interface` gives what each reset alone does at the
+ports.
 
 Data flow
 ---------
@@ -154,15 +163,24 @@ new row's message. The ending row's own write-back is one word shorter, so write
 each issued word and keeps pace with issue. Were a shared word written back in two parts, one with each row, a
 full-size code whose rows do not fill whole words would need up to 2,559 write-back cycles for 2,048 issued words.
 
-A short row that follows a long one would otherwise have to wait behind it, so the sequencer holds a row's last
-word until the previous row's write-back will have finished by the time this row reaches W1. Rows of equal length
-lose nothing, and each step down in row length costs that many idle cycles. The firmware therefore orders the rows
-by ascending length, which leaves one step down per iteration. The new messages of finished rows wait in a
-two-entry queue until their write-back starts.
+A short row that follows a long one would otherwise have to wait behind it. A row's write-back may start one
+cycle late, so its first write comes 10 or 11 cycles after its last word issues, and beyond that the sequencer
+holds the row's last word until the previous row's write-back will have finished by the time this row reaches W1.
+Rows of equal length, whose write-back lengths differ by at most one word, lose nothing, and each further step down
+in row length costs one idle cycle per word. The firmware therefore orders the rows by ascending length, which
+leaves one step down per iteration. The new messages of finished rows wait in a two-entry queue until their
+write-back starts.
 
-The ending row's lanes of a shared word stay in flight until the next row is written back, about that row's length
-longer than the rest of the ending row. The firmware keeps rows that share a column at least 12 map words apart, so
-that no read waits on such a lane.
+The ending row's lanes of a shared word stay in flight until the next row is written back. Were the next row
+itself to read such a column, its word would wait on a write that needs the row's own last word, for ever, and an
+abandoned row (error 10) would never write them at all. So whenever the shared word waits at W0, no message is
+queued or arriving and no issued row end still waits for its message, the variable-node unit writes the ending
+row's lanes on their own and releases them. That cycle would be idle anyway, so the early write costs nothing, and
+the shared word's later write then carries only the next row's lanes.
+
+A column is free for a later read 11 cycles after the last word of the row that writes it, plus the column's
+place in that row's write-back. The firmware spaces rows that share a column so that no read waits: for rows of
+four words, at least 15 words apart.
 
 The LLR banks are two-port register files whose read data is undefined when a read and a write of the same
 address meet at one edge, even in different lanes. Two columns that share a bank and column[11:6] but not the
@@ -186,7 +204,8 @@ one row start later, so a read never meets a waiting write, and an RTL assertion
 A word that ends one row and starts the next can hold, in a lane of the next row, a column of the row it ends. The
 in-flight compare would then hold the word on its own slot for ever. When only the upper lanes of such a word are
 held, the sequencer issues it in two halves: the ending row's lanes first as a row-end word, then the other lanes
-as the next row's first word. The split costs one issue cycle and one slot, and never occurs on the full-size code,
+as the next row's first word. The split costs one issue cycle and one slot, and never occurs on the regular
+full-size code,
 whose rows fill whole words.
 
 In-flight capacity

@@ -60,9 +60,9 @@ reason = "Gray-coded FIFO pointers, one bit changing per push or pop, each bit t
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_in_fifo.u_read_peer_sync.stage_second", "u_in_fifo.u_read_reset.release_stages[1]",
-        "u_in_fifo.u_write_reset.release_stages[1]"]
-reason = "peer-release flags: each half of the FIFO leaves reset only after its two-flop synchronizer has seen the other half released; the flags rise once after reset and stay high"
+from = ["u_core_reset.release_stages[1]", "u_det_reset.release_stages[1]", "u_in_fifo.clear_request",
+        "u_in_fifo.u_clear_request_sync.stage_second"]
+reason = "FIFO reset handshake: each domain's synchronized reset, the core half's clear request and the detector half's acknowledge, each through a two-flop synchronizer of the other domain; each is a level held until the other side has answered"
 
 [[crossing]]
 scheme = "qualified"
@@ -73,16 +73,16 @@ reason = "FIFO storage: an entry is written on det_clk and read on core_clk only
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-to = ["u_core_reset.release_stages", "u_in_fifo.u_read_reset.release_stages", "u_in_fifo.u_write_reset.release_stages"]
+to = ["u_core_reset.release_stages"]
 modes = ["func"]
-reason = "core reset, asserted asynchronously and released through the reset synchronizers of core_clk and of both FIFO halves"
+reason = "core reset, asserted asynchronously and released through the core_clk reset synchronizer; it reaches the det_clk half of the FIFO only through that half's synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from = ["det_rst_n"]
-to = ["u_det_reset.release_stages", "u_in_fifo.u_read_reset.release_stages", "u_in_fifo.u_write_reset.release_stages"]
+to = ["u_det_reset.release_stages"]
 modes = ["func"]
-reason = "detector reset, asserted asynchronously and released through the reset synchronizers of det_clk and of both FIFO halves"
+reason = "detector reset, asserted asynchronously and released through the det_clk reset synchronizer; it reaches the core_clk half of the FIFO only through that half's synchronizer"
 
 # The workload's full-load window by default; the idle check reruns power over the idle window.
 [power]
