@@ -672,11 +672,13 @@ module ldpc_core #(
   wire [47:0] w0_edge;
   wire [31:0] w0_lane_bank;
   wire [7:0]  w0_write_lanes;
+  wire [7:0]  w0_kept_lanes;
   wire [4:0]  w0_slot;
   wire        w0_row_first;
   wire        w0_row_last;
-  wire        w0_release_final;
+  wire        w0_row_kept;
   wire        w0_consume;
+  wire        w0_consume_kept;
 
   ldpc_q_buffer #(
     .ROWS_IN_FLIGHT (ROWS_IN_FLIGHT)
@@ -704,11 +706,13 @@ module ldpc_core #(
     .w0_edge            (w0_edge),
     .w0_lane_bank       (w0_lane_bank),
     .w0_write_lanes     (w0_write_lanes),
+    .w0_kept_lanes      (w0_kept_lanes),
     .w0_slot            (w0_slot),
     .w0_row_first       (w0_row_first),
     .w0_row_last        (w0_row_last),
-    .w0_release_final   (w0_release_final),
-    .w0_consume         (w0_consume)
+    .w0_row_kept        (w0_row_kept),
+    .w0_consume         (w0_consume),
+    .w0_consume_kept    (w0_consume_kept)
   );
 
   // variable-node adders
@@ -724,17 +728,20 @@ module ldpc_core #(
     .message_pos       (message_pos),
     .message_mag_min   (message_mag_min),
     .message_mag_other (message_mag_other),
+    .row_end_issue     (issue_valid & issue_row_end),
     .w0_valid          (w0_valid),
     .w0_q              (w0_q),
     .w0_lambda_sign    (w0_lambda_sign),
     .w0_edge           (w0_edge),
     .w0_lane_bank      (w0_lane_bank),
     .w0_write_lanes    (w0_write_lanes),
+    .w0_kept_lanes     (w0_kept_lanes),
     .w0_slot           (w0_slot),
     .w0_row_first      (w0_row_first),
     .w0_row_last       (w0_row_last),
-    .w0_release_final  (w0_release_final),
+    .w0_row_kept       (w0_row_kept),
     .w0_consume        (w0_consume),
+    .w0_consume_kept   (w0_consume_kept),
     .row_written       (row_written),
     .w1_valid          (w1_valid),
     .w1_data           (w1_data),
@@ -760,38 +767,38 @@ module ldpc_core #(
   // Row latency: each row's first LLR write at most 13 cycles after its last word issued. The issue edge is taken
   // in the R stage and the write edge is the one after the W2 registers load.
   reg  [7:0] latency_time;
-  reg  [7:0] latency_issue [0:3];
-  reg  [1:0] latency_head;
-  reg  [1:0] latency_tail;
-  reg  [2:0] latency_count;
+  reg  [7:0] latency_issue [0:7];
+  reg  [2:0] latency_head;
+  reg  [2:0] latency_tail;
+  reg  [3:0] latency_count;
   wire [7:0] latency_age = latency_time + 8'd2 - latency_issue[latency_head];
 
   always @(posedge clk) begin
     if (rst || clear) begin
       latency_time <= 8'd0;
-      latency_head <= 2'd0;
-      latency_tail <= 2'd0;
-      latency_count <= 3'd0;
+      latency_head <= 3'd0;
+      latency_tail <= 3'd0;
+      latency_count <= 4'd0;
     end else begin
       latency_time <= latency_time + 8'd1;
       if (read_valid && !read_flush && read_row_end) begin
         latency_issue[latency_tail] <= latency_time;
-        latency_tail <= latency_tail + 2'd1;
+        latency_tail <= latency_tail + 3'd1;
       end
       if (w1_valid && w1_row_first) begin
-        latency_head <= latency_head + 2'd1;
+        latency_head <= latency_head + 3'd1;
       end
-      latency_count <= latency_count + {2'd0, read_valid & ~read_flush & read_row_end} - {2'd0, w1_valid & w1_row_first};
+      latency_count <= latency_count + {3'd0, read_valid & ~read_flush & read_row_end} - {3'd0, w1_valid & w1_row_first};
     end
   end
 
   always @(posedge clk) begin
     if (!rst && !clear) begin
       if (w1_valid && w1_row_first) begin
-        assert (latency_count != 3'd0) else $error("row write-back without an issued row end");
+        assert (latency_count != 4'd0) else $error("row write-back without an issued row end");
         assert (latency_age <= 8'd13) else $error("row latency above 13 cycles");
       end
-      if (latency_count != 3'd0) begin
+      if (latency_count != 4'd0) begin
         assert (latency_age <= 8'd13) else $error("row waits more than 13 cycles for its first write");
       end
       assert (q_valid == check2_any) else $error("check-node q out of step");

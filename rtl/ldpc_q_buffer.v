@@ -1,7 +1,7 @@
 // q buffer, one entry per in-flight slot and in the same order. A word's lane banks, first edge number, mask and
 // row end are written at issue, and its q values and the signs of lambda as read at C1. Write-back reads the
-// entries in order into the W0 register, one part per cycle. A word that ends one row and starts the next is read
-// twice, first with the ending row's lanes and later, once the next row's message exists, with the others.
+// entries in order into the W0 register, one word per cycle. A word that ends one row and starts the next is read
+// once, as the next row's first word, and its lanes of the ending row are marked to take the ending row's message.
 module ldpc_q_buffer #(
   parameter ROWS_IN_FLIGHT = 3
 ) (
@@ -35,10 +35,12 @@ module ldpc_q_buffer #(
   output reg  [31:0]  w0_lane_bank,
   output reg  [7:0]   w0_write_lanes,
   output reg  [4:0]   w0_slot,
+  output reg  [7:0]   w0_kept_lanes,
   output reg          w0_row_first,
   output reg          w0_row_last,
-  output reg          w0_release_final,
-  input  wire         w0_consume
+  output reg          w0_row_kept,
+  input  wire         w0_consume,
+  input  wire         w0_consume_kept
 );
 
   localparam SLOTS = 8 * ROWS_IN_FLIGHT;
@@ -47,7 +49,7 @@ module ldpc_q_buffer #(
   wire        gated_clk;
   reg  [SLOTS-1:0] written;
   reg  [4:0]  read_slot;
-  reg         upper_part;
+  reg  [4:0]  after_slot;
   reg         row_first;
 
   ldpc_clock_gate u_gate (
@@ -132,6 +134,8 @@ module ldpc_q_buffer #(
   reg  [87:0] next_q;
   reg  [7:0]  next_lambda_sign;
   reg         next_written;
+  reg         after_split;
+  reg         after_written;
   integer     index;
 
   always @* begin
@@ -144,6 +148,8 @@ module ldpc_q_buffer #(
     next_q = 88'd0;
     next_lambda_sign = 8'd0;
     next_written = 1'b0;
+    after_split = 1'b0;
+    after_written = 1'b0;
     for (index = 0; index < SLOTS; index = index + 1) begin
       if (read_slot == index[4:0]) begin
         next_lane_bank = all_lane_bank[32 * index +: 32];
@@ -155,6 +161,10 @@ module ldpc_q_buffer #(
         next_q = all_q[88 * index +: 88];
         next_lambda_sign = all_lambda_sign[8 * index +: 8];
         next_written = written[index];
+      end
+      if (after_slot == index[4:0]) begin
+        after_split = all_split[index];
+        after_written = written[index];
       end
     end
   end
@@ -171,12 +181,10 @@ module ldpc_q_buffer #(
   reg  [87:0] fetch_q;
   reg  [7:0]  fetch_lambda_sign;
   reg  [4:0]  fetch_slot;
+  reg         fetch_after_split;
 
-  // lanes of this part, and edge numbers counted as the sequencer did
+  // edge numbers counted as the sequencer did
   reg  [7:0]  low_lanes;
-  reg  [7:0]  part_lanes;
-  reg         part_last;
-  reg         part_final;
   reg  [47:0] part_edge;
   reg  [3:0]  low_count;
   reg  [3:0]  high_count;
@@ -196,23 +204,18 @@ module ldpc_q_buffer #(
       low_count = low_count + {3'd0, fetch_mask[lane] & low};
       high_count = high_count + {3'd0, fetch_mask[lane] & ~low};
     end
-    if (fetch_split && !upper_part) begin
-      part_lanes = fetch_mask & low_lanes;
-      part_last = 1'b1;
-      part_final = 1'b0;
-    end else if (fetch_split) begin
-      part_lanes = fetch_mask & ~low_lanes;
-      part_last = 1'b0;
-      part_final = 1'b1;
-    end else begin
-      part_lanes = fetch_mask;
-      part_last = fetch_row_end;
-      part_final = 1'b1;
-    end
   end
 
+  // A row that ends in a word shared with the next row ends its write-back one word early, with the word before
+  // the shared one, and its message is kept for the shared word's lower lanes. The shared word has issued by
+  // then, but it may not have when that earlier word is fetched, so a word that does not end a row is fetched only
+  // once the word after it has its q written.
+  wire [7:0] kept_lanes = {8{fetch_split}} & fetch_mask & low_lanes;
+  wire       part_last = fetch_row_end ? ~fetch_split : fetch_after_split;
+  wire       part_kept = ~fetch_row_end & fetch_after_split;
+
   wire w0_load = (~w0_valid | w0_consume) & fetch_valid;
-  wire fetch_load = (~fetch_valid | (w0_load & part_final)) & next_written;
+  wire fetch_load = (~fetch_valid | w0_load) & next_written & (next_row_end | after_written);
 
   // read side
   always @(posedge gated_clk) begin
@@ -220,23 +223,23 @@ module ldpc_q_buffer #(
       fetch_valid <= 1'b0;
       w0_valid <= 1'b0;
       read_slot <= 5'd0;
-      upper_part <= 1'b0;
+      after_slot <= 5'd1;
       row_first <= 1'b1;
     end else begin
       if (fetch_load) begin
         fetch_valid <= 1'b1;
-        if (read_slot == LAST_SLOT[4:0]) begin
-          read_slot <= 5'd0;
+        read_slot <= after_slot;
+        if (after_slot == LAST_SLOT[4:0]) begin
+          after_slot <= 5'd0;
         end else begin
-          read_slot <= read_slot + 5'd1;
+          after_slot <= after_slot + 5'd1;
         end
-      end else if (w0_load && part_final) begin
+      end else if (w0_load) begin
         fetch_valid <= 1'b0;
       end
       if (w0_load) begin
         w0_valid <= 1'b1;
         row_first <= part_last;
-        upper_part <= ~part_final;
       end else if (w0_consume) begin
         w0_valid <= 1'b0;
       end
@@ -254,20 +257,26 @@ module ldpc_q_buffer #(
       fetch_q <= next_q;
       fetch_lambda_sign <= next_lambda_sign;
       fetch_slot <= read_slot;
+      fetch_after_split <= after_split;
     end
   end
 
+  // A shared word whose lower lanes went out on their own keeps only its upper lanes.
   always @(posedge gated_clk) begin
     if (w0_load) begin
       w0_q <= fetch_q;
       w0_lambda_sign <= fetch_lambda_sign;
       w0_edge <= part_edge;
       w0_lane_bank <= fetch_lane_bank;
-      w0_write_lanes <= part_lanes;
+      w0_write_lanes <= fetch_mask;
+      w0_kept_lanes <= kept_lanes;
       w0_slot <= fetch_slot;
       w0_row_first <= row_first;
       w0_row_last <= part_last;
-      w0_release_final <= part_final;
+      w0_row_kept <= part_kept;
+    end else if (w0_consume_kept) begin
+      w0_write_lanes <= w0_write_lanes & ~w0_kept_lanes;
+      w0_kept_lanes <= 8'd0;
     end
   end
 

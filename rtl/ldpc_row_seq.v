@@ -1,7 +1,8 @@
 // Row sequencer. Map words are read ahead into a queue of four, and the head word, turned into per-bank addresses
 // and per-lane edge numbers, passes to issue when the in-flight compare, the free slots, the write-back hold and
 // its row's old-message read allow. A row's last word is held until the row before will have finished its
-// write-back when this row reaches W1, which puts every row's first write 10 cycles after its last word issues.
+// write-back one cycle after this row reaches W1, which puts every row's first write 10 or 11 cycles after its
+// last word issues.
 // Issue stops at the end of each iteration until every row is written back, and the decision to stop is taken then.
 module ldpc_row_seq (
   input  wire         clk,
@@ -380,28 +381,34 @@ module ldpc_row_seq (
   reg  [5:0] iteration;
   reg        message_ready;
   reg  [5:0] hold_count;
+  reg        hold_late;
   reg  [5:0] row_words;
 
   assign head_zero_message = iteration == 6'd0;
 
   wire message_ok = ~head_starts_row | head_zero_message | message_ready | message_read_grant;
-  wire hold_ok = ~head_row_end | (hold_count == 6'd0);
+  wire hold_ok = ~head_row_end | (hold_count[5:1] == 5'd0);
 
   assign pass = (state == RUN) & head_valid & ~hazard_stall & slot_room & message_ok & hold_ok & ~repeat_detect;
   assign message_read_request = (state == RUN) & head_valid & head_starts_row & ~head_zero_message & ~message_ready;
   assign message_read_row = head_start_row;
 
-  // The hold lasts the previous row's write-back length in parts, counted from its last word's pass. It is loaded
-  // one edge later, at issue, which no row-end word can reach first because rows span three words or more.
+  // The hold is the number of cycles by which a row ending now would start its write-back late, and a row may end
+  // while it is 0 or 1. It is reloaded one edge after a row's last word passes, at issue, which no later row-end
+  // word can reach first because rows span three words or more. The count has run out by then, so hold_late
+  // keeps a count of 1 seen at the pass. A row that starts in a shared word writes that word back, and one that
+  // ends in a shared word leaves it to the next.
   always @(posedge gated_clk) begin
     if (rst || start) begin
       message_ready <= 1'b0;
       hold_count <= 6'd0;
+      hold_late <= 1'b0;
       row_words <= 6'd0;
     end else begin
       message_ready <= ~pass & (message_ready | message_read_grant);
+      hold_late <= hold_count == 6'd1;
       if (issue_valid && issue_row_end) begin
-        hold_count <= row_words - 6'd1;
+        hold_count <= row_words - 6'd1 - {5'd0, issue_split} + {5'd0, hold_late};
         row_words <= {5'd0, issue_split};
       end else begin
         if (hold_count != 6'd0) begin
