@@ -5,7 +5,8 @@ The plan was reviewed once before any design work, by reviewers who had no part 
 requirements and the plan. Each looked for one kind of failure across the whole design (ordinary operation;
 limits, errors and mode changes; budgets), worked concrete cases through it, and reported only faults it could
 show. The plan was then fixed. The table keeps each finding, the fix and the test or run that covers it. Rows
-after DR-10 are faults found later.
+after DR-10 are faults found later. DR-13 to DR-17 come from a second review of the plan, by reading alone, and DR-18 to
+DR-20 from a fresh review of the changes made for them.
 
 .. list-table::
    :header-rows: 1
@@ -43,7 +44,7 @@ after DR-10 are faults found later.
      - Both raw resets feed each FIFO half's own reset synchronizer. Push, pop and ``s_axis_tready`` are gated by
        the asserted reset, and each half's release waits for the other's. A detector-side framing flag drops the
        rest of an interrupted packet up to ``tlast``.
-     - bench runs ``test=det_reset`` and ``test=core_reset`` (each reset alone in mid-packet at several phases,
+     - bench runs ``test=reset_detector`` and ``test=reset_core`` (each reset alone in mid-packet at several phases,
        handshakes checked against the reset state, an access in the first cycle after each release)
    * - DR-4
      - high
@@ -58,7 +59,7 @@ after DR-10 are faults found later.
      - The write crossbar had no record of which lane went to which bank, so a word whose lanes were not in bank
        order wrote new LLRs into the wrong columns.
      - The q buffer keeps each lane's bank number with its q.
-     - bench run ``test=lane_order`` (map words with lanes out of bank order, compared with the model)
+     - bench run ``test=lanes`` (map words with lanes out of bank order, compared with the model)
    * - DR-6
      - high
      - The sign-change flag needs the sign of λ as read. With only q and u_new at W1, a column going from +2 to
@@ -116,3 +117,82 @@ after DR-10 are faults found later.
        be refused, but that case cannot occur, so the refusal logic could never act and no test could reach it.
      - The refusal was removed, and an RTL assertion checks in every run that a read never meets a waiting write.
      - the assertion in ``ldpc_msg_mem``, on in every bench run
+   * - DR-13
+     - high
+     - Columns 0 and 16 share bank 0 and address 0 in lanes 0 and 1. The in-flight compare looks at column[11:4],
+       so a read of column 16 could meet the write of column 0 at one edge, and a two-port register file leaves
+       the read data undefined then. The project's own macro model returned the old word, so every test passed.
+     - The compare also holds the head for one cycle when a bank it reads would be read at the address
+       (column[11:6]) that the same bank writes at the next edge. The macro model returns unknown data for such
+       a read, and the bank wrapper asserts against it.
+     - the assertion in ``ldpc_llr_bank``, on in every bench run (it fired in ``test=dense`` before the fix); bench
+       run ``test=lanes``, whose last code makes neighbouring rows read and write one bank address several
+       hundred times
+   * - DR-14
+     - high
+     - A core reset alone, just before a ``det_clk`` edge at a packet's last beat. The raw reset gated
+       ``s_axis_tready`` and the push directly, so both changed inside the setup window of running ``det_clk``
+       flops, and the detector and the framing flag could disagree on the transfer and drop the next packet.
+       A detector reset changed the loader's pop in the same way. Zero-delay simulation passed.
+     - Each half of the input FIFO takes only its own domain's reset. The other reset arrives through a two-flop
+       synchronizer, and a held clear request and acknowledge decide when the detector half clears its pointer.
+     - the bench's clock-edge check on every output, in every run (it failed in ``test=reset_core`` before the
+       fix, ``s_axis_tready`` changing 137 ps after a ``det_clk`` edge); ``test=reset_core``, core resets 1 ps
+       before the edge that takes a map, an LLR and a code packet's last beat; sign-off's crossing check with the
+       raw resets reaching only their own synchronizers
+   * - DR-15
+     - medium
+     - A detector reset in the middle of a map packet for a new code, after 100 words, while the old code is
+       valid. Words of both tables would stand in the map memory, and if the old table stayed valid later
+       codewords would decode against the mixed map without an error.
+     - Already handled: every map header clears tables valid, which only a complete passing map packet sets
+       again. The specification now says so, and that a map packet must be sent again.
+     - bench run ``test=reset_detector``: the next codeword reads out as received with error 11, the one after with
+       error 12, and decoding is normal after a reload
+   * - DR-16
+     - high
+     - 512 rows alternating 17 and 47 ones, 16,384 ones. Each word that ends one row and starts the next was
+       written back in two parts, and a short row after a long one was held, so such a code ran at 5.5 edges per
+       cycle and a code of 33- and 25-one rows at 6.0, against 6.5. The bench measured only the regular code.
+     - A shared word is written back once, with the next row, its ending-row lanes taking that row's kept
+       message. A row's write-back may start one cycle late. The firmware orders rows by ascending length. The
+       workload run measures an irregular full-size code too and reports the lower rate.
+     - bench run ``test=workload`` (the irregular code at 6.99 edges per cycle, the regular at 7.34); the latency
+       assertions on in every run. Codes whose codewords all end after one iteration stay below 6.5 (listed in
+       the README).
+   * - DR-17
+     - medium
+     - An LLR packet after a core reset, before a code is loaded, or one abandoned for a repeated column. A
+       sector controller that expects one result per codeword would wait for ever if no result came.
+     - Already handled for both: the first is read out as its channel hard decisions (one beat of zeros after a
+       core reset) with error 12, the second as its LLRs then stand with error 10. A wrong-length LLR packet
+       gave no result, and now gives one beat of zeros with error 13.
+     - bench runs ``test=reset_core`` and ``test=malformed``, in which the bench checks that the results equal the
+       LLR packets taken up to their ``tlast``
+   * - DR-18
+     - high
+     - Found in the fresh review of DR-16. A later word of the next row that reads a column in the ending row's
+       lanes of their shared word waits on a write that needs the next row's own last word, for ever. A row
+       abandoned for a repeated column would never write those lanes at all.
+     - When the shared word waits at W0 and no message is queued, arriving or due, the variable-node unit writes
+       the ending row's lanes on their own and releases them, in a cycle that would be idle anyway.
+     - bench runs ``test=sign_change``, ``test=mixed`` and ``test=dense``, whose maps hold this pattern; scratch
+       codes for a repeated column next to a shared word and a shared word issued in halves, checked against the
+       model's posterior LLRs (run once during the change, not kept in the repository)
+   * - DR-19
+     - high
+     - Found in the fresh review of DR-16. Rows of 29 ones write back three or four words in turn, so with no
+       slack in the hold rule equal rows lost 3 cycles in 8, and a 29/35 code fell to 6.37 edges per cycle at one
+       iteration.
+     - A row's write-back may start one cycle late, so its first write comes 10 or 11 cycles after its last word.
+     - the latency assertions (13 cycles) in every run, and a scratch build with the limit at 11 that passed
+       every run (run once during the change)
+   * - DR-20
+     - high
+     - Found in the fresh review of DR-14. A detector reset that cleared the write pointer while the core half
+       still ran could show the core half a half-cleared Gray pointer and pass a stale beat to the loader, and a
+       core reset shorter than a ``det_clk`` cycle could be missed by the detector half.
+     - The detector half clears its pointer only while it sees the core half's clear request, and the request
+       is a level held until acknowledged.
+     - bench runs ``test=reset_detector`` and ``test=reset_core`` at two seeds each; a scratch stress test of
+       about 35,000 random resets of either domain, both and back to back, with random synchronizer delays (run once during the change, not kept in the repository)
