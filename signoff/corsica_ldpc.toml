@@ -56,7 +56,9 @@ reason = "a map word fills bits [116:0] and an LLR beat bits [95:0], so the load
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_in_fifo.read_gray", "u_in_fifo.write_gray"]
-reason = "Gray-coded FIFO pointers, one bit changing per push or pop, each bit through its own two-flop synchronizer"
+gated_by = ["u_in_fifo.u_clear_request_sync.stage_second", "u_in_fifo.clear_request", "u_in_fifo.request_pending",
+            "u_in_fifo.u_det_reset_sync.stage_second"]
+reason = "Gray-coded FIFO pointers, one bit changing per push or pop, each bit through its own two-flop synchronizer; each synchronizer is cleared with its half's pointer, by the clear handshake"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -67,7 +69,8 @@ reason = "FIFO reset handshake: each domain's synchronized reset, the core half'
 [[crossing]]
 scheme = "qualified"
 from = ["u_in_fifo.g_entry[*].stored"]
-to = ["u_loader.beat_data", "u_loader.beat_last", "u_loader.error_code", "u_loader.state"]
+to = ["u_loader.beat_data", "u_loader.beat_last", "u_loader.error_code", "u_loader.state", "u_loader.llr_blank",
+      "u_loader.llr_decode"]
 reason = "FIFO storage: an entry is written on det_clk and read on core_clk only once the synchronized write pointer has passed it, and it is not written again until the synchronized read pointer has passed it"
 
 [[crossing]]
