@@ -234,7 +234,8 @@ scan-shift-bad: $(FLOW)/4_place.v
 
 # Four-state reset simulation of the RTL, and of a copy with one register's
 # reset removed, which it must catch
-RESET_MODELS := $(KIT_VERILOG)/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $(MACRO_MODELS)
+RESET_MODELS := $(KIT_VERILOG)/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	$(KIT_VERILOG)/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v $(MACRO_MODELS)
 reset_x = $(call sim_rtl,reset_x_tb,tests/reset/reset_x_tb.v $(1) $(RESET_MODELS)) > $(2) 2>&1
 
 reset-x: $(RTL_FILES)

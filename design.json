@@ -3,6 +3,7 @@
   "files": [
     "rtl/corsica_ldpc.v",
     "rtl/ldpc_clock_gate.v",
+    "rtl/ldpc_clock_inverter.v",
     "rtl/ldpc_cnu.v",
     "rtl/ldpc_cnu_final.v",
     "rtl/ldpc_cnu_lane.v",

@@ -5,6 +5,9 @@ source /opt/signoff/sdc.tcl
 create_clock -name core_clk -period 1176 [get_ports core_clk]
 set_clock_uncertainty -setup 35 [get_clocks core_clk]
 set_clock_uncertainty -hold 10 [get_clocks core_clk]
+# The LLR banks' write port captures on the falling edge, so those half-cycle
+# paths also carry a duty-cycle error of 5% of the period (45/55).
+set_clock_uncertainty -setup -rise_from [get_clocks core_clk] -fall_to [get_clocks core_clk] 94
 
 # det_clk
 create_clock -name det_clk -period 1600 [get_ports det_clk]

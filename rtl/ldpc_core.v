@@ -200,7 +200,6 @@ module ldpc_core #(
     .release_valid     (w1_valid),
     .release_slot      (w1_slot),
     .release_final     (w1_release_final),
-    .release_banks     (bank_write_enable),
     .release_address   (release_address)
   );
 

@@ -37,7 +37,6 @@ module ldpc_hazard #(
   input  wire         release_valid,
   input  wire [4:0]   release_slot,
   input  wire         release_final,
-  input  wire [15:0]  release_banks,
   output reg  [127:0] release_address
 );
 
@@ -112,7 +111,6 @@ module ldpc_hazard #(
   wire [128*SLOTS-1:0] all_address;
   wire [16*SLOTS-1:0]  all_upper;
   wire [SLOTS-1:0]     all_split;
-  wire [SLOTS-1:0]     all_release;
 
   genvar slot;
   generate
@@ -156,7 +154,6 @@ module ldpc_hazard #(
       assign all_address[128 * slot +: 128] = address;
       assign all_upper[16 * slot +: 16] = upper;
       assign all_split[slot] = split;
-      assign all_release[slot] = release_here;
     end
   endgenerate
 
@@ -182,7 +179,6 @@ module ldpc_hazard #(
   reg         issue_closes;
   reg         repeat_match;
   reg         bank_match;
-  reg  [15:0] same_row;
   integer     index;
   integer     bank;
 
@@ -191,7 +187,6 @@ module ldpc_hazard #(
     issue_closes = issue_valid & issue_row_end;
     issue_open = issue_row_end ? issue_upper : issue_touch;
     bank_hit = 16'd0;
-    same_row = 16'd0;
     repeat_match = 1'b0;
     for (bank = 0; bank < 16; bank = bank + 1) begin
       bank_match = issue_valid & issue_touch[bank] & head_touch[bank]
@@ -207,17 +202,11 @@ module ldpc_hazard #(
         bank_hit[bank] = bank_hit[bank] | bank_match;
         repeat_match = repeat_match | (bank_match & open_slot[index] & ~issue_closes & own[bank]
                                        & (~all_split[index] | all_upper[16 * index + bank]));
-        same_row[bank] = same_row[bank] | (all_release[index]
-                         & (all_address[128 * index + 8 * bank + 2 +: 6]
-                            == (index < SLOTS / 2 ? head_address[8 * bank + 2 +: 6] : head_address_copy[8 * bank + 2 +: 6])));
       end
     end
   end
 
-  // A bank read at the address its write register takes at this edge would meet the write in the macro.
-  wire write_collision = |(same_row & head_touch & release_banks);
-
-  assign hazard_stall = |bank_hit | write_collision;
+  assign hazard_stall = |bank_hit;
   assign stall_upper = |(bank_hit & head_upper) & ~|(bank_hit & ~head_upper);
 
   always @(posedge gated_clk) begin

@@ -91,6 +91,11 @@ foreach clock [all_clocks] {
     set cell [get_cells -of_objects $pin]
     if {[string match ICG* [get_property $cell ref_name]]} continue
     set arrival [get_property $pin arrival_max_rise]
+    # The register files' write port runs behind a clock inverter and takes its
+    # rising edge from the clock's falling edge, half a period later.
+    if {[get_property $cell ref_name] eq "fakeregfile_64x64" && [string match */wclk [get_full_name $pin]]} {
+      set arrival [expr {$arrival - 0.5 * $period}]
+    }
     lappend arrivals $arrival
     if {[dict exists $port_registers [get_full_name $cell]]} { lappend at_ports $arrival }
   }
