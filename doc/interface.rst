@@ -21,7 +21,7 @@ port                   dir  width  clock      function
 ``s_axis_tvalid``      in   1      det_clk    beat valid
 ``s_axis_tlast``       in   1      det_clk    last beat of a packet
 ``s_axis_tready``      out  1      det_clk    beat accepted when high together with ``s_axis_tvalid``
-``core_clk``           in   1                 decoder clock, 850 MHz
+``core_clk``           in   1                 decoder clock, 850 MHz, high for 45% to 55% of the period
 ``core_rst_n``         in   1                 decoder reset, active low, asserted asynchronously
 ``m_axis_tdata``       out  64     core_clk   hard decisions, bit i of beat j is column 64j + i
 ``m_axis_tvalid``      out  1      core_clk   beat valid

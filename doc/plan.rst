@@ -37,7 +37,10 @@ Clocks, modes and resets
 ------------------------
 
 The block has two clocks. ``core_clk`` enters on the south edge and clocks everything but the write side of the
-input FIFO. ``det_clk`` enters on the west edge beside ``s_axis`` and clocks the FIFO's write side only. The two
+input FIFO. Its falling edge clocks the LLR banks' write ports, so the paths from the write registers into the
+macros have half a cycle, less 5% of the period for the clock's duty cycle (45% to 55%), which the functional SDC
+adds to their setup uncertainty. Their margin rests on the macros' typical-only timing views and is an
+estimate. ``det_clk`` enters on the west edge beside ``s_axis`` and clocks the FIFO's write side only. The two
 are unrelated, and the only signals between them are the FIFO's Gray pointers and the reset handshakes, each
 through a two-flop synchronizer.
 
@@ -107,6 +110,7 @@ module                  function
 ``ldpc_write_xbar``     8-to-16 write crossbar producing masked writes
 ``ldpc_out``            hard-decision read-out to ``m_axis`` and the status sideband
 ``ldpc_clock_gate``     wrapper for the ICG cell
+``ldpc_clock_inverter`` wrapper for the clock inverter of each LLR bank's write port
 ``ldpc_sync``           two-flop synchronizer
 ``ldpc_reset_sync``     reset synchronizer
 ======================  ===================================================================================
@@ -122,7 +126,10 @@ macro                  count  use                  organisation
 ``fakeram_256x128``    2      compressed messages  row r in macro r[0] at address r[8:1]
 =====================  =====  ===================  ==================================================
 
-Every macro sits behind a wrapper and is disabled whenever it is not accessed. The kit's model of
+Every macro sits behind a wrapper and is disabled whenever it is not accessed. The LLR banks' write port runs on
+the falling edge, from an inverter on the bank's gated clock. For a real register file in their place this
+assumes an edge-triggered write, and that a read and a write of one address about half a cycle apart (520 ps less
+skew) do not collide. The kit's model of
 ``fakeregfile_64x64`` has other ports than its LEF, so the project keeps its own behavioural model
 (``models/fakeregfile_64x64.v``), used by the bench and by sign-off. All macro timing rests on typical-only
 Liberty views with a 10% derate, so every figure that depends on them is an estimate.
@@ -146,11 +153,11 @@ edge     stage     work
 5 to 7   F1 to F3  after the row's last word: R = S - Φ(zmin) - Φ(zmin2), Z = Θ(R), corrected
                    magnitudes, compressed message
 8        W1        new LLR = sat(q + u_new), sign-change flags
-9        W2        write crossbar, registered beside each bank
-10       write     masked write; the word's in-flight slot is released at the same edge
+9        W2        write crossbar, registered beside each bank; the word's in-flight slot is released
+9.5      write     masked write, on the falling edge (the first rising edge that sees it is 10)
 =======  ========  ================================================================================
 
-A row's first LLR write therefore comes 10 cycles after its last map word issues, against the limit of 13. Seen
+A row's first LLR write is therefore seen 10 cycles after its last map word issues, against the limit of 13. Seen
 from the hazard compare, the loop runs from the compare of a row's last word (edge -1) to the first compare that
 can pass a word reading a column that row wrote (edge 10), 11 cycles. Two of the 13 cycles are kept for timing
 closure. Bank read, lane select and read crossbar form one stage because every bank lies within about 120 µm of
@@ -183,13 +190,15 @@ place in that row's write-back. The firmware spaces rows that share a column so 
 four words, at least 15 words apart.
 
 The LLR banks are two-port register files whose read data is undefined when a read and a write of the same
-address meet at one edge, even in different lanes. Two columns that share a bank and column[11:6] but not the
-lane (columns 0 and 16 in bank 0) pass the in-flight compare, which looks at column[11:4]. The compare therefore
-also checks the head against the word that loads the bank write registers at the same edge, and holds the head
-for one cycle when any bank would be read at the address (column[11:6]) that it writes at the next edge. The
-read-out and the LLR load never meet this way, because a load writes a bank address only after the read-out has
-read it and two cycles later at the earliest. The project's model of the macro returns unknown data for such a
-read, and the bank wrapper asserts in every simulation that none occurs. RTL
+address meet at one instant, even in different lanes. Reads are taken at the rising edge of ``core_clk``, and the
+write port is clocked from the inverted output of the bank's clock gate, so the macro writes at the falling edge
+after its write register loads, half a cycle before the rising edge that the table gives for the write. A read and
+a write therefore never meet, and two columns that share a bank and column[11:6] but not the lane (columns 0 and
+16 in bank 0) pass each other without a hold. A word that passes the compare right after its column's release
+reads two edges after the release, one and a half cycles after the write. The write pins are half-cycle paths from
+the write register beside each bank. The project's model of the macro returns unknown
+data for a read and a write of one address at the same time on any edges, and the bank wrapper asserts in every
+simulation that no write edge falls on a read edge. RTL
 assertions check in every simulation that each row's first write comes at most 13 cycles after its last map word.
 
 The bench measures the row latency at the ports. It decodes a one-row code of W = 3 full map words (24 edges) for

@@ -163,12 +163,13 @@ outcome:
   lane has counted.
 
 The last code of the ``lanes`` run keeps the LLR banks busy with reads and writes of one address in different bank
-lanes, which the register files cannot serve at the same edge. Its 24 rows of 24 ones lie in banks 0 to 7, in three
+lanes, which the register files cannot serve at the same instant. Its 24 rows of 24 ones lie in banks 0 to 7, in three
 full words each. The first word of a row reads the bank address that the row before writes in its last two words,
 one bank lane (16 columns) above the first of them and one below the second, and it also holds one column of the
 row before's first word, which keeps it waiting until that row's write-back starts. So at every row boundary the
-word is ready to read just as the row before writes that address, and the in-flight compare must hold it for a
-cycle, several hundred times in the run. Each codeword has one weak wrong bit, read first by such a word, and
+word is ready to read just as the row before writes that address, several hundred times in the run. The banks
+write on the falling edge, so such a read comes half a cycle after the write, and the macro model returns unknown
+data if a write ever lands on a read edge. Each codeword has one weak wrong bit, read first by such a word, and
 needs two iterations, so a read that returns the wrong word shows in the iteration count.
 
 All runs but ``workload`` use random back-pressure on ``m_axis`` and random gaps on ``s_axis``. The two reset runs
@@ -252,9 +253,9 @@ synchronizer
 ``m_axis_tvalid`` not gated by the core reset            reset_core: m_axis or status not cleared at core reset
 ``det_clk`` side taking no packet end while a core       reset_core: codeword 18, status_iterations 0, expected 3
 reset is asserted (the next code packet is dropped)
-no hold for a bank read that meets a write of the same   lanes: codeword 9, status_iterations 4, expected 2
-address (the RTL before the hold, with the macro model
-that returns unknown data)
+bank writes on the rising edge with nothing to keep a   lanes: codeword 9, status_iterations 4, expected 2
+read of the same address apart (the RTL before this
+change, with the macro model that returns unknown data)
 no result for an LLR packet of the wrong length          malformed: codeword 37, status_iterations 5, expected 0
 case files written under that rule, on the RTL that      malformed: 41 complete LLR packets gave 39 results
 follows it
