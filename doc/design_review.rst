@@ -6,7 +6,7 @@ requirements and the plan. Each looked for one kind of failure across the whole 
 limits, errors and mode changes; budgets), worked concrete cases through it, and reported only faults it could
 show. The plan was then fixed. The table keeps each finding, the fix and the test or run that covers it. Rows
 after DR-10 are faults found later. DR-13 to DR-17 come from a second review of the plan, by reading alone, and DR-18 to
-DR-20 from a fresh review of the changes made for them.
+DR-21 from fresh reviews of the changes made for them.
 
 .. list-table::
    :header-rows: 1
@@ -122,9 +122,10 @@ DR-20 from a fresh review of the changes made for them.
      - Columns 0 and 16 share bank 0 and address 0 in lanes 0 and 1. The in-flight compare looks at column[11:4],
        so a read of column 16 could meet the write of column 0 at one edge, and a two-port register file leaves
        the read data undefined then. The project's own macro model returned the old word, so every test passed.
-     - The compare also holds the head for one cycle when a bank it reads would be read at the address
-       (column[11:6]) that the same bank writes at the next edge. The macro model returns unknown data for such
-       a read, and the bank wrapper asserts against it.
+     - First a one-cycle hold of the head on such a meeting, which cost 2 to 4.5% on irregular codes. Now the
+       banks' write port runs on the falling edge (DR-21), half a cycle from every read. The macro model returns
+       unknown data for a read and a write of one address at one instant, and the bank wrapper asserts against
+       it.
      - the assertion in ``ldpc_llr_bank``, on in every bench run (it fired in ``test=dense`` before the fix); bench
        run ``test=lanes``, whose last code makes neighbouring rows read and write one bank address several
        hundred times
@@ -196,3 +197,13 @@ DR-20 from a fresh review of the changes made for them.
        is a level held until acknowledged.
      - bench runs ``test=reset_detector`` and ``test=reset_core`` at two seeds each; a scratch stress test of
        about 35,000 random resets of either domain, both and back to back, with random synchronizer delays (run once during the change, not kept in the repository)
+   * - DR-21
+     - medium
+     - Found in the fresh review of the falling-edge bank writes that replaced the hold of DR-13. The write pins
+       became half-cycle paths whose margin, 68 ps at the clock-tree stage, assumed an exact 50% duty cycle, and
+       a 45/55 clock would have left 4 ps. A lane decode sat in that half cycle.
+     - The write lane is registered one-hot, the functional SDC adds 5% of the period to the setup uncertainty
+       of rising-to-falling paths, and the interface states a duty cycle of 45% to 55%. The project's clock check
+       counts the register files' write clocks from the falling edge and no other pin.
+     - sign-off's timing in both modes at SS, TT and FF with that uncertainty; ``make check-clocks`` and its bad
+       case; the bench and its bank assertion

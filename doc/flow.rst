@@ -214,10 +214,15 @@ skew on timing, and a slew aim of 60 ps, which is sign-off's limit for a clock
 pin at the typical corner. Clock wires are estimated on M5 until they are
 routed.
 
-The 37 SRAM clock pins (one on each map and message macro, and a read and a
-write clock on each LLR bank) stay ordinary leaves of the ``core_clk`` tree. In
-the layout of run 5 they arrive at 333 to 370 ps at SS, inside the 333 to 384 ps
-spread of all ``core_clk`` sinks, so they were not balanced by hand.
+The 21 SRAM read clock pins (one on each map and message macro, and the read
+clock of each LLR bank) stay ordinary leaves of the ``core_clk`` tree. In the
+layout of run 5 they arrived at 333 to 370 ps at SS, inside the 333 to 384 ps
+spread of all ``core_clk`` sinks, so they were not balanced by hand. The 16 LLR
+bank write clocks hang behind a clock inverter on each bank's clock-gate output.
+The builder takes the inverter's input as a sink and builds nothing after it,
+so the inverter sits one buffer level above the bank's write registers and the
+write clock comes about 25 ps early against them, which the half-cycle write
+paths absorb. Repair may resize the inverter.
 
 Once the trees stand, the constraints are read again with propagated clocks
 (see below), and timing is repaired in both modes (func and shift) at the slow
