@@ -210,14 +210,14 @@ The workload run prints the lines below, which the sign-off command and the powe
 Results
 -------
 
-These are the runs on the RTL at the time of writing, in Verilator 5.046 (``--binary --timing``) on one thread.
-Together they take about 16 s.
+These are the runs on the RTL of commit ``d2f8744`` (the falling-edge bank writes), in Verilator 5.046
+(``--binary --timing``) on one thread, as sign-off's bench check ran them. Together they take about 20 s.
 
 =======================  =========  ========  =========================================================
 run                      codewords  time (s)  figures or notes
 =======================  =========  ========  =========================================================
-workload                 13         2.1       regular code 7.340 and irregular code 6.732 edges per cycle,
-                                              edges_per_cycle 6.732, row_latency_cycles 10
+workload                 13         2.5       regular code 7.340 and irregular code 7.209 edges per cycle,
+                                              edges_per_cycle 7.209, row_latency_cycles 10
 irregular                6          1.2       1 to 8 iterations
 packing                  4          0.7
 lanes                    17         0.5

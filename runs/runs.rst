@@ -5,9 +5,11 @@ One row per layout run that decided something. Slack is at the slow corner (SS, 
 setup uncertainty) with ideal clocks until a tree is built. Area is standard-cell area without taps, fill and
 macros. Overflow and DRC count are blank where the run stopped before routing.
 
-The RTL was frozen at commit ``25beb7d``, after run 5. The outline at freeze is a core of 197.91 µm × 247.32 µm
-(48,947 µm², 47.02% starting utilization, aspect 1.25) in a die of 202.23 µm × 251.64 µm (50,889 µm²). Later RTL
-changes need a reason from a report, a review or a failing test.
+The RTL was frozen at commit ``25beb7d``, after run 5, with a core of 197.91 µm × 247.32 µm (48,947 µm², 47.02%
+starting utilization, aspect 1.25) in a die of 202.23 µm × 251.64 µm (50,889 µm²). Later RTL changes need a reason
+from a report, a review or a failing test. Those of runs 7 and 8 came from the review cases DR-13 to DR-21. The
+floorplan script recomputes the outline from the synthesized area, which gave a core of 198.13 µm × 247.59 µm
+(49,054 µm²) in a die of 202.45 µm × 251.91 µm (50,998 µm²) in run 8.
 
 .. list-table::
    :header-rows: 1
@@ -89,3 +91,25 @@ changes need a reason from a report, a review or a failing test.
      - 54,095
      - 8,174
      - :doc:`004-make-signoff`
+   * - 7
+     - ``2fd9f81``
+     - routing, sign-off up to ``macros``
+     - +94.0
+     - 0
+     - +7.3
+     -
+     -
+     - 55,093
+     - 8,256
+     - :doc:`005-review-cases`
+   * - 8
+     - ``0b9e576``
+     - full sign-off
+     - +158.8
+     - 0
+     - +9.7
+     - 6
+     - 0
+     - 54,521
+     - 8,216
+     - :doc:`005-review-cases`
