@@ -186,8 +186,9 @@ row's lanes on their own and releases them. That cycle would be idle anyway, so 
 the shared word's later write then carries only the next row's lanes.
 
 A column is free for a later read 11 cycles after the last word of the row that writes it, plus the column's
-place in that row's write-back. The firmware spaces rows that share a column so that no read waits: for rows of
-four words, at least 15 words apart.
+place in that row's write-back. The firmware keeps at least 12 words between the last word of a row and the first
+word of a later row that shares a column with it, counted around the end of the map too, so that a read can wait
+only for a column late in a long row's write-back.
 
 The LLR banks are two-port register files whose read data is undefined when a read and a write of the same
 address meet at one instant, even in different lanes. Reads are taken at the rising edge of ``core_clk``, and the
@@ -252,12 +253,16 @@ Any stall costs directly. The bench's regular full-size code has two ones of eac
 column, and no column shared by rows less than four apart, so each map word holds eight lanes in eight banks and a
 row's columns are written back before any later row reads them.
 
-The rate holds for any full-size code that the firmware packs by its rules: every word in eight banks, rows by
-ascending length, and rows that share a column at least 12 words apart. Irregular codes then differ from the regular
-one only by their shared words, which cost nothing, and by the one step down in row length at the end of each
-iteration. The workload run therefore measures an irregular full-size code as well as the regular one, and the rate
-reported is the lower of the two. Rows in another order are decoded just the same, but each step down in length
-costs issue cycles, and a code whose rows alternate between 17 and 47 ones would lose about a quarter of its rate.
+The firmware packs every code by three rules: every word in eight banks, rows by ascending length, and rows that
+share a column at least 12 words apart (above). Irregular codes then differ from the regular one by
+their shared words, which cost nothing, by the one step down in row length at the end of each iteration, and by
+reads that still wait where the spacing falls short. The workload run therefore measures an irregular full-size
+code (rows of 17 to 47 ones, packed by the firmware's function in the reference model) as well as the regular
+one, and the rate reported is the lower of the two: 7.21 against 7.34 edges per cycle in run 8. Probe runs with
+codewords that all end after one iteration gave 6.74 for the regular code and 6.63 and 6.64 for two irregular
+ones (``runs/005-review-cases.rst``), 2% above the required 6.5. Rows in another order are decoded just the same,
+but each step down in length costs issue cycles, and a code whose rows alternate between 17 and 47 ones ran at
+about 6.0.
 
 Clock gating and idle power
 ---------------------------
