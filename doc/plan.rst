@@ -90,30 +90,30 @@ read-out.
 Units
 -----
 
-======================  ===================================================================================
-module                  function
-======================  ===================================================================================
-``corsica_ldpc``        top: reset synchronizers, FIFO, loader, core, output unit, unit clock gates
-``ldpc_in_fifo``        eight-entry asynchronous FIFO, ``det_clk`` to ``core_clk``, Gray pointers, 129 bits
-``ldpc_loader``         packet parser, code registers, map writes, initial LLR writes, table checks, errors
-``ldpc_core``           the row loop, holding every unit below
-``ldpc_map_mem``        wrapper for the three map macros
-``ldpc_row_seq``        map prefetch queue, row and iteration counters, write-back hold, drain, stop rules
-``ldpc_hazard``         in-flight table and issue stall
-``ldpc_llr_bank``       wrapper for one LLR macro with its lane select and write mask (16 instances)
-``ldpc_read_xbar``      16-to-8 read crossbar
-``ldpc_cnu``            eight-lane check-node unit, with ``ldpc_cnu_lane``, ``ldpc_min_tree``,
-                        ``ldpc_phi_table`` and ``ldpc_cnu_final``
-``ldpc_msg_mem``        wrapper for the two message macros, read and write arbitration
-``ldpc_q_buffer``       word FIFO of q values with their banks, λ signs and edge indices
-``ldpc_vnu``            eight saturating adders for the new LLRs, sign-change flags
-``ldpc_write_xbar``     8-to-16 write crossbar producing masked writes
-``ldpc_out``            hard-decision read-out to ``m_axis`` and the status sideband
-``ldpc_clock_gate``     wrapper for the ICG cell
-``ldpc_clock_inverter`` wrapper for the clock inverter of each LLR bank's write port
-``ldpc_sync``           two-flop synchronizer
-``ldpc_reset_sync``     reset synchronizer
-======================  ===================================================================================
+========================  ===================================================================================
+module                    function
+========================  ===================================================================================
+``corsica_ldpc``          top: reset synchronizers, FIFO, loader, core, output unit, unit clock gates
+``ldpc_in_fifo``          eight-entry asynchronous FIFO, ``det_clk`` to ``core_clk``, Gray pointers, 129 bits
+``ldpc_loader``           packet parser, code registers, map writes, initial LLR writes, table checks, errors
+``ldpc_core``             the row loop, holding every unit below
+``ldpc_map_mem``          wrapper for the three map macros
+``ldpc_row_seq``          map prefetch queue, row and iteration counters, write-back hold, drain, stop rules
+``ldpc_hazard``           in-flight table and issue stall
+``ldpc_llr_bank``         wrapper for one LLR macro with its lane select and write mask (16 instances)
+``ldpc_read_xbar``        16-to-8 read crossbar
+``ldpc_cnu``              eight-lane check-node unit, with ``ldpc_cnu_lane``, ``ldpc_min_tree``,
+                          ``ldpc_phi_table`` and ``ldpc_cnu_final``
+``ldpc_msg_mem``          wrapper for the two message macros, read and write arbitration
+``ldpc_q_buffer``         word FIFO of q values with their banks, λ signs and edge indices
+``ldpc_vnu``              eight saturating adders for the new LLRs, sign-change flags
+``ldpc_write_xbar``       8-to-16 write crossbar producing masked writes
+``ldpc_out``              hard-decision read-out to ``m_axis`` and the status sideband
+``ldpc_clock_gate``       wrapper for the ICG cell
+``ldpc_clock_inverter``   wrapper for the clock inverter of each LLR bank's write port
+``ldpc_sync``             two-flop synchronizer
+``ldpc_reset_sync``       reset synchronizer
+========================  ===================================================================================
 
 Memories
 --------

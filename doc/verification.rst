@@ -253,9 +253,10 @@ synchronizer
 ``m_axis_tvalid`` not gated by the core reset            reset_core: m_axis or status not cleared at core reset
 ``det_clk`` side taking no packet end while a core       reset_core: codeword 18, status_iterations 0, expected 3
 reset is asserted (the next code packet is dropped)
-bank writes on the rising edge with nothing to keep a   lanes: codeword 9, status_iterations 4, expected 2
-read of the same address apart (the RTL before this
-change, with the macro model that returns unknown data)
+bank writes on the rising edge with nothing to keep a    lanes: codeword 9, status_iterations 4, expected 2
+read of the same address apart (the RTL before the
+change, with the macro model that returns unknown
+data)
 no result for an LLR packet of the wrong length          malformed: codeword 37, status_iterations 5, expected 0
 case files written under that rule, on the RTL that      malformed: 41 complete LLR packets gave 39 results
 follows it
@@ -268,8 +269,8 @@ time                                                     word issues
 Mutants
 -------
 
-The sign-off mutant check catches 25 of the 30 mutants drawn over all modules and 18 of the 20 drawn in control
-logic. The seven that survive change no output for any input, so no test can catch them:
+The sign-off mutant check catches 25 of the 30 mutants drawn over all modules and 19 of the 20 drawn in control
+logic (run 8). The six that survive change no output for any input, so no test can catch them:
 
 =====================================================  ===========================================================
 mutant                                                 why no output changes
@@ -291,10 +292,6 @@ loader clock-gate enable stuck at 1                    Every loader register tha
 map prefetch on in every sequencer state               The extra reads and queue loads come after the last word or
 (``ldpc_row_seq``)                                     while the sequencer is stopped, and a decode start clears
                                                        the queue, the head and the read address.
-``drained`` inverted where ``decode_iterations`` is    The first drain cycle of an iteration always has a word in
-loaded (``ldpc_row_seq``)                              the issue register, so the final iteration writes the same
-                                                       count before it drains, and the count is read only at the
-                                                       end of decoding.
 =====================================================  ===========================================================
 
 For the tables the claims were checked over every input: every (a, Z) pair for the Ψ mutants, and every R for
