@@ -1,7 +1,7 @@
 Scan and reset checks
 =====================
 
-Every flop of the decoder is a scan flop except the eight flops of the four reset synchronizers. Synthesis maps
+Every flop of the decoder is a scan flop except the four flops of the two reset synchronizers. Synthesis maps
 to plain flops, the floorplan step swaps each one for the ASAP7 scan flop of the same drive (``SDFHx1`` to
 ``SDFHx4``), and the placement step stitches them by location into twelve chains from ``scan_in[i]`` to
 ``scan_out[i]``. These scan flops have only an inverted output, so every stage inverts. ``scan_en`` drives the SE
