@@ -5,3 +5,4 @@ open_stage $flow_dir/6_route.odb
 
 write_def $flow_dir/6_final.def
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $flow_dir/6_final.v
+write_db $flow_dir/6_final.odb
