@@ -178,6 +178,22 @@ def noisy_llrs(columns, flips=0, seed=1, magnitude=31):
     return llrs
 
 
+def gaussian_llrs(columns, seed=1, sigma=0.68, scale=24.0):
+    """Channel LLRs of the all-zero codeword sent as +1 over an additive Gaussian channel of deviation
+    sigma, scaled by scale units per received unit, rounded half away from zero and clamped to 6 bits.
+
+    The defaults give about 7% wrong signs, with a third of the values at 31 and the rest spread over the
+    whole range. Unlike noisy_llrs, many correct columns are weak too.
+    """
+    generator = random.Random(seed)
+    llrs = []
+    for _ in range(columns):
+        value = scale * generator.gauss(1.0, sigma)
+        rounded = int(value + 0.5) if value >= 0 else -int(-value + 0.5)
+        llrs.append(max(-32, min(31, rounded)))
+    return llrs
+
+
 def spread_code(seed=1, word_spacing=12):
     """A full-size irregular code: 512 rows of 17 to 47 ones, none a multiple of 8, in pairs that add up to
     64, so 16,384 ones in all. The rows are made in ascending length, and rows that share a column lie at

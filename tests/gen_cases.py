@@ -10,7 +10,7 @@ import sys
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, ROOT)
 
-from model import codes, decoder, packets, packing  # noqa: E402
+from model import codes, decoder, packets, packing, tables  # noqa: E402
 from model.device import Device  # noqa: E402
 
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -65,6 +65,7 @@ class Case:
         self.flags_next = {}
         self.time_ns = 0.0
         self.longest_decode = 0
+        self.position_bits = set()
 
     # stream
     def beats(self, beats, collect=True):
@@ -246,8 +247,12 @@ class Case:
         decoded = [entry for entry in self.expected if entry["iterations"]]
         iterations = sorted({entry["iterations"] for entry in decoded})
         errors = sorted({entry["error"] for entry in self.expected if entry["error"]})
-        return (f"{self.name}: {len(self.stimulus)} stimulus entries, {len(self.expected)} codewords, "
+        text = (f"{self.name}: {len(self.stimulus)} stimulus entries, {len(self.expected)} codewords, "
                 f"iterations {iterations}, errors {errors}, about {self.time_ns / 1000:.1f} us")
+        if self.position_bits:
+            bits = sorted(flip.bit_length() - 1 for flip in self.position_bits)
+            text += f", minimum position bits {bits} seen"
+        return text
 
 
 def check_hold(hold_ps):
@@ -299,6 +304,79 @@ def medium_code(seed, columns=1024, rows=128, length=32):
     return codes.random_code([length] * rows, columns, seed)
 
 
+# weak codewords whose outcome rests on the minimum position
+def check_row_moved(q_values, flip):
+    """New messages of one row as the model forms them, but with the minimum position xored with flip, so
+    that the second minimum's magnitude goes to the wrong edge, or to none past the row's last edge."""
+    magnitudes = [min(abs(q), 255) for q in q_values]
+    signs = [q < 0 for q in q_values]
+    parity = sum(signs) % 2 == 1
+    position = magnitudes.index(min(magnitudes))
+    smallest = magnitudes[position]
+    second = min(magnitudes[:position] + magnitudes[position + 1:])
+    rest = sum(decoder.PHI_BY_Z[value] for value in magnitudes) - decoder.PHI_BY_Z[smallest] - decoder.PHI_BY_Z[second]
+    rest_magnitude = tables.theta_of(rest)
+    magnitude_other = decoder.correct(smallest, rest_magnitude)
+    magnitude_min = decoder.correct(second, rest_magnitude)
+    messages = []
+    for edge, negative in enumerate(signs):
+        magnitude = magnitude_min if edge == position ^ flip else magnitude_other
+        messages.append(-magnitude if negative ^ parity else magnitude)
+    return messages
+
+
+def position_moved(edge_rows, llrs, limit, flip):
+    """Hard decisions, iterations and convergence of the model's decode with every row's minimum position
+    xored with flip."""
+    posteriors = list(llrs)
+    messages = [None] * len(edge_rows)
+    for iteration in range(1, limit + 1):
+        changed = False
+        odd = False
+        for index, row in enumerate(edge_rows):
+            reads = [posteriors[column] for column in row]
+            old = messages[index] or [0] * len(row)
+            q_values = [read - message for read, message in zip(reads, old)]
+            odd = odd or sum(read < 0 for read in reads) % 2 == 1
+            messages[index] = check_row_moved(q_values, flip)
+            for column, read, q, message in zip(row, reads, q_values, messages[index]):
+                value = max(decoder.LLR_MIN, min(decoder.LLR_MAX, q + message))
+                changed = changed or (value < 0) != (read < 0)
+                posteriors[column] = value
+        if not changed and not odd:
+            return [1 if value < 0 else 0 for value in posteriors], iteration, True
+    return [1 if value < 0 else 0 for value in posteriors], limit, False
+
+
+POSITION_FLIPS = (1, 2, 4, 8, 16, 32)
+
+
+def weak_codewords(case, words, columns, limit, count, seed):
+    """Codewords from the Gaussian channel that end unconverged at the limit, each one with an outcome that
+    changes when bit 2 of every row's minimum position is inverted. Returns the position bits whose
+    inversion changes the outcome of at least one of them."""
+    edge_rows = packing.unpack_rows(words)[0]
+    caught = set()
+    added = 0
+    while added < count:
+        llrs = codes.gaussian_llrs(columns, seed=seed)
+        seed += 1
+        reference = decoder.decode(edge_rows, llrs, limit)
+        if reference["converged"]:
+            continue
+        outcome = (reference["hard"], reference["iterations"], reference["converged"])
+        moved = {flip for flip in POSITION_FLIPS if position_moved(edge_rows, llrs, limit, flip) != outcome}
+        if 4 not in moved:
+            continue
+        result = case.codeword(llrs, error=0)
+        if result["iterations"] != limit or result["converged"]:
+            raise ValueError(f"{case.name}: weak codeword of seed {seed - 1} does not end unconverged at {limit}")
+        caught |= moved
+        added += 1
+    case.position_bits |= caught
+    return caught
+
+
 # runs
 def workload():
     case = Case("workload", "back-to-back codewords of a regular and an irregular full-size code, an idle window "
@@ -326,12 +404,17 @@ def workload():
 
 
 def irregular():
-    case = Case("irregular", "rows of 64 and 17 ones, then 56 and 32, falling row length", backpressure=30, gaps=20)
-    for pattern, seed, flips in (([64, 17], 2, [10, 0, 20]), ([56, 32], 3, [5, 20, 60])):
+    case = Case("irregular", "rows of 64 and 17 ones, then 56 and 32, falling row length, and weak codewords "
+                "stopped at the limit", backpressure=30, gaps=20)
+    for pattern, seed, flips, weak_limit in (([64, 17], 2, [10, 0, 20], 3), ([56, 32], 3, [5, 20, 60], 2)):
         rows = codes.irregular_code(pattern, columns=1024, seed=seed, rows=192)
-        case.table(rows, 1024, limit=8)
+        words = case.table(rows, 1024, limit=8)
         for index, count in enumerate(flips):
             case.codeword(codes.noisy_llrs(1024, count, seed=200 + 10 * seed + index))
+
+        # weak codewords, stopped at a low limit
+        case.table(rows, 1024, limit=weak_limit, words=words)
+        weak_codewords(case, words, 1024, weak_limit, 2, seed=900 + 100 * seed)
     return case
 
 
@@ -365,6 +448,7 @@ def lanes():
             raise ValueError("packing left every word in bank order")
         for index in range(2):
             case.codeword(codes.noisy_llrs(1024, 40, seed=400 + index))
+        weak_codewords(case, words, 1024, 1, 1, seed=1400 if order == "reverse" else 1500)
         case.table(rows, 1024, limit=8, lane_order=order)
         for index in range(2):
             case.codeword(codes.noisy_llrs(1024, 8, seed=410 + index))
@@ -867,11 +951,16 @@ def mixed():
         case.codeword(padded(codes.noisy_llrs(1000, flips, seed=810 + index)), ignored=garbage())
 
     # the limit met with every parity even reports convergence
-    case.table(rows, 1000, limit=1, ignored=garbage())
+    words = case.table(rows, 1000, limit=1, ignored=garbage())
     result = case.codeword(padded(codes.noisy_llrs(1000, 0, seed=820)), ignored=garbage())
     if not (result["converged"] and result["iterations"] == 1):
         raise ValueError("a clean codeword does not converge in one iteration")
     case.codeword(padded(codes.noisy_llrs(1000, 8, seed=821)), ignored=garbage())
+
+    # weak codewords, stopped at limits 1 and 2
+    weak_codewords(case, words, 1000, 1, 2, seed=1800)
+    case.table(rows, 1000, limit=2, words=words)
+    weak_codewords(case, words, 1000, 2, 2, seed=1900)
 
     # the highest limit, on a codeword that never settles
     rows, llrs, iteration = SIGN_CHANGE_CODES[0]

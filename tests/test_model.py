@@ -113,6 +113,14 @@ def test_iteration_limit():
     assert not result["converged"] and result["iterations"] == 4
 
 
+def test_gaussian_channel():
+    llrs = codes.gaussian_llrs(4096, seed=3)
+    assert llrs == codes.gaussian_llrs(4096, seed=3)
+    assert 0.05 <= sum(value < 0 for value in llrs) / 4096 <= 0.10
+    assert min(llrs) == -32 and max(llrs) == 31
+    assert len(set(llrs)) >= 56
+
+
 def test_repeated_column_stops_before_its_row():
     rows = [list(range(17)), list(range(17, 34)), [40] + list(range(40, 56))]
     llrs = [30] * 64
