@@ -13,8 +13,20 @@ set micron [$block getDbUnitsPerMicron]
 proc microns {dbu} { expr {double($dbu) / $::micron} }
 
 # Die
-# The core holds the synthesized cells and the macros at 47% and is 1.25 times
-# as tall as wide. Sizes snap to the site (0.054 um) and the row (0.270 um).
+# The outline was fixed at RTL freeze for chip integration: the core held the
+# synthesized cells and the macros at 47%, 1.25 times as tall as wide, on the
+# site (0.054 um) and row (0.270 um) grid. The margin is a whole number of rows
+# and of M4 tracks (0.048 um), so that macros on the core's grid also have
+# their pins on track.
+set core_width 198.126
+set core_height 247.590
+set margin 2.16
+set core_x0 $margin
+set core_y0 $margin
+set core_x1 [expr {$margin + $core_width}]
+set core_y1 [expr {$margin + $core_height}]
+
+# Starting utilization of this netlist in that outline
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -26,21 +38,7 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set utilization 0.47
-set aspect 1.25
-set site_width 0.054
-set row_height 0.270
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {round(sqrt($core_area / $aspect) / $site_width) * $site_width}]
-set core_height [expr {round($core_width * $aspect / $row_height) * $row_height}]
 
-# The margin is a whole number of rows and of M4 tracks (0.048 um), so that
-# macros on the core's grid also have their pins on track.
-set margin 2.16
-set core_x0 $margin
-set core_y0 $margin
-set core_x1 [expr {$margin + $core_width}]
-set core_y1 [expr {$margin + $core_height}]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 [expr {$core_x1 + $margin}] [expr {$core_y1 + $margin}]] \
   -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
@@ -54,6 +52,7 @@ puts $report "core_width_um [format %.3f $core_width]"
 puts $report "core_height_um [format %.3f $core_height]"
 puts $report "start_utilization_pct [format %.2f [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]"
 puts $report "core_box_um $core_x0 $core_y0 $core_x1 $core_y1"
+puts $report "die_um [expr {$core_x1 + $margin}] [expr {$core_y1 + $margin}]"
 
 # Macros by master, in name order
 set macros {}

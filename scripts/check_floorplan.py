@@ -17,6 +17,7 @@ SIGNAL_LAYERS = "M2-M7"
 CHAINS = 12
 START_UTILIZATION = 47.0
 ASPECT = 1.25
+DIE_UM = (202.446, 251.910)
 STRAP_SHARE = 25.0
 WIDE_SPACING = 0.072
 TRACK = {"M6": (0.064, 0.032), "M7": (0.064, 0.032)}
@@ -121,6 +122,9 @@ def check(args):
     aspect = (core[3] - core[1]) / (core[2] - core[0])
     if abs(aspect - ASPECT) > 0.01:
         faults.append("core aspect %.3f, not %.2f" % (aspect, ASPECT))
+    die = (design.die[2] - design.die[0], design.die[3] - design.die[1])
+    if design.die[:2] != [0.0, 0.0] or any(abs(a - b) > 0.0005 for a, b in zip(die, DIE_UM)):
+        faults.append("die %.3f x %.3f um, not the outline's %.3f x %.3f um" % (die + DIE_UM))
     if not inside(core, design.die):
         faults.append("core box lies outside the die")
     notes.append("start utilization %.2f%%, core %.1f x %.1f um" % (start, core[2] - core[0], core[3] - core[1]))
