@@ -35,6 +35,11 @@ set_timing_derate -late 1.05 -net_delay
 set macro_cells [get_lib_cells {*/fakeram7_2048x39 */fakeregfile_64x64 */fakeram_256x128}]
 set_timing_derate -early 0.90 -cell_delay $macro_cells
 set_timing_derate -late 1.10 -cell_delay $macro_cells
+# Their setup and hold times come from the same typical view. The timer scales
+# a setup check by the late factor and a hold check by the early one, so both
+# factors are 1.10 here: each lengthens its check.
+set_timing_derate -late 1.10 -cell_check $macro_cells
+set_timing_derate -early 1.10 -cell_check $macro_cells
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
