@@ -17,6 +17,10 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R \
   -max_skew 40 -max_slew 60
 report_cts -out_file $flow_dir/5_clock_tree.rpt
 
+# Scan chains walked anew by clock leaf
+source flow/scan.tcl
+scan::order_chains_by_clock
+
 # Constraints again
 # Port budgets count from the mean arrival at the registers once the tree
 # stands, so the constraints are read again.
@@ -26,10 +30,12 @@ estimate_parasitics -placement
 
 # Repair in both modes at both corners
 # Slew and load are repaired again after hold repair, whose buffers can be
-# weak for the wire they drive, with a margin for what routing adds.
+# weak for the wire they drive, with a margin for what routing adds. Hold is
+# repaired to the constraints alone: the routed stages repair what routing
+# takes away.
 repair_design
 repair_timing -setup -setup_margin 20
-repair_timing -hold -hold_margin 15
+repair_timing -hold
 repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 global_connect

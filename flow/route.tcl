@@ -10,10 +10,11 @@ estimate_parasitics -global_routing
 write_stage_report 6_global_route
 
 # Repair on global routes
+# Hold is left to the ECO stage, which repairs it once on extracted wires:
+# repaired here, it was padded against wires that routing did not bring.
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 5
 repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 global_route -end_incremental

@@ -274,3 +274,203 @@ proc scan::stitch_chains {} {
   puts "scan: [dict size $first_stages] registers sample another clock domain, and no chain ends on one"
   return $index
 }
+
+# Chain order after the clock tree
+# A shift hop between registers on different leaves of the tree carries their
+# skew and the derate of both branches, and most hops that missed hold were
+# such hops. Each chain keeps its registers and ports, but is walked anew one
+# clock leaf at a time: leaves in nearest-neighbour order from the chain's
+# input, and the registers of a leaf likewise.
+proc scan::is_buffer {inst} {
+  regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]
+}
+
+# Scan inputs reached from a net, through buffers
+proc scan::next_scan_pins {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets current]
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SI" && [string match SDFH* [[$inst getMaster] getName]]} {
+        lappend found $iterm
+      } elseif {$pin eq "A" && [scan::is_buffer $inst]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} { lappend nets $output }
+      }
+    }
+  }
+  return $found
+}
+
+# Registers of chain index, in order
+proc scan::chain_members {index} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set members {}
+  while {1} {
+    set pins [scan::next_scan_pins $net]
+    if {[llength $pins] == 0} break
+    if {[llength $pins] > 1} { error "scan: chain $index forks after [llength $members] registers" }
+    set inst [[lindex $pins 0] getInst]
+    if {[llength $members] > 20000} { error "scan: chain $index loops" }
+    lappend members $inst
+    set net [[$inst findITerm QN] getNet]
+    if {$net eq "NULL"} { error "scan: chain $index is open at [$inst getName]" }
+  }
+  return $members
+}
+
+proc scan::location {inst} {
+  lassign [$inst getLocation] x y
+  list [expr {double($x) / $::scan::micron}] [expr {double($y) / $::scan::micron}]
+}
+
+# Nearest-neighbour walk over items {name x y ...} from the point x y
+proc scan::walk {items x y} {
+  set order {}
+  while {[llength $items]} {
+    set best -1
+    set best_distance 1e30
+    set position 0
+    foreach item $items {
+      set distance [expr {abs([lindex $item 1] - $x) + abs([lindex $item 2] - $y)}]
+      if {$distance < $best_distance} {
+        set best $position
+        set best_distance $distance
+      }
+      incr position
+    }
+    set item [lindex $items $best]
+    set items [lreplace $items $best $best]
+    lappend order $item
+    lassign $item - x y
+  }
+  return $order
+}
+
+# Drops a net that drives nothing any more, and the buffers that only fed it
+proc scan::drop_unloaded {net} {
+  while {$net ne "NULL"} {
+    set loads 0
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm } else { incr loads }
+    }
+    if {$loads || [llength [$net getBTerms]]} return
+    if {$driver ne "NULL" && [scan::is_buffer [$driver getInst]]} {
+      set inst [$driver getInst]
+      set input [[$inst findITerm A] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      set net $input
+      continue
+    }
+    if {$driver ne "NULL"} { $driver disconnect }
+    odb::dbNet_destroy $net
+    return
+  }
+}
+
+proc scan::order_chains_by_clock {} {
+  variable chain_count
+  variable micron
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+
+  # Registers that sample another domain may not end a chain
+  set clock_of {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} {
+      dict set clock_of [$inst getName] [scan::domain $inst]
+    }
+  }
+
+  set hops_before 0
+  set hops_after 0
+  set old_nets {}
+  for {set index 0} {$index < $chain_count} {incr index} {
+    set members [scan::chain_members $index]
+    if {![llength $members]} { error "scan: chain $index is empty" }
+    set first [lindex $members 0]
+    set head [[$first findITerm SI] getNet]
+    set last_net [[[lindex $members end] findITerm QN] getNet]
+    set out_buffer [$block findInst "scan_out_buffer_$index"]
+    if {$out_buffer eq "NULL"} { error "scan: no output buffer on chain $index" }
+
+    # Registers by clock leaf
+    set leaves {}
+    set previous_leaf ""
+    foreach inst $members {
+      set leaf [[[$inst findITerm CLK] getNet] getName]
+      if {$leaf ne $previous_leaf} { incr hops_before }
+      set previous_leaf $leaf
+      dict lappend leaves $leaf [list $inst {*}[scan::location $inst]]
+    }
+
+    # Leaves from the chain's input, then registers within each leaf
+    set centres {}
+    dict for {leaf flops} $leaves {
+      set xs [lmap flop $flops { lindex $flop 1 }]
+      set ys [lmap flop $flops { lindex $flop 2 }]
+      lappend centres [list $leaf [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    }
+    lassign [scan::location $first] x y
+    set order {}
+    foreach centre [scan::walk $centres $x $y] {
+      foreach flop [scan::walk [dict get $leaves [lindex $centre 0]] $x $y] {
+        lappend order [lindex $flop 0]
+        lassign $flop - x y
+      }
+      incr hops_after
+    }
+
+    set last [expr {[llength $order] - 1}]
+    while {$last >= 0 && [scan::samples_other_domain [lindex $order $last] [dict get $clock_of [[lindex $order $last] getName]] $clock_of]} {
+      incr last -1
+    }
+    if {$last < 0} { error "scan: chain $index holds only registers that sample another domain" }
+    set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
+
+    # Stitch anew
+    set previous $head
+    foreach inst $order {
+      set si [$inst findITerm SI]
+      set old [$si getNet]
+      if {$old ne $previous} {
+        $si disconnect
+        dict set old_nets [$old getName] $old
+        $si connect $previous
+      }
+      set previous [[$inst findITerm QN] getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "scan_net_[$inst getName]"]
+        [$inst findITerm QN] connect $previous
+      }
+    }
+    set out_input [$out_buffer findITerm A]
+    if {[$out_input getNet] ne $previous} {
+      dict set old_nets [[$out_input getNet] getName] [$out_input getNet]
+      $out_input disconnect
+      $out_input connect $previous
+      $out_buffer setLocation {*}[[lindex $order end] getLocation]
+      $out_buffer setPlacementStatus PLACED
+    }
+  }
+
+  # Nets and buffers that only served the old order
+  set dropped 0
+  dict for {name net} $old_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set loads [llength [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]]
+    if {$loads == 0 && [llength [$net getBTerms]] == 0} {
+      scan::drop_unloaded $net
+      incr dropped
+    }
+  }
+  puts "scan: chains ordered by clock leaf, $hops_before leaf changes before and $hops_after after, $dropped nets dropped"
+}

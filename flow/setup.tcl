@@ -48,6 +48,9 @@ proc apply_stack_settings {} {
   set_routing_layers -signal M2-M7 -clock M4-M7
   set_global_routing_layer_adjustment M2-M7 0.25
   set_dont_use {DFFHQx4_* DFFLQ* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*}
+  # The kit's delay cells are fractional-drive cells too, but hold repair
+  # needs them: one takes the place of a string of buffers.
+  unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 }
 
 # Constraints
@@ -130,6 +133,16 @@ proc check_supplies {} {
   }
 }
 
+# Kind of a cell, by the names that synthesis, scan and repair give
+proc cell_kind {name master} {
+  if {[regexp {^(SDFH|DFF)} $master]} { return registers }
+  if {[regexp {^(clkbuf|clkload)} $name] || [string match ICG* $master]} { return clock_tree }
+  if {[string match hold* $name]} { return hold_buffers }
+  if {[regexp {^(rebuffer|split|load_slew|input|output|max_length|wire)[0-9]} $name]} { return repair_buffers }
+  if {[string match scan_out_buffer* $name]} { return scan_buffers }
+  return logic
+}
+
 # Stage figures: cells without taps and fill, area, flavours, utilization and
 # slack at each corner, in ps
 proc write_stage_report {name} {
@@ -139,6 +152,7 @@ proc write_stage_report {name} {
   set area 0.0
   set fixed_area 0.0
   set flavours {R 0 L 0 SL 0}
+  set kinds {logic 0 registers 0 clock_tree 0 hold_buffers 0 repair_buffers 0 scan_buffers 0}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set inst_area [expr {double([$master getWidth]) * [$master getHeight] / $micron / $micron}]
@@ -149,6 +163,7 @@ proc write_stage_report {name} {
     if {[$master getType] eq "CORE_SPACER" || [regexp {^(FILLER|DECAP)} [$master getName]]} continue
     incr cells
     set area [expr {$area + $inst_area}]
+    dict incr kinds [cell_kind [$inst getName] [$master getName]]
     if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> flavour]} { dict incr flavours $flavour }
   }
   set core [$block getCoreArea]
@@ -158,6 +173,9 @@ proc write_stage_report {name} {
   puts $report "placed_cells $cells"
   puts $report "cell_area_um2 [format %.1f $area]"
   puts $report "utilization_pct [format %.1f [expr {100.0 * ($area + $fixed_area) / $core_area}]]"
+  dict for {kind count} $kinds {
+    puts $report "cells_$kind $count"
+  }
   dict for {flavour count} $flavours {
     puts $report "cells_${flavour}vt_pct [format %.1f [expr {100.0 * $count / $cells}]]"
   }
