@@ -70,7 +70,7 @@ $(FLOW)/4_place.odb: $(FLOW)/place.inputs
 	$(LAYOUT_RUN) flow/place.tcl > $(FLOW)/4_place.log 2>&1 || { tail -20 $(FLOW)/4_place.log; exit 1; }
 $(FLOW)/4_place.def $(FLOW)/4_place.v: $(FLOW)/4_place.odb
 
-.PHONY: cts route final signoff checks check-layout check-layout-bad check-clocks check-clocks-bad
+.PHONY: cts route eco final signoff checks check-layout check-layout-bad check-clocks check-clocks-bad
 
 cts: $(FLOW)/5_clock.odb
 $(FLOW)/clock.inputs: flow/clock.tcl $(LAYOUT_SCRIPTS) $(FLOW)/4_place.odb FORCE
@@ -86,9 +86,18 @@ $(FLOW)/6_route.odb: $(FLOW)/route.inputs
 	rm -f $@
 	$(LAYOUT_RUN) flow/route.tcl > $(FLOW)/6_route.log 2>&1 || { tail -20 $(FLOW)/6_route.log; exit 1; }
 
+# ECO on the routed database: what is left of setup, hold, slew and load on
+# extracted wires, repaired and routed again
+eco: $(FLOW)/7_eco.odb
+$(FLOW)/eco.inputs: flow/eco.tcl $(LAYOUT_SCRIPTS) $(FLOW)/6_route.odb FORCE
+	$(record_inputs)
+$(FLOW)/7_eco.odb: $(FLOW)/eco.inputs
+	rm -f $@
+	$(LAYOUT_RUN) flow/eco.tcl > $(FLOW)/7_eco.log 2>&1 || { tail -20 $(FLOW)/7_eco.log; exit 1; }
+
 # Final DEF, netlist and the merged GDS
 final: $(FLOW)/6_final.gds
-$(FLOW)/finish.inputs: flow/finish.tcl $(LAYOUT_SCRIPTS) $(FLOW)/6_route.odb FORCE
+$(FLOW)/finish.inputs: flow/finish.tcl $(LAYOUT_SCRIPTS) $(FLOW)/7_eco.odb FORCE
 	$(record_inputs)
 $(FLOW)/6_final.def: $(FLOW)/finish.inputs
 	rm -f $@
@@ -158,15 +167,31 @@ check-clocks-bad: $(PLATFORM)
 		echo "check-clocks-bad: the check refused the bad tree, as it must"; \
 	fi
 
-# Integration views: abstract LEF and a timing model per corner, from the routed
-# database and sign-off's extracted parasitics
-views: build/signoff/full/report.json
-	@mkdir -p build/views
-	@for corner in SS TT FF; do \
-		VIEW_CORNER=$$corner $(LAYOUT_RUN) flow/views.tcl > build/views/views_$$corner.log 2>&1 \
-			|| { tail -20 build/views/views_$$corner.log; exit 1; }; \
+# Hand-off views from the final routed database. The merged GDS is copied and
+# held to the seven-layer stack by the layout check. Each corner then runs in a
+# session of its own for its SPEF and timing model, and the SS session also
+# writes the abstract, both netlists, the SDC of each mode and the manifest.
+VIEWS := build/views
+VIEW_CORNERS := SS TT FF
+$(FLOW)/6_final.odb: $(FLOW)/6_final.def
+
+views: $(VIEWS)/MANIFEST.txt
+$(VIEWS)/views.inputs: flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC) $(FLOW)/6_final.odb $(FLOW)/6_final.def \
+		$(FLOW)/6_final.gds scripts/check_layout.py $(PLATFORM) FORCE
+	$(record_inputs)
+$(VIEWS)/MANIFEST.txt: $(VIEWS)/views.inputs
+	rm -f $@ $(VIEWS)/*.lib $(VIEWS)/*.spef $(VIEWS)/*.sdc $(VIEWS)/*.lef $(VIEWS)/*.v $(VIEWS)/*.gds
+	cp $(FLOW)/6_final.gds $(VIEWS)/corsica_ldpc.gds
+	$(CHECK_LAYOUT) --def $(FLOW)/6_final.def --gds $(VIEWS)/corsica_ldpc.gds \
+		--floorplan-report $(FLOW)/2_floorplan.rpt > $(VIEWS)/layout_check.txt \
+		|| { cat $(VIEWS)/layout_check.txt; exit 1; }
+	@for corner in $(VIEW_CORNERS); do \
+		VIEW_CORNER=$$corner $(LAYOUT_RUN) flow/views.tcl > $(VIEWS)/views_$$corner.log 2>&1 \
+			|| { tail -20 $(VIEWS)/views_$$corner.log; rm -f $@; exit 1; }; \
 	done
-	ls build/views
+	printf '\nLayout check of corsica_ldpc.gds (scripts/check_layout.py):\n' >> $@
+	cat $(VIEWS)/layout_check.txt >> $@
+	ls -l $(VIEWS)
 
 # Idle against full-load standard-cell power: power over the workload's idle
 # window, against the full-load window of the whole sign-off run
@@ -199,27 +224,27 @@ signoff: $(FLOW)/6_final.gds
 
 ci-flow: place check-floorplan check-floorplan-bad
 
-# Scan shift through every chain of the placed netlist, with the kit's cell
+# Scan shift through every chain of the final netlist, with the kit's cell
 # models and the macros' models
 DFT := build/dft
 KIT_VERILOG := $(FLOW_HOME)/platforms/asap7/verilog
 CELL_MODELS := $(foreach group,AO INVBUF OA SIMPLE,$(KIT_VERILOG)/stdcell/asap7sc7p5t_$(group)_RVT_TT_201020.v) \
 	$(KIT_VERILOG)/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $(KIT_VERILOG)/stdcell/empty.v
 MACRO_MODELS := $(KIT_VERILOG)/fakeram7_2048x39.v $(KIT_VERILOG)/fakeram_256x128.v models/fakeregfile_64x64.v
-SCAN_CHAINS = python3 scripts/scan_chains.py --netlist $(FLOW)/4_place.v --stitch-report $(FLOW)/4_place.log
+SCAN_CHAINS = python3 scripts/scan_chains.py --netlist $(FLOW)/6_final.v --stitch-report $(FLOW)/4_place.log
 scan_shift = $(call sim_netlist,scan_shift_tb,dut,$(1)/netlist.sdf,tests/scan/scan_shift_tb.v $(1)/netlist.v \
 	$(CELL_MODELS) $(MACRO_MODELS)) +chains=$(1)/chains.hex > $(1)/shift.log 2>&1
 
 .PHONY: scan-shift scan-shift-bad reset-x reset-x-bad
 
-scan-shift: $(FLOW)/4_place.v
+scan-shift: $(FLOW)/6_final.v
 	$(SCAN_CHAINS) --out $(DFT)/scan
 	@$(call scan_shift,$(DFT)/scan); status=$$?; \
 	grep -E '^chain |SCAN SHIFT' $(DFT)/scan/shift.log || tail -20 $(DFT)/scan/shift.log; \
 	[ $$status -eq 0 ] && grep -q 'SCAN SHIFT PASS' $(DFT)/scan/shift.log
 
 # The simulation must find the chain that the case breaks, and no other.
-scan-shift-bad: $(FLOW)/4_place.v
+scan-shift-bad: $(FLOW)/6_final.v
 	$(SCAN_CHAINS) --out $(DFT)/scan_bad --reconnect tests/cases/scan_chain_break.txt
 	@broken=$$(awk '!/^#/ && NF {printf "%s%s", separator, $$1; separator = " "}' tests/cases/scan_chain_break.txt); \
 	if $(call scan_shift,$(DFT)/scan_bad); then \
@@ -260,10 +285,12 @@ reset-x-bad: $(RTL_FILES) tests/cases/reset_x_bad.patch
 		echo "reset-x-bad: the simulation failed without finding an unknown output"; exit 1; \
 	fi
 
-# Small picture of the placed block for the README
-picture: $(FLOW)/4_place.def
-	DEF_FILE=$(FLOW)/4_place.def PNG_FILE=doc/images/placed.png QT_QPA_PLATFORM=offscreen \
-		openroad -exit -no_splash scripts/layout_picture.tcl > $(FLOW)/picture.log 2>&1
+# Picture of the routed block for the README, standard cells coloured by unit.
+# PICTURE_RUN names the run that routed the DEF, such as "run 9, commit abc1234".
+PICTURE_RUN ?=
+picture: $(FLOW)/6_final.def $(FLOW)/6_final.v
+	python3 scripts/layout_picture.py --def $(FLOW)/6_final.def --netlist $(FLOW)/6_final.v --lef $(KIT_LEFS) \
+		--title "$(PICTURE_RUN)" --out doc/images/layout.png
 
 # Worst setup slack per stage of the row loop, on the placed block
 stage-report: $(FLOW)/4_place.odb

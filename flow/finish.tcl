@@ -1,7 +1,7 @@
-# Final DEF and netlist from the routed database
+# Final DEF, netlist and database after the ECO stage
 source flow/setup.tcl
 set ::clock_tree_built 1
-open_stage $flow_dir/6_route.odb
+open_stage $flow_dir/7_eco.odb
 
 write_def $flow_dir/6_final.def
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $flow_dir/6_final.v
