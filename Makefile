@@ -210,7 +210,7 @@ idle-power-bad:
 	fi
 
 checks: check-floorplan check-layout check-clocks check-floorplan-bad check-layout-bad check-clocks-bad \
-	scan-shift scan-shift-bad reset-x reset-x-bad idle-power idle-power-bad
+	scan-shift scan-shift-bad reset-x reset-x-bad idle-power idle-power-bad table-check table-check-bad
 
 # Full sign-off from a clean checkout: every stage to the GDS, the sign-off
 # command and the project's own checks. It goes on after a failure, so that
@@ -284,6 +284,29 @@ reset-x-bad: $(RTL_FILES) tests/cases/reset_x_bad.patch
 	else \
 		echo "reset-x-bad: the simulation failed without finding an unknown output"; exit 1; \
 	fi
+
+# Table mutants 6, 31 and 16 of the sign-off draw change no corrected
+# magnitude, shown over every input
+.PHONY: table-check table-check-bad
+table-check: rtl/ldpc_phi_table.v rtl/ldpc_psi_table.v rtl/ldpc_theta_table.v
+	python3 scripts/check_tables.py
+
+# The same check on a copy with one psi entry patched must find all three visible.
+table-check-bad: tests/cases/table_check_bad.patch
+	rm -rf build/checks/table_check_bad
+	mkdir -p build/checks/table_check_bad
+	cp -r rtl build/checks/table_check_bad/
+	patch -s -p1 -d build/checks/table_check_bad < tests/cases/table_check_bad.patch
+	@if python3 scripts/check_tables.py --rtl build/checks/table_check_bad/rtl > build/checks/table_check_bad.log; then \
+		cat build/checks/table_check_bad.log; \
+		echo "table-check-bad: the check passed a patched psi table"; exit 1; \
+	fi; \
+	cat build/checks/table_check_bad.log; \
+	for number in 6 31 16; do \
+		grep -q "^TABLE CHECK FAIL: mutant $$number " build/checks/table_check_bad.log || \
+			{ echo "table-check-bad: mutant $$number not found visible"; exit 1; }; \
+	done; \
+	echo "table-check-bad: the check found mutants 6, 31 and 16 visible on the patched table, as it must"
 
 # Picture of the routed block for the README, standard cells coloured by unit.
 # PICTURE_RUN names the run that routed the DEF, such as "run 9, commit abc1234".
