@@ -21,6 +21,7 @@ step() {
 config=signoff/corsica_ldpc.toml
 
 step model python3 -m pytest -q tests/test_model.py
+step tables make table-check table-check-bad
 step signoff-function signoff run $config --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-function
 step flow make ci-flow
 step equivalence make equivalence
