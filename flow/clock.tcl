@@ -35,7 +35,7 @@ estimate_parasitics -placement
 # takes away.
 repair_design
 repair_timing -setup -setup_margin 20
-repair_timing -hold
+repair_hold
 repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 global_connect

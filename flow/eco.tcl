@@ -60,7 +60,7 @@ set old_states [cell_states]
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold -hold_margin $hold_margin
 detailed_placement
 set new_states [cell_states]
 

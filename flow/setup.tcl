@@ -48,9 +48,17 @@ proc apply_stack_settings {} {
   set_routing_layers -signal M2-M7 -clock M4-M7
   set_global_routing_layer_adjustment M2-M7 0.25
   set_dont_use {DFFHQx4_* DFFLQ* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*}
-  # The kit's delay cells are fractional-drive cells too, but hold repair
-  # needs them: one takes the place of a string of buffers.
-  unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+}
+
+# Hold repair
+# The kit's delay cells are fractional-drive cells, barred with the rest, but
+# hold repair alone may use them: one takes the place of a string of buffers.
+# Left free, they also served as repair buffers on ordinary paths.
+set delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+proc repair_hold {args} {
+  unset_dont_use $::delay_cells
+  repair_timing -hold {*}$args
+  set_dont_use $::delay_cells
 }
 
 # Constraints
