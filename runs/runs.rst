@@ -7,9 +7,10 @@ macros. Overflow and DRC count are blank where the run stopped before routing.
 
 The RTL was frozen at commit ``25beb7d``, after run 5, with a core of 197.91 µm × 247.32 µm (48,947 µm², 47.02%
 starting utilization, aspect 1.25) in a die of 202.23 µm × 251.64 µm (50,889 µm²). Later RTL changes need a reason
-from a report, a review or a failing test. Those of runs 7 and 8 came from the review cases DR-13 to DR-21. The
-floorplan script recomputes the outline from the synthesized area, which gave a core of 198.13 µm × 247.59 µm
-(49,054 µm²) in a die of 202.45 µm × 251.91 µm (50,998 µm²) in run 8.
+from a report, a review or a failing test. Those of runs 7 and 8 came from the review cases DR-13 to DR-21. Until
+run 8 the floorplan script recomputed the outline from the synthesized area, which gave a core of
+198.126 µm × 247.590 µm (49,054 µm²) in a die of 202.446 µm × 251.910 µm (50,998 µm²) in run 8. From run 9 on
+that outline is fixed.
 
 .. list-table::
    :header-rows: 1
@@ -113,3 +114,36 @@ floorplan script recomputes the outline from the synthesized area, which gave a 
      - 54,521
      - 8,216
      - :doc:`005-review-cases`
+   * - 9
+     - working tree before ``39d8f16``
+     - routing and ECO; sign-off's ``slack`` and ``electrical``
+     - +59.2 (router's extraction)
+     - 0
+     - +6.0 (router's extraction)
+     -
+     - 0
+     - 48,325
+     - not kept
+     - :doc:`006-closure`
+   * - 10
+     - ``7d808f6``, clean checkout
+     - ``make signoff``
+     - +71.8
+     - 0
+     - +5.6
+     - 4
+     - 0
+     - 47,927
+     - 7,686
+     - :doc:`006-closure`
+   * - 11
+     - ``662fc99``, clean checkout
+     - ``make signoff``
+     - +63.8
+     - 0
+     - +4.3
+     - 1
+     - 0
+     - 48,687
+     - 7,712
+     - :doc:`006-closure`
