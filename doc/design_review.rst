@@ -6,7 +6,8 @@ requirements and the plan. Each looked for one kind of failure across the whole 
 limits, errors and mode changes; budgets), worked concrete cases through it, and reported only faults it could
 show. The plan was then fixed. The table keeps each finding, the fix and the test or run that covers it. Rows
 after DR-10 are faults found later. DR-13 to DR-17 come from a second review of the plan, by reading alone, and DR-18 to
-DR-21 from fresh reviews of the changes made for them.
+DR-21 from fresh reviews of the changes made for them. DR-22 to DR-27 were found while taking the block to
+sign-off and hand-off, from the layout reports and the views.
 
 .. list-table::
    :header-rows: 1
@@ -207,3 +208,53 @@ DR-21 from fresh reviews of the changes made for them.
        counts the register files' write clocks from the falling edge and no other pin.
      - sign-off's timing in both modes at SS, TT and FF with that uncertainty; ``make check-clocks`` and its bad
        case; the bench and its bank assertion
+   * - DR-22
+     - medium
+     - Hold repair of run 8 added 7,226 buffers for 10,502 scan flops, 13% of the placed cells. The chains were
+       stitched by location before the tree, so 7,607 shift hops joined flops on different clock leaves, and
+       about 4,600 of them met hold by less than the 15 ps margin that the tree stage then asked for.
+     - Each chain is walked anew by clock leaf after the tree (1,260 leaf changes), hold is repaired to the
+       constraints alone at the tree and left from the global-route stage to the ECO, and the kit's delay cells
+       are allowed for hold repair alone. 1,391 hold cells remain, most of them on the ``s_axis`` inputs of
+       the FIFO.
+     - run 11 (``runs/006-closure.rst``): sign-off's hold in both modes at SS, TT and FF; ``make scan-shift`` on
+       the final netlist
+   * - DR-23
+     - medium
+     - The macros' delays were derated by 10% for their typical-only views, but their setup and hold times were
+       not, so every macro check, the half-cycle bank writes among them, was 5 ps easier than the rest of their
+       path.
+     - Both constraint files derate the macros' check times by 10% too, by the late factor for setup and the
+       early one for hold, as the timer applies them.
+     - sign-off's timing of run 11; the probe of run 8's layout with both constraint sets in
+       ``runs/006-closure.rst``
+   * - DR-24
+     - medium
+     - The ECO stage had never run, so a miss found on extracted wires had no scripted repair.
+     - ``flow/eco.tcl`` runs in ``make`` between routing and the final DEF and writes what it changed or that
+       nothing needed changing.
+     - runs 10 and 11, whose ECO repaired hold of -9.4 ps and +0.4 ps (shift, FF) to +6.0 ps and +4.3 ps
+   * - DR-25
+     - low
+     - The layout picture showed the bank channel filled with the sequencer and in-flight table, and the
+       check-node unit, q buffer and variable-node unit west of the banks, unlike the plan's floorplan sketch.
+     - None in the design, since timing closes. The plan now describes the placement as the placer made it.
+     - the README's picture of run 11; sign-off's setup of run 11
+   * - DR-26
+     - high
+     - Found by reading the abstract. The block's only supply pins are its 16 M7 straps per net, which end
+       2.151 µm inside the die, and M1 to M7 are obstructed over the whole block. With no metal above M7 in the
+       block's stack, an SoC grid on M1 to M7 cannot reach them. Fed only at their ends, a 0.544 µm strap of
+       247.6 µm at about 0.4 Ω per square would drop far more than the 3% limit at the block's 0.19 A.
+     - None in the block. The integration notes require the SoC to feed every strap along its length from above
+       (a bump or redistribution layer over M7), which is what sign-off's drop assumes.
+     - sign-off's static drop of run 11 with every strap fed; a drop with the SoC's real feed points is not
+       measured
+   * - DR-27
+     - low
+     - Found while building the SPEF views. A copy of the kit's extraction rules with M8 and M9 taken out gave
+       other capacitances on this block (-0.46% in the router's extractor, +4.1% in OpenROAD's), although
+       nothing lies above M7, because the rules for wires below M7 count the layers above them.
+     - None: the kit describes no dielectric stack that ends at M7, so the flow, the views and sign-off all
+       extract with the kit's rules, and the integration notes say so.
+     - ``make views`` of run 11

@@ -4,35 +4,37 @@ Scan and reset checks
 Every flop of the decoder is a scan flop except the four flops of the two reset synchronizers. Synthesis maps
 to plain flops, the floorplan step swaps each one for the ASAP7 scan flop of the same drive (``SDFHx1`` to
 ``SDFHx4``), and the placement step stitches them by location into twelve chains from ``scan_in[i]`` to
-``scan_out[i]``. These scan flops have only an inverted output, so every stage inverts. ``scan_en`` drives the SE
+``scan_out[i]``. Once the clock tree stands, each chain keeps its flops and ports but is walked anew one clock
+leaf at a time, so that a shift hop joins flops on one leaf wherever it can (:doc:`flow`, section *Scan*). These scan flops have only an inverted output, so every stage inverts. ``scan_en`` drives the SE
 pin of every scan flop and of all 85 clock gates, so every clock reaches its flops during shift. A chain stays in
 one clock domain and needs no lockup latch. The reasons for this arrangement are given in :doc:`plan`.
 
-The sign-off command does not trace chains, so we check them with a shift simulation of the placed netlist. A
+The sign-off command does not trace chains, so we check them with a shift simulation of the final netlist. A
 second short simulation checks that no control output of the RTL is unknown after reset.
 
 Chains
 ------
 
-The placed netlist holds 10,421 scan flops. The stitcher's report, the trace through the netlist and the shift
-simulation agree on the chains below.
+The final netlist of run 11 holds 10,502 scan flops. The stitcher's report, the trace through the netlist and
+the shift simulation agree on the chains below.
 
 =======  ==========  =====  ======================
 chain    clock       flops  ``scan_out`` shows
 =======  ==========  =====  ======================
-0 to 9   core_clk    860    the bit shifted in
-10       core_clk    856    the bit shifted in
-11       det_clk     965    its inverse
+0 to 9   core_clk    867    its inverse
+10       core_clk    864    the bit shifted in
+11       det_clk     968    the bit shifted in
 =======  ==========  =====  ======================
 
-A chain of L flops inverts when L is odd. Between two neighbouring flops the trace finds only buffers and pairs
-of inverters, which keep the polarity. The stitcher prints its list on each placement, so the lengths above
-belong to the current netlist and can move by a few flops from run to run.
+A chain of L flops inverts when L is odd. Between two neighbouring flops the trace finds only buffers, delay
+cells and pairs of inverters, which keep the polarity. The stitcher prints its list on each placement, and the
+walk after the tree keeps each chain's length, so the lengths above belong to the current netlist and can move by
+a few flops from run to run.
 
 Shift simulation
 ----------------
 
-``make scan-shift`` takes ``build/flow/4_place.v`` and the stitcher's list from ``build/flow/4_place.log``, and
+``make scan-shift`` takes ``build/flow/6_final.v`` and the stitcher's list from ``build/flow/4_place.log``, and
 works in ``build/dft/scan/``.
 
 First ``scripts/scan_chains.py`` reads both. It stops unless the list names twelve chains whose lengths add up
@@ -60,21 +62,21 @@ delay it could take that flop's new value, so the chain would look one flop shor
 passes without the delay, in 1.4 s instead of 25 s, but the result must not depend on the order in which the
 simulator evaluates one clock edge.
 
-``make scan-shift`` passes on the current netlist. Every chain shows the single one after exactly its stitched
-length, with the polarity in the table, and every checked bit is right (410 bits on chains 0 to 9, 414 on chain
-10 and 305 on chain 11). It takes about 25 s on four threads, 3 s of it in the script.
+``make scan-shift`` passes on the final netlist of run 11 in 1,273 shifts. Every chain shows the single one after
+exactly its stitched length, with the polarity in the table, and every checked bit is right (406 bits on chains 0
+to 9, 409 on chain 10 and 305 on chain 11). It takes about 25 s on four threads, 3 s of it in the script.
 
 Broken chain
 ~~~~~~~~~~~~
 
 ``tests/cases/scan_chain_break.txt`` names flop 300 of chain 4, counted from ``scan_in`` from 0. For
 ``make scan-shift-bad`` the script moves that flop's SI onto the net that feeds the SI of flop 299, so chain 4
-skips flop 299 and is 859 flops long. The trace then reports chain 4 forking after 299 flops, and the simulation
+skips flop 299 and is 866 flops long. The trace then reports chain 4 forking after 299 flops, and the simulation
 fails on that chain alone:
 
 .. code-block:: text
 
-   chain  4  length  860  inverted 0  single one after  859 shifts  284 of 410 bits wrong, first at shift 860
+   chain  4  length  867  inverted 1  single one after  866 shifts  280 of 406 bits wrong, first at shift 867
    SCAN SHIFT FAIL: chains 4
 
 ``make scan-shift-bad`` passes only when the simulation fails and names exactly the chains in the case file, so
@@ -126,7 +128,7 @@ What these checks leave out
 ---------------------------
 
 Capture mode and test patterns are not simulated, and no ATPG has been run. Shift timing (setup and hold at
-100 MHz with real delays) is left to sign-off, which times the ``shift`` mode. Only the placed netlist has been
-simulated; netlists after the clock tree and routing have not. The reset simulation sends no traffic. Resets in
+100 MHz with real delays) is left to sign-off, which times the ``shift`` mode. Only the final netlist is
+simulated. The reset simulation sends no traffic. Resets in
 mid-traffic and the first access after each reset are covered by the testbench runs ``reset_core`` and
 ``reset_detector`` (see :doc:`verification`).

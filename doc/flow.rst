@@ -18,15 +18,16 @@ power grid                 ``pdn``         ``flow/pdn.tcl``                     
 placement and stitching    ``place``       ``flow/place.tcl``, ``flow/scan.tcl``       ``flow/4_place.odb``, ``.def``, ``.v``
 clock tree                 ``cts``         ``flow/clock.tcl``                          ``flow/5_clock.odb``, ``.def``
 routing                    ``route``       ``flow/route.tcl``                          ``flow/6_route.odb``, ``.def``
-finish                     ``final``       ``flow/finish.tcl``,                        ``flow/6_final.def``, ``.v``, ``.gds``
+ECO                        ``eco``         ``flow/eco.tcl``                            ``flow/7_eco.odb``, ``.def``, ``.rpt``
+finish                     ``final``       ``flow/finish.tcl``,                        ``flow/6_final.def``, ``.v``, ``.odb``,
+                                                                                       ``.gds``
                                            ``scripts/merge_gds.py``
-integration views          ``views``       ``flow/views.tcl``                          ``views/corsica_ldpc.lef``,
-                                                                                       ``views/corsica_ldpc_SS.lib`` (TT, FF)
+integration views          ``views``       ``flow/views.tcl``,                         ``views/`` (see below)
+                                           ``scripts/check_layout.py``
 =========================  ==============  ==========================================  ==========================================
 
-``make`` alone stops after placement. ``flow/eco.tcl`` is a scripted timing ECO
-on the routed database, which would write ``7_eco.odb``. No ECO has been needed
-yet, so ``make`` does not run it and it has not been run.
+``make`` alone stops after placement. ``make final`` runs every stage to the
+GDS, the ECO stage included.
 
 ``flow/setup.tcl`` is sourced by every layout stage. It reads the libraries of
 the slow and fast corners, applies the seven-layer settings and reads the
@@ -64,9 +65,11 @@ the reset synchronizers becomes a scan flop after the floorplan.
 Floorplan
 ---------
 
-The core holds the synthesized cells and the 21 macros at 47% utilization and is
-1.25 times as tall as wide. With the netlist of run 5, at which the RTL was
-frozen (6,298 um\ :sup:`2` of cells and 16,715 um\ :sup:`2` of macros), the
+The outline is fixed: the die is 202.446 by 251.910 um and the core 198.126 by
+247.590 um, and ``scripts/check_floorplan.py`` fails on any other die. It was
+derived at RTL freeze so that the core held the synthesized cells and the 21
+macros at 47% utilization and was 1.25 times as tall as wide. With the netlist
+of run 5, at which the RTL was frozen (6,298 um\ :sup:`2` of cells and 16,715 um\ :sup:`2` of macros), the
 core is
 
 .. math::
@@ -79,7 +82,9 @@ the height to the row (0.270 um), which gives a starting utilization of 47.02%
 (the outline at freeze in :doc:`../runs/runs`). The die adds a margin of
 2.16 um on every side, which is a whole number of rows and of M4 tracks
 (0.048 um), so that macros placed on the M4 track grid have their pins on
-track. The script recomputes all of this from the netlist in every run.
+track. The floorplan of run 8 took the same steps on its netlist and gave the
+outline that is now fixed. The script writes the starting utilization of the
+current netlist in it to ``2_floorplan.rpt`` (47.02% in run 11).
 
 Macros are found by their master and placed from their LEF sizes. Their signal
 pins lie on the west edge on M4 in R0, so only R0 and MY (pins east) are used.
@@ -188,6 +193,14 @@ commands.
   the synchronizers among them). Such a register's output must feed only its
   second stage in functional mode, and a chain's end feeds the scan output.
 * The chain output leaves through a buffer beside the last flop.
+* After the clock tree, each chain keeps its flops and ports but is walked anew
+  one clock leaf at a time: the leaves in nearest-neighbour order from the
+  chain's first flop, and the flops of each leaf likewise, with the same rule
+  for the chain's end. A shift hop between two flops on one leaf shares the
+  whole clock path, and a hop between leaves carries their skew and the derate
+  of both branches. Stitched by location alone, the chains changed leaf 7,607
+  times and about 4,600 hops missed hold by less than the 15 ps margin then in
+  use; walked by leaf they change 1,260 times (:doc:`../runs/006-closure`).
 
 Every scan flop inverts (``QN`` follows ``SI`` inverted in shift), so a chain of
 n flops inverts n times. ``scan_en`` gets its buffer tree from the electrical
@@ -202,7 +215,7 @@ capacitance and fanout, and legalizes. The stage stops on an unconstrained
 endpoint or a loose supply pin. It writes the cell count, area, flavour shares,
 utilization and the slack of both modes at both corners, with ideal clocks, to
 ``build/flow/4_place.rpt``, and the placed netlist without taps to
-``4_place.v``, which the equivalence check and the scan shift simulation read.
+``4_place.v``, which the equivalence check reads.
 
 Clock tree
 ----------
@@ -231,24 +244,38 @@ and fast corners. Routing repeats the repair on its global routes.
 =================  ===============================  ============  ===========
 Stage              Slew, capacitance, fanout        Setup margin  Hold margin
 =================  ===============================  ============  ===========
-clock tree         before setup repair, and again   20 ps         15 ps
+clock tree         before setup repair, and again   20 ps         0
                    after hold repair with 10%
-routing            before setup repair and after    10 ps         5 ps
-                   hold repair, both with 10%
+routing            before and after setup repair,   10 ps         no repair
+                   both with 10%
+ECO                on extracted wires               0             2 ps
 =================  ===============================  ============  ===========
 
 Slew and capacitance are repaired again after hold repair because a hold buffer
 can be too weak for the wire it drives. In run 4 one such buffer missed the
-slew limit (0.349 ns against 0.32 ns). Hold repair adds about 5,800 buffers at
-the clock stage, most of them on the scan paths, and about 1,080 more on the
-global routes (run 5, :doc:`../runs/003-first-signoff`). The stage then
+slew limit (0.349 ns against 0.32 ns). Hold is repaired to the constraints
+alone at the tree, whose 10 ps of hold uncertainty is the margin, and then only
+once the wires are extracted, in the ECO. Hold repair uses the kit's delay cells
+(``HB1xp67`` to ``HB4xp67``), which the platform's rule against fractional-drive
+cells would bar, so that one cell takes the place of a string of buffers. Only
+hold repair may use them (``repair_hold`` in ``flow/setup.tcl``): left free in
+every stage, they were taken by placement as ordinary buffers, 668 of them in
+run 10. With
+a 15 ps margin at the tree and 5 ps on the global routes, and the chains in
+location order, run 8 had 7,226 hold buffers; run 11 has 1,391 hold cells. The
+stage then
 legalizes, checks supplies and endpoints, and writes ``5_clock.rpt`` and the
 latency and skew of both clocks to ``5_clock_latency.rpt``.
 
 Routing
 -------
 
-``flow/route.tcl`` routes signals on M2 to M7 and clock nets on M4 to M7. Global
+``flow/route.tcl`` routes signals on M2 to M7 and clock nets on M4 to M7. It
+repairs setup, slew and load on the global routes, and leaves hold to the ECO:
+repaired here, hold was padded against wires that detailed routing did not
+bring: run 9 added 857 buffers there for one endpoint that missed hold, and
+its ECO 268 more, where run 10, from the same tree-stage database, needed 727
+in the ECO alone. Global
 routing writes its congestion to ``6_route_congestion.rpt``. In run 5 one gcell
 edge on M6 stayed one track over, and detailed routing ended without a
 violation.
@@ -265,11 +292,32 @@ stage then extracts parasitics with the kit's rules and writes the slack of both
 modes at both corners, the router's violation count and the wire length of each
 layer to ``6_route.rpt``.
 
+ECO
+---
+
+``flow/eco.tcl`` runs on the routed database. It extracts the wires with the
+kit's rules and reads setup and hold slack in both modes at both corners, and
+the slew, capacitance and fanout violations. If everything meets, with hold
+slack of at least 2 ps, it saves the database unchanged and writes ``changes
+none``. Otherwise it takes the fill out, repairs slew and load, setup and then
+hold (2 ps margin), legalizes, removes the wires of every net that touches an
+added, moved or resized cell, routes again incrementally, fills and extracts
+again. ``7_eco.rpt`` gives the figures before and after and the cells added,
+changed and removed. The 2 ps margin covers the difference between the flow's
+extraction and sign-off's, which read hold 1.1 ps apart on run 8's layout.
+
+In run 11 the ECO found hold at +0.4 ps in shift and +1.9 ps in func at FF,
+below its margin, added 453 delay cells, changed 27, rerouted 946 nets without
+a router violation, and left hold at +4.3 ps at FF with setup unchanged
+(+43.7 ps at SS on the flow's extraction).
+
 Finish
 ------
 
-``flow/finish.tcl`` writes the final DEF (``6_final.def``) and the netlist
-without taps, fill and decap (``6_final.v``) from the routed database.
+``flow/finish.tcl`` writes the final DEF (``6_final.def``), the netlist without
+taps, fill and decap (``6_final.v``) and the final database (``6_final.odb``)
+from the ECO's database. The scan shift simulation reads that netlist, whose
+chain order the clock-tree stage set.
 ``scripts/merge_gds.py`` then builds ``6_final.gds`` in KLayout. It reads the
 DEF with the seven-layer technology that the stack reduction wrote, and takes
 the layout of every standard cell from the kit's GDS of its flavour. The three
@@ -281,12 +329,18 @@ kit's pin datatype and the one that sign-off reads.
 Integration views
 -----------------
 
-``make views`` writes the block's abstract LEF and a timing model for each of
-SS, TT and FF into ``build/views/``. Each corner runs in a session of its own on
-the routed database, with that corner's libraries and sign-off's extracted
-parasitics, so it needs a full sign-off run first. The functional constraints
-are read with ``timing_view`` set, which leaves out the input drivers, because
+``make views`` builds every hand-off view into ``build/views/`` from the final
+database, and :doc:`integration` describes each one for the SoC. The merged
+GDS is copied there and held to the seven-layer stack by
+``scripts/check_layout.py``. Each of SS, TT and FF then runs in a session of its
+own, because with several corners loaded the fast model takes the slow corner's
+delays. Each session extracts its own SPEF with the kit's rules and writes its
+timing model from the functional constraints without the input drivers, since
 the model would otherwise count the driver of the clock port into every arc.
+The SS session also writes the abstract LEF, the netlist with and without
+supply pins, the constraints of both modes as the timer resolved them, and
+``MANIFEST.txt``, which lists every view with its generator and caveats and
+names the stack-reduction script.
 
 Constraints in the flow
 -----------------------

@@ -40,7 +40,7 @@ The block has two clocks. ``core_clk`` enters on the south edge and clocks every
 input FIFO. Its falling edge clocks the LLR banks' write ports, so the paths from the write registers into the
 macros have half a cycle, less 5% of the period for the clock's duty cycle (45% to 55%), which the functional SDC
 adds to their setup uncertainty. Their margin rests on the macros' typical-only timing views and is an
-estimate. ``det_clk`` enters on the west edge beside ``s_axis`` and clocks the FIFO's write side only. The two
+estimate, so the macros' delays and their setup and hold times are all derated by 10%. ``det_clk`` enters on the west edge beside ``s_axis`` and clocks the FIFO's write side only. The two
 are unrelated, and the only signals between them are the FIFO's Gray pointers and the reset handshakes, each
 through a two-flop synchronizer.
 
@@ -273,41 +273,74 @@ of the q buffer has its own gate. With no codeword, only the FIFO control, the l
 status logic are clocked, and every macro is disabled. The idle limit is checked by the project's own script from
 two windows of the workload run, one while decoding and one with the clocks running and no codeword.
 
+Cell count
+----------
+
+The plan counted 48,000 placed cells. Run 11 placed 48,687, without taps, fill and macros:
+
+==============================  ======  ==================================================================
+kind                            cells   what
+==============================  ======  ==================================================================
+logic                           31,187  synthesized gates, and cells that setup repair rebuilt
+registers                       10,506  scan flops, and the four flops of the reset synchronizers
+repair buffers                  4,803   buffers and inverters of setup, slew and load repair, port buffers
+hold cells                      1,391   938 at the tree and 453 in the ECO, all but 46 of them the kit's
+                                        delay cells (``HB1xp67`` to ``HB4xp67``)
+clock tree                      788     clock buffers and the RTL's clock gates
+scan output buffers             12      one behind each chain's last flop
+total                           48,687
+==============================  ======  ==================================================================
+
+Run 8 placed 54,521 cells, of which 7,226 were hold buffers, most of them on shift hops between flops on
+different clock leaves. Those hops now follow the tree (section *Scan*), and hold is repaired without margin
+beyond the constraints until the ECO. At the tree, 874 of the 881 data inputs that missed hold were entries of
+the input FIFO fed from ``s_axis``, which the constraints allow to change at the mean clock arrival, and the
+other hold cells sit on chain hops between clock leaves. The logic and
+registers make up 86% of the cells, and the count is 1.4% above the plan.
+
 Floorplan
 ---------
 
-The die is sized for 47% starting utilization of the core by cells and macros, about 1.25 times as tall as wide.
-The macros take 16,715 µm² (3 × 20.33 × 166.6, 16 × 8.36 × 28 and 2 × 16.72 × 84). With about 6,000 µm² of cells
-that gives a core of about 48,300 µm², 197 µm wide by 246 µm tall. The floorplan script recomputes the outline
-from the synthesized cell area and the macros' LEF sizes.
+The outline was fixed at RTL freeze for chip integration: a core of 198.126 µm × 247.590 µm (49,054 µm²) in a
+die of 202.446 µm × 251.910 µm (50,998 µm²), with a margin of 2.16 µm all round. It came from the synthesized cells and the macros at 47% of the core, about 1.25 times as tall as wide. The
+macros take 16,715 µm² (3 × 20.33 × 166.6, 16 × 8.36 × 28 and 2 × 16.72 × 84), and the frozen RTL synthesizes to
+about 6,350 µm² of cells, 47.0% of the core. The floorplan script takes the outline as fixed figures and reports
+the starting utilization that the netlist gives in it, and the floorplan check fails on any other die.
 
 ::
 
      north
   +--------------------------------------------------+
-  | MAP0 MAP1 MAP2 |  prefetch, |B| CNU,     |B| out |
-  | (3 x 20x167)   |  hazard,   |A| xbars,   |A| and |
-  | pins east      |  sequencer |N| q buffer |N| sts | east:
-  |                |            |K|          |K|     | m_axis,
-  |----------------+            |S| MSG0 MSG1|S|     | status
-  | in FIFO, loader|            | | (facing) | |     |
+  | MAP0 MAP1 MAP2 | q   |B|  sequencer, |B|         |
+  | (3 x 20x167)   | buf,|A|  hazard     |A|  out    | east:
+  | pins east      | VNU |N|  table,     |N|  and    | m_axis,
+  |----------------+     |K|  write xbar |K|  status | status
+  | FIFO, loader         |S| MSG0  MSG1  |S|         |
+  | CNU, read xbar       | | (facing)    | |         |
   +--------------------------------------------------+
   west: s_axis, det_clk      south: core_clk, resets, scan
 
-The map macros stand side by side along the west edge with their pins facing east, leaving the south-west corner
-to the input FIFO and the loader beside the ``s_axis`` pins. The sequencer and the in-flight table lie along the
-map macros' pin edge. The sixteen LLR banks stand in two columns of eight (224 µm tall) facing each other across a
-channel of about 45 µm that holds the check-node unit, the q buffer and both crossbars. The two message macros
-stand at the south end of that channel, mirrored (MY) and unmirrored (R0), with their pins facing each other across
-a pin channel of about 10 µm. Every macro keeps orientation R0 or MY, since its pins lie on one vertical edge on
-M4. The output unit sits at the east edge beside its pins. The floorplan script places every macro from its LEF
-size and the core outline, and checks that each macro with its halo lies inside the core and overlaps nothing.
+The map macros stand side by side along the west edge with their pins facing east. The sixteen LLR banks stand
+in two columns of eight (224 µm tall) facing each other across a channel of about 45 µm, with the two message
+macros at its south end, mirrored (MY) and unmirrored (R0), their pins facing each other across a pin channel of
+about 10 µm. Every macro keeps orientation R0 or MY, since its pins lie on one vertical edge on M4. The floorplan
+script places every macro from its LEF size and the core outline, and checks that each macro with its halo lies
+inside the core and overlaps nothing.
+
+The script places only the macros and pins, and the placer puts the cells. The sketch shows where it put them in
+run 11 (the README's picture). The plan had the check-node unit, the q buffer and both crossbars in the bank
+channel and the sequencer beside the map macros' pins. The placer instead filled the channel with the sequencer
+and the in-flight table, whose compares reach every bank, and put the other units in the free area west of the
+bank columns: the q buffer and the variable-node unit along the map macros' pin edge, the loader and input FIFO
+along the west edge beside the ``s_axis`` pins, and the check-node unit and read crossbar in the south-west
+corner. The crossbar buses to the east column are the longer for it, and setup still closes in run 11. The output unit sits at the east edge beside its pins.
 
 Power grid
 ----------
 
 The grid uses M1 and M2 rails under the cell rows, vertical M5 straps, horizontal M6 straps and vertical M7
-straps. The block's supply pins are its M7 straps. The M6 and M7 straps take at most 25% of those layers' tracks
+straps. The block's supply pins are its M7 straps, and the SoC must feed them along their length from above
+(:doc:`integration`, section *Supplies*). The M6 and M7 straps take at most 25% of those layers' tracks
 (pitch 64 nm), which leaves the rest to the crossbar buses that cross the bank columns. Macros join the grid
 through M5 straps over their M4 supply pins.
 
@@ -320,7 +353,8 @@ Scan
 ----
 
 Every flop except those of the reset synchronizers is a scan flop, stitched by location into 12 chains after the
-first global placement. Each chain stays within one clock domain, so no lockup latch is needed, and the chains
+first global placement. Once the clock tree stands, each chain is walked anew one clock leaf at a time, so that
+consecutive flops share a leaf buffer wherever they can and a shift hop carries little skew. Each chain stays within one clock domain, so no lockup latch is needed, and the chains
 are balanced as far as the split between the domains allows: the ``det_clk`` domain holds the FIFO storage and
 its write pointer, about 1,100 flops, and gets one chain, and the ``core_clk`` domain shares the other eleven. No
 chain ends on a synchronizer's first stage. ``scan_en`` drives every ICG's test enable through a buffer tree, so

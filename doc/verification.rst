@@ -107,12 +107,13 @@ workload        the bank-balanced full-size code and an irregular one (rows of 1
                 ones), six codewords of each back to back (three end after one iteration),    figures
                 an idle window, and the row-latency probe
 irregular       rows alternating 64 and 17 ones, then 56 and 32, on 1,024 columns and 192     DR-1
-                rows
+                rows, and four weak codewords (below) at limits 2 and 3
 packing         the 33/25 code packed across row ends into 2,048 words, a 2,049-word map      DR-2
                 rejected with error 2, and the same code loaded again
 lanes           lanes in reverse and in shuffled bank order, with limit 1 (hard decisions     DR-5
-                after the first iteration) and limit 8, and a code whose neighbouring rows
-                read and write one bank address in other bank lanes
+                after the first iteration) and limit 8, a weak codeword at limit 1 in each
+                order, and a code whose neighbouring rows read and write one bank address
+                in other bank lanes
 sign_change     three small dense codes in which an LLR changes sign while every row's        DR-6
                 parity as read is even, in iterations 2, 4 and 5, so decoding must go on
 malformed       error codes 1 and 3 to 14, several causes each, every one followed by a good  DR-7
@@ -135,7 +136,8 @@ reset_core      core resets in map and LLR packets with the rest dropped, betwee
                 packet; LLR packets of no beats and of a whole codeword after a reset
 mixed           the smallest code (one row of 17 ones), rows of 17 to 64 ones on 1,000        limits
                 columns, every ignored bit set at random, a limit met with even parity, the
-                limit of 63 on a codeword that never settles, 50% back-pressure
+                limit of 63 on a codeword that never settles, four weak codewords at limits
+                1 and 2, 50% back-pressure
 dense           small codes whose neighbouring rows share columns: a stall on each bank       DR-1, DR-12
                 alone at each in-flight slot, long and short rows alternating on codewords
                 that never settle, long rows in words with holes and with weak wrong bits
@@ -161,6 +163,14 @@ outcome:
   7 empty. A weak wrong bit counts for its edge number and lane once the model shows that losing its sign from
   the new message changes the outcome, and codewords are added until nearly every pair of edge 32 or later and
   lane has counted.
+
+Ten weak codewords test the magnitudes that strong ones leave alone. Their LLRs come from a Gaussian channel
+with the all-zero codeword sent as +1, scaled by 24, rounded and clamped to 6 bits (``codes.gaussian_llrs`` in
+the model), which gives about 7% wrong signs and values over the whole range. Each stops unconverged at its
+limit, so its hard decisions and status are compared bit for bit with the model, and the generator keeps one only
+if the model's outcome changes when bit 2 of every row's minimum position is inverted. Across each run's set,
+inverting any of the six position bits changes some outcome. A smaller scale does not serve, since rows of 17 or
+more weak edges then give messages of magnitude 0.
 
 The last code of the ``lanes`` run keeps the LLR banks busy with reads and writes of one address in different bank
 lanes, which the register files cannot serve at the same instant. Its 24 rows of 24 ones lie in banks 0 to 7, in three
@@ -211,21 +221,23 @@ Results
 -------
 
 These are the runs on the RTL of commit ``d2f8744`` (the falling-edge bank writes), in Verilator 5.046
-(``--binary --timing``) on one thread, as sign-off's bench check ran them. Together they take about 20 s.
+(``--binary --timing``) on one thread, as sign-off's bench check ran them, with the cases of commit
+``b6ee479``. Together they take about 22 s. The weak codewords added 0.6 s to ``irregular`` and less than
+0.2 s to each of ``lanes`` and ``mixed``, and the other runs are unchanged.
 
 =======================  =========  ========  =========================================================
 run                      codewords  time (s)  figures or notes
 =======================  =========  ========  =========================================================
 workload                 13         2.5       regular code 7.340 and irregular code 7.209 edges per cycle,
                                               edges_per_cycle 7.209, row_latency_cycles 10
-irregular                6          1.2       1 to 8 iterations
+irregular                10         1.8       1 to 8 iterations
 packing                  4          0.7
-lanes                    17         0.5
+lanes                    19         0.5
 sign_change              3          0.2       12 iterations each
 malformed                46         0.3       3 detector resets
 reset_detector           23         1.3       12 detector resets
 reset_core               20         2.0       14 core resets
-mixed                    11         1.0       up to 63 iterations
+mixed                    15         1.1       up to 63 iterations
 dense                    198        3.7       1 to 56 iterations
 reset_detector, seed 2   23         1.4
 reset_core, seed 2       20         1.7
@@ -270,7 +282,8 @@ Mutants
 -------
 
 The sign-off mutant check catches 25 of the 30 mutants drawn over all modules and 19 of the 20 drawn in control
-logic (run 8). The six that survive change no output for any input, so no test can catch them:
+logic (run 8, and the same draw again with the weak codewords). The five survivors change no output for any
+input, so no test can catch them:
 
 =====================================================  ===========================================================
 mutant                                                 why no output changes
@@ -289,13 +302,20 @@ corrections)                                           lowers a value that is cl
 loader clock-gate enable stuck at 1                    Every loader register that the enable keeps idle either
 (``corsica_ldpc``)                                     holds its value anyway or is loaded again from the same
                                                        state before anything reads it.
-map prefetch on in every sequencer state               The extra reads and queue loads come after the last word or
-(``ldpc_row_seq``)                                     while the sequencer is stopped, and a decode start clears
-                                                       the queue, the head and the read address.
 =====================================================  ===========================================================
 
-For the tables the claims were checked over every input: every (a, Z) pair for the Ψ mutants, and every R for
-the Φ one.
+For the tables the claims are checked over every input by ``make table-check``: every (a, Z) pair for the Ψ
+mutants, with the corrected magnitude after the clamp compared, and every a up to 2 and R from 432 for the Φ one.
+It reads the tables from the RTL and first compares them with the model. ``make table-check-bad`` patches one Ψ
+entry and sees the check fail for all three. The Φ case in which lane 3 holds one of the two smallest magnitudes
+rests on reading the minimum tree, which passes each chosen edge's own Φ on, and is not checked by the script.
+
+For ``message_pos[2]``, a copy of the RTL that inverts the position in every cycle without ``message_valid``
+passes every run, and one whose position is wrong from the load fails all ten runs tried.
+
+Outputs that the interface says hold are checked at every ``core_clk`` edge: a waiting ``m_axis`` beat, and the
+status outputs outside ``status_valid``. The interface says nothing of ``m_axis_tdata`` while ``m_axis_tvalid`` is
+low, so that is not checked.
 
 What is not checked
 -------------------
