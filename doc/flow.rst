@@ -370,26 +370,29 @@ Sign-off does not measure every target of the plan, so the project holds the
 rest with checks of its own. They read the files of the last build.
 
 ==========================  ======================  ==========================================  ==============================
-Command                     Reads                   Holds                                       Run 5
+Command                     Reads                   Holds                                       Run 11
 ==========================  ======================  ==========================================  ==============================
-``make check-floorplan``    ``4_place.def``,        starting utilization 47% and aspect 1.25,   pass
-                            floorplan report        21 macros in R0 or MY with their pins
-                                                    towards the sequencer, halos clear and in
-                                                    the core, port sides, routing layers up to
-                                                    M7, straps within 25% of M6 and M7, 12
-                                                    chains, each in one clock domain
-``make check-layout``       ``6_final.def``,        nothing above M7 in the DEF and the GDS,    SLVT 1.7%, utilization 51.2%
+``make check-floorplan``    ``4_place.def``,        the fixed die, starting utilization 47%     pass
+                            floorplan report        and aspect 1.25, 21 macros in R0 or MY
+                                                    with their pins towards the sequencer,
+                                                    halos clear and in the core, port sides,
+                                                    routing layers up to M7, straps within 25%
+                                                    of M6 and M7, 12 chains, each in one clock
+                                                    domain
+``make check-layout``       ``6_final.def``,        nothing above M7 in the DEF and the GDS,    SLVT 4.6%, utilization 50.1%
                             ``6_final.gds``         SLVT at most 28% of cells, placed
                                                     utilization at most 60%
-``make check-clocks``       ``6_final.def`` at SS,  for each clock, skew at most 10% and        SS: ``core_clk`` 333 to 384 ps,
-                            TT and FF               latest arrival at most 50% of the period    skew 50.9 ps; ``det_clk`` 230
-                                                                                                to 235 ps, skew 4.5 ps
-``make scan-shift``         ``4_place.v``           a pattern shifts through each of the 12     pass, 10,421 flops
+``make check-clocks``       ``6_final.def`` at SS,  for each clock, skew at most 10% and        SS: ``core_clk`` 346 to 381 ps,
+                            TT and FF               latest arrival at most 50% of the period    skew 35.0 ps; ``det_clk`` 184
+                                                                                                to 190 ps, skew 5.4 ps
+``make scan-shift``         ``6_final.v``           a pattern shifts through each of the 12     pass, 10,502 flops
                                                     chains
 ``make reset-x``            RTL                     no control output unknown after reset, in   pass
                                                     four states
-``make idle-power``         sign-off's power over   idle standard-cell power at most 15% of     1.36 against 14.55 mW, 9.4%
+``make idle-power``         sign-off's power over   idle standard-cell power at most 15% of     1.08 against 14.83 mW, 7.3%
                             two workload windows    full load
+``make table-check``        the Φ, Ψ and Θ tables   mutants 6, 31 and 16 change no corrected    pass
+                            in the RTL              magnitude
 ==========================  ======================  ==========================================  ==============================
 
 Note that the 60% placed utilization of ``check-layout`` is the flow's own
@@ -397,14 +400,14 @@ budget, not a target of the specification, and so are the skew and insertion
 budgets of ``check-clocks``. The utilization counts cells, taps and macros over
 the core. The clock check measures the rising edge at every register and SRAM
 clock pin, clock gates aside, on extracted wires. It also reports how far the
-port registers lie from the mean arrival, which sign-off holds to 30 ps (run 5
-at SS: 10.0 ps on ``core_clk``, 2.6 ps on ``det_clk``). The scan shift
-simulation runs the placed netlist with the kit's cell models. The idle check
-runs sign-off's power check again over the workload's idle window
+port registers lie from the mean arrival, which sign-off holds to 5% of the
+period or 30 ps (run 11 at SS: 18.3 ps on ``core_clk``, 3.5 ps on ``det_clk``).
+The scan shift simulation runs the final netlist with the kit's cell models. The
+idle check runs sign-off's power check again over the workload's idle window
 (``idle_start_ns`` to ``idle_end_ns``) and compares it with the full-load window
 of the last full sign-off run in ``build/signoff/full``. Standard-cell power is
-the total less the macros' share. Figures of run 5 are from
-:doc:`../runs/003-first-signoff`.
+the total less the macros' share. Figures of run 11 are from
+:doc:`../runs/006-closure`.
 
 Each check has a ``-bad`` target (``make check-floorplan-bad`` and so on), which
 runs it on a bad case and passes only when the check refuses that case:
@@ -412,7 +415,7 @@ runs it on a bad case and passes only when the check refuses that case:
 ==========================  ======================================================
 Target                      Bad case
 ==========================  ======================================================
-``check-floorplan-bad``     ``tests/cases/floorplan_bad/``: wrong utilization,
+``check-floorplan-bad``     ``tests/cases/floorplan_bad/``: wrong die and utilization,
                             turned and misplaced macros, M8, mixed chains
 ``check-layout-bad``        ``tests/cases/layout_bad/``: M8 in DEF and GDS, 75%
                             SLVT, an overfull core
@@ -423,6 +426,8 @@ Target                      Bad case
                             behind ``status_converged`` loses its reset
 ``idle-power-bad``          ``tests/cases/idle_power_bad/``: an idle window at
                             31% of full load
+``table-check-bad``         ``tests/cases/table_check_bad.patch``: one Ψ entry
+                            changed, which makes all three mutants visible
 ==========================  ======================================================
 
 ``make checks`` runs all twelve.
@@ -433,8 +438,9 @@ Continuous integration
 ==============================  ===============================================
 Command                         What it holds
 ==============================  ===============================================
-``make ci``                     the model's tests, sign-off's function checks,
-                                ``ci-flow``, ``equivalence`` and ``early``
+``make ci``                     the model's tests, ``table-check`` and its bad
+                                case, sign-off's function checks, ``ci-flow``,
+                                ``equivalence`` and ``early``
 ``make ci-flow``                synthesis through placement, then
                                 ``check-floorplan`` and ``check-floorplan-bad``
 ``make equivalence``            placed netlist equal to the RTL, scan held off
