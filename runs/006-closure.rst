@@ -171,10 +171,46 @@ router violations, DRC              0, pass               0, pass
 mutants, all draw                   25 of 30              25 of 30
 ==================================  ====================  ====================
 
+Release 1.0 (run 12)
+--------------------
+
+The release run used the checkout of run 11, brought forward to commit ``a52e0e5``, which adds to ``662fc99`` only
+documents and the figures that run 11 recorded in ``runs/signoff.csv``, so the database, views and checks of run
+11 stand for it. ``signoff run signoff/corsica_ldpc.toml --release`` judged every check again, with nothing
+allowed open::
+
+    FAIL  mutants      1 of 2 items passed, 2163 s
+          fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 1 set aside)
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF FAIL corsica_ldpc (not signed off): 27 passed; failed: mutants; not applicable: lock, frozen,
+    antenna, rebuilt, levels, faults
+
+Every figure equals run 11's (setup +63.8 ps, hold +4.3 ps, 48,687 cells, IR 1.26%), and ``record`` now passes
+against the committed figures. The verdict is SIGNOFF FAIL on the mutant draw alone, so release 1.0 (tag ``v1.0``
+on ``a52e0e5``) goes to chip integration as not signed off, with the views of run 11 (``make views``):
+
+==========================  =============  ==========================================
+file in ``build/views/``    size (bytes)   view
+==========================  =============  ==========================================
+``corsica_ldpc.gds``        86,910,462     merged GDS, no shape above M7
+``corsica_ldpc.lef``        44,089         abstract
+``corsica_ldpc_SS.lib``     591,375        timing model, SS (an estimate)
+``corsica_ldpc_TT.lib``     581,024        timing model, TT
+``corsica_ldpc_FF.lib``     599,163        timing model, FF (an estimate)
+``corsica_ldpc_SS.spef``    71,948,954     parasitics, SS
+``corsica_ldpc_TT.spef``    71,949,052     parasitics, TT
+``corsica_ldpc_FF.spef``    71,949,048     parasitics, FF
+``corsica_ldpc.v``          6,482,337      final netlist
+``corsica_ldpc_pg.v``       15,504,167     final netlist with supply pins
+``corsica_ldpc.func.sdc``   113,851        constraints, mode ``func``
+``corsica_ldpc.shift.sdc``  1,582,552      constraints, mode ``shift``
+``MANIFEST.txt``            2,654          generators and caveats
+==========================  =============  ==========================================
+
 Not checked
 -----------
 
-The release bars need the mutant draw, which stays open (run 12 below). Hold at FF is thin: it meets by 4.3 ps
+The release bars need the mutant draw, which stays open. Hold at FF is thin: it meets by 4.3 ps
 after the ECO's 2 ps margin and the constraints' 10 ps of uncertainty. The SPEF views and the flow's own timing
 use the kit's nine-metal extraction rules (DR-27). The drop assumes every M7 strap fed along its length (DR-26).
 The DRC deck ran on 110 of 546 windows, as sign-off runs it.

@@ -147,3 +147,14 @@ that outline is fixed.
      - 48,687
      - 7,712
      - :doc:`006-closure`
+   * - 12
+     - ``a52e0e5``, run 11's checkout
+     - ``signoff run --release``
+     - +63.8
+     - 0
+     - +4.3
+     - 1
+     - 0
+     - 48,687
+     - 7,712
+     - :doc:`006-closure`
