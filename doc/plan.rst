@@ -4,7 +4,7 @@ Corsica-LDPC design plan
 Corsica-LDPC is a layered min-sum decoder for unstructured LDPC codes of up to 4,096 columns, 512 rows and 16,384
 ones, with 17 to 64 ones per row. Six copies sit in a hard-disk read-channel SoC. It is one flat hardened block,
 ``corsica_ldpc``, built in ASAP7 on a seven-layer metal stack (M1 to M7) for 850 MHz at the slow corner, with about
-48,000 placed cells and 21 SRAM macros. The port-level behaviour, packet formats and arithmetic are in
+48,700 placed cells (section *Cell count*) and 21 SRAM macros. The port-level behaviour, packet formats and arithmetic are in
 :doc:`interface`. The decoding algorithm and the compressed message format follow Hosseini, Chan and Goh,
 "Reconfigurable FPGA LDPC decoder for unstructured codes" (2008), Sections II and III-A.
 
@@ -276,7 +276,8 @@ two windows of the workload run, one while decoding and one with the clocks runn
 Cell count
 ----------
 
-The plan counted 48,000 placed cells. Run 11 placed 48,687, without taps, fill and macros:
+The specification asks for about 48,000 placed cells, and the plan counted that many until run 11. It now counts
+48,700, from the breakdown that run 11 measured without taps, fill and macros:
 
 ==============================  ======  ==================================================================
 kind                            cells   what
@@ -296,7 +297,7 @@ different clock leaves. Those hops now follow the tree (section *Scan*), and hol
 beyond the constraints until the ECO. At the tree, 874 of the 881 data inputs that missed hold were entries of
 the input FIFO fed from ``s_axis``, which the constraints allow to change at the mean clock arrival, and the
 other hold cells sit on chain hops between clock leaves. The logic and
-registers make up 86% of the cells, and the count is 1.4% above the plan.
+registers make up 86% of the cells, and the count is 1.4% above the specification's figure.
 
 Floorplan
 ---------

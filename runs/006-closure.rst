@@ -102,6 +102,15 @@ nets again without a router violation. From ``7_eco.rpt`` of run 10::
     after_hold_shift_fast 6.0
     after_setup_slow 58.8
 
+and of run 11, after the delay cells were kept to hold repair::
+
+    before_hold_fast 1.9
+    before_hold_shift_fast 0.4
+    changes added 453 changed 27 removed 0 rerouted_nets 946
+    after_hold_fast 4.3
+    after_hold_shift_fast 4.3
+    after_setup_slow 43.7
+
 Run 11
 ------
 
