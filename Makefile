@@ -308,6 +308,13 @@ table-check-bad: tests/cases/table_check_bad.patch
 	done; \
 	echo "table-check-bad: the check found mutants 6, 31 and 16 visible on the patched table, as it must"
 
+# Formal proofs that the draw's surviving mutants change no output, each with a
+# bad case that must fail. MUTANT_PROOF_JOBS sets how many proofs run at once.
+MUTANT_PROOF_JOBS ?= 4
+.PHONY: mutant-proofs
+mutant-proofs:
+	python3 scripts/mutant_proofs.py --jobs $(MUTANT_PROOF_JOBS)
+
 # Picture of the routed block for the README, standard cells coloured by unit.
 # PICTURE_RUN names the run that routed the DEF, such as "run 9, commit abc1234".
 PICTURE_RUN ?=

@@ -1,6 +1,9 @@
 include = "signoff/corsica_ldpc.limits.toml"
 design = "design.json"
-patience = 3
+# The mutant check gives each survivor's equivalence proof about a minute
+# times this factor; 15 gives each proof at least 15 minutes, since at 3 the
+# proofs of the five survivors on this design ended undecided.
+patience = 15
 
 [vars]
 power_from = "load_start_ns"
