@@ -210,7 +210,8 @@ idle-power-bad:
 	fi
 
 checks: check-floorplan check-layout check-clocks check-floorplan-bad check-layout-bad check-clocks-bad \
-	scan-shift scan-shift-bad reset-x reset-x-bad idle-power idle-power-bad table-check table-check-bad
+	scan-shift scan-shift-bad reset-x reset-x-bad idle-power idle-power-bad table-check table-check-bad \
+	mutant-proofs
 
 # Full sign-off from a clean checkout: every stage to the GDS, the sign-off
 # command and the project's own checks. It goes on after a failure, so that

@@ -7,7 +7,7 @@ limits, errors and mode changes; budgets), worked concrete cases through it, and
 show. The plan was then fixed. The table keeps each finding, the fix and the test or run that covers it. Rows
 after DR-10 are faults found later. DR-13 to DR-17 come from a second review of the plan, by reading alone, and DR-18 to
 DR-21 from fresh reviews of the changes made for them. DR-22 to DR-27 were found while taking the block to
-sign-off and hand-off, from the layout reports and the views.
+sign-off and hand-off, from the layout reports and the views, and DR-28 while settling the mutant draw.
 
 .. list-table::
    :header-rows: 1
@@ -258,3 +258,14 @@ sign-off and hand-off, from the layout reports and the views.
      - None: the kit describes no dielectric stack that ends at M7, so the flow, the views and sign-off all
        extract with the kit's rules, and the integration notes say so.
      - ``make views`` of run 11
+   * - DR-28
+     - medium
+     - The sign-off mutant check could not decide its five survivors (6, 14, 16, 24 and 31). Its equivalence proof
+       of each ended after 20 s of processor time, with no output, at ``patience`` 15 as at 3, although its help
+       says that ``patience`` multiplies every time-out, so 25 of 30 were caught against 26. Two of the
+       survivors' arguments also rested on simulation and on an RTL assertion checked only in simulation.
+     - None in the design. ``make mutant-proofs`` proves in SymbiYosys that none of the five changes an
+       output, from the loader's map checks to the units that read each changed signal, with a bad case that
+       must fail for every proof. The pending row says that the check itself stays open.
+     - ``make mutant-proofs`` (``doc/verification.rst``, Mutant proofs); sign-off's mutant check at
+       ``patience`` 15 (``runs/007-release-1.0.1.rst``)

@@ -282,36 +282,128 @@ Mutants
 -------
 
 The sign-off mutant check catches 25 of the 30 mutants drawn over all modules and 19 of the 20 drawn in control
-logic (run 8, and the same draw again with the weak codewords). The five survivors change no output for any
-input, so no test can catch them:
+logic. The five survivors change no output, as the proofs below show, but the check cannot see that: its own
+equivalence proof of each survivor ends after 20 seconds of processor time, undecided, and the ``patience``
+setting does not lengthen it (DR-28). So they count as survivors, and ``signoff/pending`` holds the item open.
 
-=====================================================  ===========================================================
-mutant                                                 why no output changes
-=====================================================  ===========================================================
-Ψ(a + Z) index bit 0 lost, or f bit 0 inverted, for    Both only move Ψ(2) and Ψ(3) to 0. With a + Z of 2 or 3 the
-a leading one at bit 1 (``ldpc_psi_table``, both       correct m(a) is already 0, and a smaller Ψ(a + Z) only
-corrections)                                           lowers a value that is clamped to 0.
-Φ(2) read as Φ(3) in lane 3 (``ldpc_phi_table``)       Where lane 3 holds one of the two smallest magnitudes, its
-                                                       Φ is added and taken off again. Otherwise zmin and zmin2
-                                                       are 2 or less and R is at least 432, so Z is at most 3,
-                                                       and m(a) is 0 for every such a and Z.
-``message_pos[2]`` inverted at the register output     The register holds its value through its own output, so the
-(``ldpc_cnu_final``)                                   inverted bit toggles on every clock. Exactly one edge lies
-                                                       between the load and ``message_valid``, which is the only
-                                                       cycle in which the position is used, so it is then right.
-loader clock-gate enable stuck at 1                    Every loader register that the enable keeps idle either
-(``corsica_ldpc``)                                     holds its value anyway or is loaded again from the same
-                                                       state before anything reads it.
-=====================================================  ===========================================================
+=======  =============================================  =======================================================
+mutant   change                                         why no output changes
+=======  =============================================  =======================================================
+6, 31    Ψ(a + Z) index bit 0 lost, or f bit 0          Both only move Ψ(2) and Ψ(3) to 0. With a + Z of 2 or 3
+         inverted, for a leading one at bit 1           the correct m(a) is already 0, and a smaller Ψ(a + Z)
+         (``ldpc_psi_table``, one correction each)      only lowers a value that is clamped to 0.
+16       Φ(2) read as Φ(3) in lane 3                    Where lane 3 holds one of the two smallest magnitudes,
+         (``ldpc_phi_table``)                           its Φ is added and taken off again. Otherwise zmin and
+                                                        zmin2 are 2 or less and R is at least 432, so Z is at
+                                                        most 3, and m(a) is 0 for every such a and Z.
+14       ``message_pos[2]`` inverted at the register    The register holds its value through its own output,
+         output (``ldpc_cnu_final``)                    so the inverted bit toggles on every clock. Rows close
+                                                        at least two cycles apart, so exactly one edge lies
+                                                        between the load and ``message_valid``, the only cycle
+                                                        in which the position is used.
+24       loader clock-gate enable stuck at 1            Every loader register that the enable keeps idle holds
+         (``corsica_ldpc``)                             its value anyway or is loaded again before it is read.
+                                                        The write buses do change, but only while unwritten.
+=======  =============================================  =======================================================
 
-For the tables the claims are checked over every input by ``make table-check``: every (a, Z) pair for the Ψ
-mutants, with the corrected magnitude after the clamp compared, and every a up to 2 and R from 432 for the Φ one.
-It reads the tables from the RTL and first compares them with the model. ``make table-check-bad`` patches one Ψ
-entry and sees the check fail for all three. The Φ case in which lane 3 holds one of the two smallest magnitudes
-rests on reading the minimum tree, which passes each chosen edge's own Φ on, and is not checked by the script.
+Mutant proofs
+~~~~~~~~~~~~~
 
-For ``message_pos[2]``, a copy of the RTL that inverts the position in every cycle without ``message_valid``
-passes every run, and one whose position is wrong from the load fails all ten runs tried.
+``make mutant-proofs`` proves each of these claims in SymbiYosys. ``scripts/mutant_proofs.py`` first writes the
+variants listed in ``tests/cases/mutant_proofs/``: copies of RTL modules with one text change each (the mutant,
+an observation port that changes no behaviour, or a bad case), renamed so that they can sit beside the
+original. Then it runs every task of every ``tests/formal/*.sby``. A task named ``proof_*`` must end PASS and
+one named ``bad_*`` must end FAIL. An error, a time-out or an undecided engine fails the run, as does a proof
+that a bad case does not break. Each bad case is a variant that does change an output, or an assumption
+dropped, and it is judged at the outputs alone, without the helper invariants.
+
+Most proofs compare two copies of a unit in one model, the original and the mutant, fed the same inputs in
+every cycle. Registers start at zero, as the sign-off check starts them. Units with a clock gate run under
+``tests/formal/formal_clock.sv``, which toggles the clock at every solver step, with the gate cell modelled in
+``tests/formal/clock_gate_cell.sv`` (the enable of the low step passes while the clock is high). The RTL's own
+simulation assertions are left to the bench. Proofs by k-induction assert invariants between the copies, which
+the observation ports bring out, and those invariants are proved with the claim. Scan enable is held at 0, so
+none of this covers scan mode.
+
+=========================  =============================================================  ==========  =========
+proof                      claim                                                          engine      run time
+=========================  =============================================================  ==========  =========
+``m06_m31_final``          mutants 6 and 31: every output of the correction stages is     PDR         6 s
+                           the same in every cycle, for every input
+``m16_front``              mutant 16: the check-node unit's front end, up to the          induction   undecided
+                           closed-row registers, gives the same q values, and closed
+                           rows whose Φ terms differ only by 534 against 432 on an edge
+                           of magnitude 2, and whose R differs only with both
+                           candidates at most 2 and R at least 432 in both. Three
+                           tasks: the carry-save trees add up as a plain sum
+                           (``proof_sums``), the relation at C3 (``proof_word``), and
+                           in the open and closed rows (``proof_rows``)
+``m16_final``              mutant 16: closed rows so related give the same outputs, the   induction   4 s
+                           magnitudes whenever a message is valid
+``m14_final``              mutant 14: with rows closing two cycles apart, the position    PDR         2 s
+                           is right whenever a message is valid and every other output
+                           is the same in every cycle
+``m14_cnu``                row ends two cycles apart at the check-node unit's inputs      PDR         2 s
+                           keep its closed rows two cycles apart (its own assertion),
+                           through its clock gate
+``m14_rows``               row ends reach the check-node unit two cycles apart, from the  induction   13 s
+                           loader's map checks (map proof), the decode interlock (decode
+                           proof) and the row loop (issue proof)
+``readers_msg_mem``        mutants 14 and 16: the message memory uses the position and    induction   4 s
+                           magnitudes only with a valid message, at its outputs and at
+                           every macro pin in the cycles the macro uses it
+``readers_vnu``            the same for the variable-node unit and its write crossbar     PDR         195 s
+``m24_loader``             mutant 24: with the gate enable at 1, every loader output is   induction   34 s
+                           the same in every cycle, its write buses whenever written
+``m24_readers``            the map memory and the LLR banks take those buses only when    induction   3 s
+                           written
+=========================  =============================================================  ==========  =========
+
+The three tasks of ``m16_front`` end undecided: each stops at its 1,200 s limit with Yices still working on the
+induction step, and runs with Z3 and with PDR did not finish either in the time given. Trial runs of parts of the task,
+not kept, show where the difficulty lies. The relation of the chosen edges' Φ values at C3, and the fact that each
+carry-save level adds up with the bits C3 drops at zero, are each proved in under a minute, but relating the
+registered carry-save parts to a plain sum of the lane terms, which every later step needs, is not. So mutant
+16 is proved from the closed-row registers on (``m16_final``, together with the exhaustive ``make table-check``),
+and its front-end part rests on the argument in the table above. ``make mutant-proofs`` fails on it, and it is
+listed as open.
+
+Assumptions, besides those common to all:
+
+* ``m16_front`` and ``m16_final``: row ends reach the unit at least two cycles apart (proved by ``m14_rows``),
+  and a row holds at most 64 edges, stated where the unit adds a word to its open row. The loader's row-length
+  check refuses a longer row, but no proof carries that check to the unit, so this one assumption rests on
+  reading the loader and sequencer. The correction stages' busy flag is free in ``m16_front``, which covers
+  every pattern of the unit's clock gate. The mutated copy runs on the original's unit clock, and the proof
+  shows that its own gate would see the same enable in every step. ``m16_final`` takes exactly what
+  ``m16_front`` proves of the closed-row registers, which hold between loads outside reset.
+* ``m14_final``: rows close at least two cycles apart, which ``m14_cnu`` proves from the inputs' row ends, which
+  ``m14_rows`` proves from the map checks.
+* ``m14_rows``: the map memory returns what was last written. The map proof tracks one free pair of adjacent
+  addresses, and the issue proof reads the guarantee of the other two. Signals into the sequencer from the rest
+  of the row loop are free, which only widens what is covered.
+* ``readers_msg_mem`` and ``readers_vnu``: the second copy gets any position and magnitudes in cycles without a
+  valid message. The message macros' read data is a free input shared by both copies, and a macro's outputs
+  are taken as equal in both when its pins were equal in every cycle it used them.
+* ``m24_loader`` and ``m24_readers``: reset and every input free in every step. The map macros and register
+  files are black boxes judged at their pins (enables always, address while enabled, data while written). That
+  ``map_write_data`` reaches only the map memory and ``load_write_data`` only the banks' load ports rests on
+  reading ``ldpc_core``.
+
+With the claims of the check-node unit and its readers together, every output of the block is unchanged: the
+row sequencer reads the message parity only with a valid message, which is visible at its one use, and the
+CNU's other outputs are the same in every cycle.
+
+Bad cases: a Ψ index bit lost at the step of bit 3 (``m06_m31_final``); the same Φ change at the step of bit 2,
+which moves Φ(4) to Φ(5) (``m16_front``); the magnitudes compared in every cycle, and a floor of 306 instead of
+432 (``m16_final``); ``message_pos[2]`` inverted without the hold path, and rows allowed to close in consecutive
+cycles (``m14_final``, ``m14_cnu``); a row check that accepts 9 edges, a read past the map and a doubled row end
+(``m14_rows``); a message memory that writes without a valid message, and a variable-node unit that takes the
+arriving message without one (readers); a gate enable without the FIFO's valid, a bank write register that also
+loads on decode writes, and a map write strobe that also follows reads (``m24``).
+
+``make table-check`` keeps the older exhaustive check of the table mutants over every (a, Z) pair and every R,
+with ``make table-check-bad`` as its bad case.
 
 Outputs that the interface says hold are checked at every ``core_clk`` edge: a waiting ``m_axis`` beat, and the
 status outputs outside ``status_valid``. The interface says nothing of ``m_axis_tdata`` while ``m_axis_tvalid`` is

@@ -195,8 +195,8 @@ allowed open::
     antenna, rebuilt, levels, faults
 
 Every figure equals run 11's (setup +63.8 ps, hold +4.3 ps, 48,687 cells, IR 1.26%), and ``record`` now passes
-against the committed figures. The verdict is SIGNOFF FAIL on the mutant draw alone, so release 1.0 (tag ``v1.0``
-on ``a52e0e5``) goes to chip integration as not signed off, with the views of run 11 (``make views``):
+against the committed figures. The verdict is SIGNOFF FAIL on the mutant draw alone, so release 1.0 (commit
+``a52e0e5``) goes to chip integration as not signed off, with the views of run 11 (``make views``):
 
 ==========================  =============  ==========================================
 file in ``build/views/``    size (bytes)   view
