@@ -328,17 +328,17 @@ none of this covers scan mode.
 =========================  =============================================================  ==========  =========
 proof                      claim                                                          engine      run time
 =========================  =============================================================  ==========  =========
-``m06_m31_final``          mutants 6 and 31: every output of the correction stages is     PDR         6 s
+``m06_m31_final``          mutants 6 and 31: every output of the correction stages is     PDR         5 s
                            the same in every cycle, for every input
-``m16_front``              mutant 16: the check-node unit's front end, up to the          induction   undecided
+``m16_front``              mutant 16: the check-node unit's front end, up to the          induction   undecided,
                            closed-row registers, gives the same q values, and closed
                            rows whose Φ terms differ only by 534 against 432 on an edge
                            of magnitude 2, and whose R differs only with both
                            candidates at most 2 and R at least 432 in both. Three
                            tasks: the carry-save trees add up as a plain sum
                            (``proof_sums``), the relation at C3 (``proof_word``), and
-                           in the open and closed rows (``proof_rows``)
-``m16_final``              mutant 16: closed rows so related give the same outputs, the   induction   4 s
+                           in the open and closed rows (``proof_rows``)                               1,202 s
+``m16_final``              mutant 16: closed rows so related give the same outputs, the   induction   3 s
                            magnitudes whenever a message is valid
 ``m14_final``              mutant 14: with rows closing two cycles apart, the position    PDR         2 s
                            is right whenever a message is valid and every other output
@@ -346,18 +346,20 @@ proof                      claim                                                
 ``m14_cnu``                row ends two cycles apart at the check-node unit's inputs      PDR         2 s
                            keep its closed rows two cycles apart (its own assertion),
                            through its clock gate
-``m14_rows``               row ends reach the check-node unit two cycles apart, from the  induction   13 s
+``m14_rows``               row ends reach the check-node unit two cycles apart, from the  induction   19 s
                            loader's map checks (map proof), the decode interlock (decode
                            proof) and the row loop (issue proof)
 ``readers_msg_mem``        mutants 14 and 16: the message memory uses the position and    induction   4 s
                            magnitudes only with a valid message, at its outputs and at
                            every macro pin in the cycles the macro uses it
-``readers_vnu``            the same for the variable-node unit and its write crossbar     PDR         195 s
+``readers_vnu``            the same for the variable-node unit and its write crossbar     PDR         342 s
 ``m24_loader``             mutant 24: with the gate enable at 1, every loader output is   induction   34 s
                            the same in every cycle, its write buses whenever written
 ``m24_readers``            the map memory and the LLR banks take those buses only when    induction   3 s
                            written
 =========================  =============================================================  ==========  =========
+
+Run times are those of run 13's ``make checks``, four tasks at a time, for the longest task of each proof.
 
 The three tasks of ``m16_front`` end undecided: each stops at its 1,200 s limit with Yices still working on the
 induction step, and runs with Z3 and with PDR did not finish either in the time given. Trial runs of parts of the task,

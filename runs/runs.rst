@@ -158,3 +158,57 @@ that outline is fixed.
      - 48,687
      - 7,712
      - :doc:`006-closure`
+   * - 13
+     - ``be9dd0e``, clean checkout
+     - ``make signoff``
+     - +63.8
+     - 0
+     - +4.3
+     - 1
+     - 0
+     - 48,687
+     - 7,712
+     - :doc:`007-release-1.0.1`
+   * - 14
+     - ``be9dd0e``, run 13's checkout
+     - ``signoff run --release``
+     - +63.8
+     - 0
+     - +4.3
+     - 1
+     - 0
+     - 48,687
+     - 7,712
+     - :doc:`007-release-1.0.1`
+
+Runs 11 and 13 give the same layout and figures, since the flow repeats exactly and nothing that it reads
+changed between them.
+
+Releases
+--------
+
+A release is a commit, judged by ``make signoff`` from a clean checkout and then by
+``signoff run signoff/corsica_ldpc.toml --release`` on the same checkout. The repository carries no tags, so
+this table is the record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - commit
+     - runs
+     - verdict
+     - what stays open
+     - record
+   * - 1.0
+     - ``a52e0e5``
+     - 11 (on ``662fc99``, the same files but for documents), 12
+     - ``make signoff`` SIGNOFF OPEN, release SIGNOFF FAIL
+     - the mutant draw over all modules, 25 of 30 against 26
+     - :doc:`006-closure`
+   * - 1.0.1
+     - ``be9dd0e``
+     - 13, 14
+     - ``make signoff`` SIGNOFF OPEN, release SIGNOFF FAIL
+     - the mutant draw, whose check cannot decide its five survivors; the front-end proof of mutant 16
+     - :doc:`007-release-1.0.1`
