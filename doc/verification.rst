@@ -315,7 +315,7 @@ an observation port that changes no behaviour, or a bad case), renamed so that t
 original. Then it runs every task of every ``tests/formal/*.sby``. A task named ``proof_*`` must end PASS and
 one named ``bad_*`` must end FAIL. An error, a time-out or an undecided engine fails the run, as does a proof
 that a bad case does not break. Each bad case is a variant that does change an output, or an assumption
-dropped, and it is judged at the outputs alone, without the helper invariants.
+dropped, and it is judged at the outputs alone, without the auxiliary invariants.
 
 Most proofs compare two copies of a unit in one model, the original and the mutant, fed the same inputs in
 every cycle. Registers start at zero, as the sign-off check starts them. Units with a clock gate run under
