@@ -266,6 +266,9 @@ sign-off and hand-off, from the layout reports and the views, and DR-28 while se
        survivors' arguments also rested on simulation and on an RTL assertion checked only in simulation.
      - None in the design. ``make mutant-proofs`` proves in SymbiYosys that none of the five changes an
        output, from the loader's map checks to the units that read each changed signal, with a bad case that
-       must fail for every proof. The pending row says that the check itself stays open.
+       must fail for every proof. The front-end proof of mutant 16 first ended undecided, relating the two
+       copies' carry-save sums directly; split into claims that relate each copy's carry-save parts to its own
+       plain sum and the plain sums between the copies, it decides. The pending row says that the check itself
+       stays open.
      - ``make mutant-proofs`` (``doc/verification.rst``, Mutant proofs); sign-off's mutant check at
        ``patience`` 15 (``runs/007-release-1.0.1.rst``)

@@ -330,45 +330,60 @@ proof                      claim                                                
 =========================  =============================================================  ==========  =========
 ``m06_m31_final``          mutants 6 and 31: every output of the correction stages is     PDR         5 s
                            the same in every cycle, for every input
-``m16_front``              mutant 16: the check-node unit's front end, up to the          induction   undecided,
+``m16_front``              mutant 16: the check-node unit's front end, up to the          induction   178 s
                            closed-row registers, gives the same q values, and closed
                            rows whose Φ terms differ only by 534 against 432 on an edge
                            of magnitude 2, and whose R differs only with both
-                           candidates at most 2 and R at least 432 in both. Three
-                           tasks: the carry-save trees add up as a plain sum
-                           (``proof_sums``), the relation at C3 (``proof_word``), and
-                           in the open and closed rows (``proof_rows``)                               1,202 s
+                           candidates at most 2 and R at least 432 in both. 21 tasks,
+                           one claim each, a reachability task and a bad case (below)
 ``m16_final``              mutant 16: closed rows so related give the same outputs, the   induction   3 s
                            magnitudes whenever a message is valid
-``m14_final``              mutant 14: with rows closing two cycles apart, the position    PDR         2 s
+``m14_final``              mutant 14: with rows closing two cycles apart, the position    PDR         1 s
                            is right whenever a message is valid and every other output
                            is the same in every cycle
 ``m14_cnu``                row ends two cycles apart at the check-node unit's inputs      PDR         2 s
                            keep its closed rows two cycles apart (its own assertion),
                            through its clock gate
-``m14_rows``               row ends reach the check-node unit two cycles apart, from the  induction   19 s
+``m14_rows``               row ends reach the check-node unit two cycles apart, from the  induction   15 s
                            loader's map checks (map proof), the decode interlock (decode
                            proof) and the row loop (issue proof)
-``readers_msg_mem``        mutants 14 and 16: the message memory uses the position and    induction   4 s
+``readers_msg_mem``        mutants 14 and 16: the message memory uses the position and    induction   5 s
                            magnitudes only with a valid message, at its outputs and at
                            every macro pin in the cycles the macro uses it
-``readers_vnu``            the same for the variable-node unit and its write crossbar     PDR         342 s
-``m24_loader``             mutant 24: with the gate enable at 1, every loader output is   induction   34 s
+``readers_vnu``            the same for the variable-node unit and its write crossbar     PDR         375 s
+``m24_loader``             mutant 24: with the gate enable at 1, every loader output is   induction   43 s
                            the same in every cycle, its write buses whenever written
 ``m24_readers``            the map memory and the LLR banks take those buses only when    induction   3 s
                            written
 =========================  =============================================================  ==========  =========
 
-Run times are those of run 13's ``make checks``, four tasks at a time, for the longest task of each proof.
+Run times are those of a ``make mutant-proofs`` run on the files of the release 1.0.1 commit, four tasks at a
+time, for the longest task of each proof.
 
-The three tasks of ``m16_front`` end undecided: each stops at its 1,200 s limit with Yices still working on the
-induction step, and runs with Z3 and with PDR did not finish either in the time given. Trial runs of parts of the task,
-not kept, show where the difficulty lies. The relation of the chosen edges' Φ values at C3, and the fact that each
-carry-save level adds up with the bits C3 drops at zero, are each proved in under a minute, but relating the
-registered carry-save parts to a plain sum of the lane terms, which every later step needs, is not. So mutant
-16 is proved from the closed-row registers on (``m16_final``, together with the exhaustive ``make table-check``),
-and its front-end part rests on the argument in the table above. ``make mutant-proofs`` fails on it, and it is
-listed as open.
+``m16_front`` follows each word and row beside the unit's pipeline with the number n of lane-3 edges of
+magnitude 2 in it (the only edges whose Φ differs, by 102), the number d of the two chosen Φ values that differ,
+and each copy's plain Φ sum G. Then G differs between the copies by 102 n and R by 102 (n − d). Where n > d an
+edge of magnitude 2 was not chosen, so both chosen magnitudes are at most 2, and that edge puts at least 432 into
+the mutated R. The proof is split into claims, each proved by k-induction in a task of its own that assumes only
+claims proved by other tasks, in this order:
+
+* ``proof_agree``: every register that carries no Φ value is equal in the two copies (the lanes' input
+  registers, the masks, edges, magnitudes, signs, minima and positions, through a second observation port),
+  lane 3's Φ values at C2 are equal or 534 against 432, the unit clocks' enables are equal, row ends stay two
+  cycles apart through the pipeline, and closed rows hold between loads outside reset;
+* ``proof_word_*`` (sums, chosen, second, rest; low and high word): at the C3 registers, the plain sums differ by
+  102 n and stay under 887 an edge, the chosen Φ values are related, the second magnitude is at most 2 where n > d,
+  and the mutated sum holds the chosen values and 432 more where n > d;
+* ``proof_trees``: each carry-save level adds up, and the bits that C3 drops are zero;
+* ``proof_carry_*``: the carry-save parts at C3, of each copy and word, and of the open and the closed row
+  (``proof_carry_rows``) equal the plain sums;
+* ``proof_row_*`` and ``proof_closed_rest``: the four relations of the word for the open and the closed row;
+* ``proof_closed``: the closed row as ``m16_final`` takes it, and the same q values.
+
+``proof_reach`` assumes every claim and still reaches a closed row whose R values differ, so the claims do not
+rule out the case they are about. An earlier form of the proof, with three tasks relating the two copies'
+carry-save parts directly, ended undecided at 1,200 s (run 13); relating each copy's parts to its own plain sum,
+and the plain sums between the copies, decides in minutes.
 
 Assumptions, besides those common to all:
 

@@ -87,13 +87,14 @@ def run_task(sby_path, task, work_root, timeout_s):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--out", default=os.path.join(ROOT, "build", "formal"))
+    parser.add_argument("--out", default=os.path.join(ROOT, "build", "formal"), help="folder for the task folders")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for one task")
     parser.add_argument("only", nargs="*", help="proof names to run, default all")
     arguments = parser.parse_args()
 
-    source_folder = os.path.join(arguments.out, "src")
+    # the .sby files read the variants from build/formal/src, whatever --out names for the task folders
+    source_folder = os.path.join(ROOT, "build", "formal", "src")
     os.makedirs(source_folder, exist_ok=True)
     variants = []
     for name in sorted(os.listdir(VARIANTS)):
