@@ -270,5 +270,6 @@ sign-off and hand-off, from the layout reports and the views, and DR-28 while se
        copies' carry-save sums directly; split into claims that relate each copy's carry-save parts to its own
        plain sum and the plain sums between the copies, it decides. The pending row says that the check itself
        stays open.
-     - ``make mutant-proofs`` (``doc/verification.rst``, Mutant proofs); sign-off's mutant check at
-       ``patience`` 15 (``runs/007-release-1.0.1.rst``)
+     - ``make mutant-proofs`` (``doc/verification.rst``, Mutant proofs; 51 of 51 tasks in run 16); sign-off's
+       mutant check at ``patience`` 15 (``runs/007-release-1.0.1.rst``) and at version 1.6d
+       (``runs/008-release-1.0.1.rst``)

@@ -328,37 +328,37 @@ none of this covers scan mode.
 =========================  =============================================================  ==========  =========
 proof                      claim                                                          engine      run time
 =========================  =============================================================  ==========  =========
-``m06_m31_final``          mutants 6 and 31: every output of the correction stages is     PDR         5 s
+``m06_m31_final``          mutants 6 and 31: every output of the correction stages is     PDR         7 s
                            the same in every cycle, for every input
-``m16_front``              mutant 16: the check-node unit's front end, up to the          induction   178 s
+``m16_front``              mutant 16: the check-node unit's front end, up to the          induction   207 s
                            closed-row registers, gives the same q values, and closed
                            rows whose Φ terms differ only by 534 against 432 on an edge
                            of magnitude 2, and whose R differs only with both
                            candidates at most 2 and R at least 432 in both. 21 tasks,
                            one claim each, a reachability task and a bad case (below)
-``m16_final``              mutant 16: closed rows so related give the same outputs, the   induction   3 s
+``m16_final``              mutant 16: closed rows so related give the same outputs, the   induction   5 s
                            magnitudes whenever a message is valid
-``m14_final``              mutant 14: with rows closing two cycles apart, the position    PDR         1 s
+``m14_final``              mutant 14: with rows closing two cycles apart, the position    PDR         2 s
                            is right whenever a message is valid and every other output
                            is the same in every cycle
-``m14_cnu``                row ends two cycles apart at the check-node unit's inputs      PDR         2 s
+``m14_cnu``                row ends two cycles apart at the check-node unit's inputs      PDR         3 s
                            keep its closed rows two cycles apart (its own assertion),
                            through its clock gate
-``m14_rows``               row ends reach the check-node unit two cycles apart, from the  induction   15 s
+``m14_rows``               row ends reach the check-node unit two cycles apart, from the  induction   23 s
                            loader's map checks (map proof), the decode interlock (decode
                            proof) and the row loop (issue proof)
-``readers_msg_mem``        mutants 14 and 16: the message memory uses the position and    induction   5 s
+``readers_msg_mem``        mutants 14 and 16: the message memory uses the position and    induction   4 s
                            magnitudes only with a valid message, at its outputs and at
                            every macro pin in the cycles the macro uses it
-``readers_vnu``            the same for the variable-node unit and its write crossbar     PDR         375 s
-``m24_loader``             mutant 24: with the gate enable at 1, every loader output is   induction   43 s
+``readers_vnu``            the same for the variable-node unit and its write crossbar     PDR         314 s
+``m24_loader``             mutant 24: with the gate enable at 1, every loader output is   induction   39 s
                            the same in every cycle, its write buses whenever written
 ``m24_readers``            the map memory and the LLR banks take those buses only when    induction   3 s
                            written
 =========================  =============================================================  ==========  =========
 
-Run times are those of a ``make mutant-proofs`` run on the files of the release 1.0.1 commit, four tasks at a
-time, for the longest task of each proof.
+Run times are those of run 16's ``make checks`` (release 1.0.1), four tasks at a time, for the longest task of
+each proof. The 51 tasks took 11 minutes there.
 
 ``m16_front`` follows each word and row beside the unit's pipeline with the number n of lane-3 edges of
 magnitude 2 in it (the only edges whose Φ differs, by 102), the number d of the two chosen Φ values that differ,

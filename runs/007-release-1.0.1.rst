@@ -1,11 +1,12 @@
-Runs 13 and 14: release 1.0.1
-=============================
+Runs 13 and 14: a candidate for release 1.0.1
+=============================================
 
 Release 1.0 failed on one check alone, the mutant draw over all modules: 25 of 30 caught against 26, with five
 survivors (6, 14, 16, 24 and 31) that change no output but that the check's own equivalence proof left
 undecided. Release 1.0.1 gives that proof more time where the configuration allows it, proves the survivors
 with the project's own formal proofs, and is judged again from a clean checkout. The RTL, the bench and its
-cases, the draw and the layout flow are unchanged.
+cases, the draw and the layout flow are unchanged. Runs 13 and 14 judged a first candidate, ``be9dd0e``; the
+release itself is ``e2ebbc4`` (``runs/008-release-1.0.1.rst``).
 
 The check's own proof at patience 15
 ------------------------------------
@@ -101,9 +102,9 @@ again with nothing allowed open::
     antenna, rebuilt, levels, faults
 
 The survivors are again 6, 14, 16, 24 and 31, each proof again under the 20 s limit. Every other figure equals
-run 13's, and ``record`` passes against the committed figures. Release 1.0.1 (commit ``be9dd0e``) therefore goes
-to chip integration as not signed off, with run 13's views, which are run 11's byte for byte (the sizes are in
-``runs/006-closure.rst``).
+run 13's, and ``record`` passes against the committed figures. The candidate ``be9dd0e`` was not released: its
+front-end proof of mutant 16 was still undecided. Release 1.0.1 is commit ``e2ebbc4``, judged by runs 16 and 17
+(``runs/008-release-1.0.1.rst``).
 
 Not checked
 -----------

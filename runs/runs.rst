@@ -180,8 +180,41 @@ that outline is fixed.
      - 48,687
      - 7,712
      - :doc:`007-release-1.0.1`
+   * - 15
+     - ``47c7056``, the working checkout
+     - ``signoff run --only mutants`` (sign-off 1.6d)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`008-release-1.0.1`
+   * - 16
+     - ``e2ebbc4``, clean checkout
+     - ``make signoff``
+     - +63.8
+     - 0
+     - +4.3
+     - 1
+     - 0
+     - 48,687
+     - 7,712
+     - :doc:`008-release-1.0.1`
+   * - 17
+     - ``e2ebbc4``, run 16's checkout
+     - ``signoff run --release``
+     - +63.8
+     - 0
+     - +4.3
+     - 1
+     - 0
+     - 48,687
+     - 7,712
+     - :doc:`008-release-1.0.1`
 
-Runs 11 and 13 give the same layout and figures, since the flow repeats exactly and nothing that it reads
+Runs 11, 13 and 16 give the same layout and figures, since the flow repeats exactly and nothing that it reads
 changed between them.
 
 Releases
@@ -206,9 +239,16 @@ this table is the record.
      - ``make signoff`` SIGNOFF OPEN, release SIGNOFF FAIL
      - the mutant draw over all modules, 25 of 30 against 26
      - :doc:`006-closure`
-   * - 1.0.1
+   * - 1.0.1 candidate
      - ``be9dd0e``
      - 13, 14
      - ``make signoff`` SIGNOFF OPEN, release SIGNOFF FAIL
-     - the mutant draw, whose check cannot decide its five survivors; the front-end proof of mutant 16
+     - the mutant draw, whose check cannot decide its five survivors; the front-end proof of mutant 16; not
+       released
      - :doc:`007-release-1.0.1`
+   * - 1.0.1
+     - ``e2ebbc4``
+     - 16, 17
+     - ``make signoff`` SIGNOFF OPEN, release SIGNOFF FAIL
+     - the mutant draw, whose check cannot decide its five survivors (each proved by ``make mutant-proofs``)
+     - :doc:`008-release-1.0.1`
