@@ -309,6 +309,54 @@ table-check-bad: tests/cases/table_check_bad.patch
 	done; \
 	echo "table-check-bad: the check found mutants 6, 31 and 16 visible on the patched table, as it must"
 
+# One-iteration rate probes at 850 MHz and 1 GHz, on the testbench built once
+# with Verilator as the sign-off bench check builds it
+RATE_PROBES := build/rate_probes
+RATE_BENCH := $(RATE_PROBES)/obj/bench
+RATE_RAMS := $(RATE_PROBES)/models/fakeram7_2048x39.v $(RATE_PROBES)/models/fakeram_256x128.v
+RATE_MODELS := $(KIT_VERILOG)/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	$(KIT_VERILOG)/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v models/fakeregfile_64x64.v $(RATE_RAMS)
+RATE_PROBES_RUN = python3 scripts/rate_probes.py --bench $(RATE_BENCH)
+.PHONY: rate-probes rate-probes-bad
+
+# The kit's RAM models OR the new word into the old one, so a second map or
+# message write corrupts it. The copies write plainly, as the sign-off bench
+# models do.
+$(RATE_PROBES)/models/%.v: $(KIT_VERILOG)/%.v
+	@mkdir -p $(@D)
+	sed 's/(wd_in) | (mem\[addr_in\])/(wd_in)/' $< > $@
+	@grep -q 'mem\[addr_in\] <= (wd_in);' $@ || { echo "$<: write statement not found"; rm -f $@; exit 1; }
+
+$(RATE_PROBES)/bench.inputs: tb/corsica_ldpc_tb.sv $(RTL_FILES) $(RATE_MODELS) FORCE
+	@test -n "$(RTL_FILES)" || { echo "no RTL: design.json lists no files"; exit 1; }
+	$(record_inputs)
+$(RATE_BENCH): $(RATE_PROBES)/bench.inputs
+	rm -rf $(RATE_PROBES)/obj
+	verilator --binary --timing --timescale 1ns/1ps --top-module corsica_ldpc_tb -o bench --Mdir $(RATE_PROBES)/obj -j 4 \
+		-Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-SPECIFYIGN \
+		-DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
+		$(RATE_MODELS) $(RTL_FILES) tb/corsica_ldpc_tb.sv > $(RATE_PROBES)/build.log 2>&1 \
+		|| { tail -20 $(RATE_PROBES)/build.log; exit 1; }
+
+rate-probes: $(RATE_BENCH)
+	$(RATE_PROBES_RUN) --logs $(RATE_PROBES)/logs tests/cases/probes/regular tests/cases/probes/irregular \
+		tests/cases/probes/code_33_25
+
+# The script must refuse a run that fails after printing its figure, and a
+# passing run without a figure, at both grades.
+rate_probe_refused = if $(RATE_PROBES_RUN) --logs $(RATE_PROBES)/bad tests/cases/rate_probes_bad/$(1) \
+		> $(RATE_PROBES)/bad_$(1).log 2>&1; then \
+		cat $(RATE_PROBES)/bad_$(1).log; echo "rate-probes-bad: the script passed $(1)"; exit 1; \
+	fi; \
+	grep '^RATE PROBES FAIL' $(RATE_PROBES)/bad_$(1).log; \
+	[ $$(grep -c '^RATE PROBES FAIL: .*$(2)' $(RATE_PROBES)/bad_$(1).log) -eq 2 ] \
+		|| { echo "rate-probes-bad: $(1) refused for another reason"; exit 1; }
+
+rate-probes-bad: $(RATE_BENCH)
+	@$(call rate_probe_refused,failing,BENCH FAIL: codeword 3: status_iterations)
+	@$(call rate_probe_refused,no_figure,no edges-per-cycle figure)
+	@echo "rate-probes-bad: the script refused both bad runs, as it must"
+
 # Formal proofs that the draw's surviving mutants change no output, each with a
 # bad case that must fail. MUTANT_PROOF_JOBS sets how many proofs run at once.
 MUTANT_PROOF_JOBS ?= 4

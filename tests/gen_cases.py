@@ -207,7 +207,7 @@ class Case:
         return sum(len(entry["beats"]) if entry["cut"] is None else entry["cut"] for entry in self.expected)
 
     # files
-    def write(self):
+    def write(self, folder=CASES, generator="tests/gen_cases.py"):
         watchdog = max(20000, self.longest_decode)
         limit_us = int(math.ceil(4 * self.time_ns / 1000.0)) + 50
         count = len(self.stimulus) + 2
@@ -236,9 +236,9 @@ class Case:
         expect_lines.insert(0, line(OP_HEADER, count | len(self.expected) << 32))
         expect_lines.append(line(EXPECT_END, 0))
 
-        note = f"// {self.name}: {self.title}. Made by tests/gen_cases.py from the model; do not edit.\n"
+        note = f"// {self.name}: {self.title}. Made by {generator} from the model; do not edit.\n"
         for suffix, lines in (("stimulus", stimulus_lines), ("expect", expect_lines)):
-            with open(os.path.join(CASES, f"{self.name}.{suffix}.hex"), "w") as handle:
+            with open(os.path.join(folder, f"{self.name}.{suffix}.hex"), "w") as handle:
                 handle.write(note)
                 handle.write("\n".join(lines))
                 handle.write("\n")
