@@ -17,18 +17,18 @@ LAYOUT_RUN = $(LAYOUT) -exit -no_init -no_splash
 # runs in the real build folder with its inputs one folder below. Scan is held
 # off, and the chain outputs leave both sides. With two clocks the pulse rule is
 # off, so glitches and crossings stay unchecked here.
-EQ_DIR = $(shell readlink -f build)/equivalence
+EQ_DIR = $(shell mkdir -p $(BUILD) && readlink -f $(BUILD))/equivalence
 EQ_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 EQ_LIBS = $(foreach flavour,R L SL,$(wildcard $(EQ_LIB_DIR)/asap7sc7p5t_*_$(flavour)VT_SS_nldm_2*.lib*)) \
 	$(foreach macro,fakeram7_2048x39 fakeregfile_64x64 fakeram_256x128,$(EQ_LIB_DIR)/$(macro).lib)
 
-equivalence: build/flow/4_place.v build/synth/corsica_ldpc.v $(RTL_FILES) tools/tools.mk tools/strip_scan_outputs.py
+equivalence: $(FLOW)/4_place.v $(BUILD)/synth/corsica_ldpc.v $(RTL_FILES) tools/tools.mk tools/strip_scan_outputs.py
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	$(SYNTHESIS) ref --top corsica_ldpc $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
 		--findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/ref.v $(RTL_FILES)
-	python3 tools/strip_scan_outputs.py build/flow/4_place.v $(EQ_DIR)/in/net.v
-	cp -r build/synth/stages $(EQ_DIR)/in/stages
+	python3 tools/strip_scan_outputs.py $(FLOW)/4_place.v $(EQ_DIR)/in/net.v
+	cp -r $(BUILD)/synth/stages $(EQ_DIR)/in/stages
 	printf '%s\n' \
 		"input_paths:" \
 		"  - ['in/ref.v', 'in/ref.v.boxes']" \
