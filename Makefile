@@ -7,12 +7,30 @@ export FLOW_HOME ?= /opt/orfs/flow
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 FUNC_SDC := constraints/corsica_ldpc.func.sdc
 SHIFT_SDC := constraints/corsica_ldpc.shift.sdc
-SIGNOFF_CONFIG := signoff/corsica_ldpc.toml
+
+# Speed grade: GRADE=850mhz (the default) or GRADE=1ghz. A grade sets the
+# functional core_clk period that the constraints read, its build folder and
+# its sign-off level; every script is shared.
+GRADE ?= 850mhz
+ifeq ($(GRADE),850mhz)
+CORE_PERIOD_PS := 1176
+BUILD := build
+LEVEL := corsica_ldpc
+else ifeq ($(GRADE),1ghz)
+CORE_PERIOD_PS := 1000
+BUILD := build/1ghz
+LEVEL := corsica_ldpc_1ghz
+else
+$(error GRADE must be 850mhz or 1ghz, not $(GRADE))
+endif
+export CORE_PERIOD_PS
+export BUILD_DIR := $(BUILD)
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 
 include tools/tools.mk
 include tools/sim.mk
 
-FLOW := build/flow
+FLOW := $(BUILD)/flow
 PLATFORM := $(FLOW)/platform/asap7_tech_7m.lef
 LAYOUT_SCRIPTS := flow/setup.tcl $(FUNC_SDC) $(SHIFT_SDC)
 KIT_LEFS := $(foreach flavour,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
@@ -39,17 +57,17 @@ $(PLATFORM): $(FLOW)/platform.inputs
 	tclsh flow/stack_reduction.tcl $(FLOW)/platform
 
 # Synthesis
-synth: build/synth/corsica_ldpc.v
-build/synth/synth.inputs: tools/synth.tcl $(FUNC_SDC) $(RTL_FILES) FORCE
+synth: $(BUILD)/synth/corsica_ldpc.v
+$(BUILD)/synth/synth.inputs: tools/synth.tcl $(FUNC_SDC) $(RTL_FILES) FORCE
 	@test -n "$(RTL_FILES)" || { echo "no RTL: design.json lists no files"; exit 1; }
 	$(record_inputs)
-build/synth/corsica_ldpc.v: build/synth/synth.inputs
+$(BUILD)/synth/corsica_ldpc.v: $(BUILD)/synth/synth.inputs
 	rm -f $@
-	$(SYNTH_RUN) build/synth $(FUNC_SDC) $(RTL_FILES) > build/synth/synth.log 2>&1 || { tail -20 build/synth/synth.log; exit 1; }
+	$(SYNTH_RUN) $(BUILD)/synth $(FUNC_SDC) $(RTL_FILES) > $(BUILD)/synth/synth.log 2>&1 || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
 
 # Layout stages, each one script and one database
 floorplan: $(FLOW)/2_floorplan.odb
-$(FLOW)/floorplan.inputs: flow/floorplan.tcl flow/scan.tcl $(LAYOUT_SCRIPTS) build/synth/corsica_ldpc.v $(PLATFORM) FORCE
+$(FLOW)/floorplan.inputs: flow/floorplan.tcl flow/scan.tcl $(LAYOUT_SCRIPTS) $(BUILD)/synth/corsica_ldpc.v $(PLATFORM) FORCE
 	$(record_inputs)
 $(FLOW)/2_floorplan.odb: $(FLOW)/floorplan.inputs
 	rm -f $@
@@ -138,9 +156,9 @@ check-layout: $(FLOW)/6_final.gds
 
 # The check must refuse a layout with shapes above M7, too much SLVT and an overfull core.
 check-layout-bad: $(PLATFORM)
-	@mkdir -p build/checks
-	python3 tests/cases/layout_bad/write_gds.py build/checks/layout_bad.gds
-	@if $(CHECK_LAYOUT) --def tests/cases/layout_bad/routed.def --gds build/checks/layout_bad.gds --top layout_bad \
+	@mkdir -p $(BUILD)/checks
+	python3 tests/cases/layout_bad/write_gds.py $(BUILD)/checks/layout_bad.gds
+	@if $(CHECK_LAYOUT) --def tests/cases/layout_bad/routed.def --gds $(BUILD)/checks/layout_bad.gds --top layout_bad \
 		--floorplan-report tests/cases/layout_bad/floorplan.rpt; then \
 		echo "check-layout-bad: the check passed a bad layout"; exit 1; \
 	else \
@@ -148,22 +166,22 @@ check-layout-bad: $(PLATFORM)
 	fi
 
 check-clocks: $(FLOW)/6_final.def
-	@mkdir -p build/checks
+	@mkdir -p $(BUILD)/checks
 	@for corner in $(CLOCK_CORNERS); do \
-		DEF_FILE=$(FLOW)/6_final.def CORNER=$$corner REPORT=build/checks/clocks_$$corner.rpt \
-			$(LAYOUT_RUN) scripts/check_clocks.tcl > build/checks/clocks_$$corner.log 2>&1 \
-			|| { grep -h "check_clocks" build/checks/clocks_$$corner.log; tail -3 build/checks/clocks_$$corner.log; exit 1; }; \
-		grep -h "check_clocks" build/checks/clocks_$$corner.log; \
+		DEF_FILE=$(FLOW)/6_final.def CORNER=$$corner REPORT=$(BUILD)/checks/clocks_$$corner.rpt \
+			$(LAYOUT_RUN) scripts/check_clocks.tcl > $(BUILD)/checks/clocks_$$corner.log 2>&1 \
+			|| { grep -h "check_clocks" $(BUILD)/checks/clocks_$$corner.log; tail -3 $(BUILD)/checks/clocks_$$corner.log; exit 1; }; \
+		grep -h "check_clocks" $(BUILD)/checks/clocks_$$corner.log; \
 	done
 
 # The check must refuse a tree whose skew is far over its budget.
 check-clocks-bad: $(PLATFORM)
-	@mkdir -p build/checks
+	@mkdir -p $(BUILD)/checks
 	@if DEF_FILE=tests/cases/clock_bad/placed.def SDC_FILE=tests/cases/clock_bad/clocks.sdc CORNER=SS \
-		REPORT=build/checks/clock_bad.rpt $(LAYOUT_RUN) scripts/check_clocks.tcl > build/checks/clock_bad.log 2>&1; then \
+		REPORT=$(BUILD)/checks/clock_bad.rpt $(LAYOUT_RUN) scripts/check_clocks.tcl > $(BUILD)/checks/clock_bad.log 2>&1; then \
 		echo "check-clocks-bad: the check passed a bad tree"; exit 1; \
 	else \
-		grep -h "check_clocks" build/checks/clock_bad.log; \
+		grep -h "check_clocks" $(BUILD)/checks/clock_bad.log; \
 		echo "check-clocks-bad: the check refused the bad tree, as it must"; \
 	fi
 
@@ -171,7 +189,7 @@ check-clocks-bad: $(PLATFORM)
 # held to the seven-layer stack by the layout check. Each corner then runs in a
 # session of its own for its SPEF and timing model, and the SS session also
 # writes the abstract, both netlists, the SDC of each mode and the manifest.
-VIEWS := build/views
+VIEWS := $(BUILD)/views
 VIEW_CORNERS := SS TT FF
 $(FLOW)/6_final.odb: $(FLOW)/6_final.def
 
@@ -195,11 +213,11 @@ $(VIEWS)/MANIFEST.txt: $(VIEWS)/views.inputs
 
 # Idle against full-load standard-cell power: power over the workload's idle
 # window, against the full-load window of the whole sign-off run
-idle-power: build/signoff/full/report.json
-	@mkdir -p build/checks
+idle-power: $(BUILD)/signoff/full/report.json
+	@mkdir -p $(BUILD)/checks
 	signoff run $(SIGNOFF_CONFIG) --only power -j 4 -D power_from=idle_start_ns -D power_to=idle_end_ns \
-		--out build/signoff/power-idle > build/checks/power_idle.log 2>&1 || { tail -20 build/checks/power_idle.log; exit 1; }
-	python3 scripts/idle_power.py --idle build/signoff/power-idle/report.json --load build/signoff/full/report.json
+		--out $(BUILD)/signoff/power-idle > $(BUILD)/checks/power_idle.log 2>&1 || { tail -20 $(BUILD)/checks/power_idle.log; exit 1; }
+	python3 scripts/idle_power.py --idle $(BUILD)/signoff/power-idle/report.json --load $(BUILD)/signoff/full/report.json
 
 # The check must refuse an idle window that draws too much.
 idle-power-bad:
@@ -209,16 +227,44 @@ idle-power-bad:
 		echo "idle-power-bad: the check refused the bad idle window, as it must"; \
 	fi
 
+# The 1 GHz grade must keep the released outline and pin map, so its abstract
+# is compared with the 850 MHz grade's, shape by shape, and the comparison must
+# refuse a copy with four faults.
+ABSTRACT_850 := build/views/corsica_ldpc.lef
+ABSTRACT_1GHZ := build/1ghz/views/corsica_ldpc.lef
+.PHONY: compare-abstracts compare-abstracts-bad
+compare-abstracts:
+	$(MAKE) --no-print-directory GRADE=850mhz views
+	$(MAKE) --no-print-directory GRADE=1ghz views
+	python3 scripts/compare_abstracts.py --reference $(ABSTRACT_850) --candidate $(ABSTRACT_1GHZ)
+
+compare-abstracts-bad:
+	$(MAKE) --no-print-directory GRADE=850mhz views
+	@mkdir -p $(BUILD)/checks
+	python3 tests/cases/abstract_bad/write_bad.py $(ABSTRACT_850) $(BUILD)/checks/abstract_bad.lef
+	@if python3 scripts/compare_abstracts.py --reference $(ABSTRACT_850) --candidate $(BUILD)/checks/abstract_bad.lef \
+		> $(BUILD)/checks/abstract_bad.log; then \
+		cat $(BUILD)/checks/abstract_bad.log; echo "compare-abstracts-bad: the comparison passed a bad abstract"; exit 1; \
+	fi; \
+	cat $(BUILD)/checks/abstract_bad.log; \
+	for fault in "outline: size" "pin VDD: 1 of 16 shapes" "pin m_axis_tvalid: 1 of 1 shapes" "pin scan_en: layers M4"; do \
+		grep -q "FAIL $$fault" $(BUILD)/checks/abstract_bad.log || { echo "compare-abstracts-bad: '$$fault' not found"; exit 1; }; \
+	done; \
+	echo "compare-abstracts-bad: the comparison found all four faults, as it must"
+
+GRADE_CHECKS_850mhz :=
+GRADE_CHECKS_1ghz := compare-abstracts compare-abstracts-bad
+
 checks: check-floorplan check-layout check-clocks check-floorplan-bad check-layout-bad check-clocks-bad \
 	scan-shift scan-shift-bad reset-x reset-x-bad idle-power idle-power-bad table-check table-check-bad \
-	mutant-proofs
+	mutant-proofs rate-probes rate-probes-bad $(GRADE_CHECKS_$(GRADE))
 
 # Full sign-off from a clean checkout: every stage to the GDS, the sign-off
 # command and the project's own checks. It goes on after a failure, so that
 # every check has its figure, and fails if any of them failed.
 signoff: $(FLOW)/6_final.gds
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 8 --record --out build/signoff/full || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 --record --out $(BUILD)/signoff/full || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	exit $$status
@@ -227,7 +273,7 @@ ci-flow: place check-floorplan check-floorplan-bad
 
 # Scan shift through every chain of the final netlist, with the kit's cell
 # models and the macros' models
-DFT := build/dft
+DFT := $(BUILD)/dft
 KIT_VERILOG := $(FLOW_HOME)/platforms/asap7/verilog
 CELL_MODELS := $(foreach group,AO INVBUF OA SIMPLE,$(KIT_VERILOG)/stdcell/asap7sc7p5t_$(group)_RVT_TT_201020.v) \
 	$(KIT_VERILOG)/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $(KIT_VERILOG)/stdcell/empty.v
@@ -294,17 +340,17 @@ table-check: rtl/ldpc_phi_table.v rtl/ldpc_psi_table.v rtl/ldpc_theta_table.v
 
 # The same check on a copy with one psi entry patched must find all three visible.
 table-check-bad: tests/cases/table_check_bad.patch
-	rm -rf build/checks/table_check_bad
-	mkdir -p build/checks/table_check_bad
-	cp -r rtl build/checks/table_check_bad/
-	patch -s -p1 -d build/checks/table_check_bad < tests/cases/table_check_bad.patch
-	@if python3 scripts/check_tables.py --rtl build/checks/table_check_bad/rtl > build/checks/table_check_bad.log; then \
-		cat build/checks/table_check_bad.log; \
+	rm -rf $(BUILD)/checks/table_check_bad
+	mkdir -p $(BUILD)/checks/table_check_bad
+	cp -r rtl $(BUILD)/checks/table_check_bad/
+	patch -s -p1 -d $(BUILD)/checks/table_check_bad < tests/cases/table_check_bad.patch
+	@if python3 scripts/check_tables.py --rtl $(BUILD)/checks/table_check_bad/rtl > $(BUILD)/checks/table_check_bad.log; then \
+		cat $(BUILD)/checks/table_check_bad.log; \
 		echo "table-check-bad: the check passed a patched psi table"; exit 1; \
 	fi; \
-	cat build/checks/table_check_bad.log; \
+	cat $(BUILD)/checks/table_check_bad.log; \
 	for number in 6 31 16; do \
-		grep -q "^TABLE CHECK FAIL: mutant $$number " build/checks/table_check_bad.log || \
+		grep -q "^TABLE CHECK FAIL: mutant $$number " $(BUILD)/checks/table_check_bad.log || \
 			{ echo "table-check-bad: mutant $$number not found visible"; exit 1; }; \
 	done; \
 	echo "table-check-bad: the check found mutants 6, 31 and 16 visible on the patched table, as it must"
@@ -385,4 +431,4 @@ early: $(FLOW)/4_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/4_place.def
 
 clean:
-	rm -rf build/synth/* build/flow/* build/equivalence build/checks
+	rm -rf $(BUILD)/synth/* $(FLOW)/* $(BUILD)/equivalence $(BUILD)/checks

@@ -1,13 +1,23 @@
 # Corsica-LDPC functional mode (times in ps, loads in fF)
 source /opt/signoff/sdc.tcl
 
+# Speed grade
+# The grade's functional core_clk period (CORE_PERIOD_PS: 1176 for 850 MHz,
+# 1000 for 1 GHz) is its only timing difference, and every bound below that
+# follows from the period is derived from it.
+if {![info exists ::env(CORE_PERIOD_PS)]} {
+  error "CORE_PERIOD_PS, the speed grade's core_clk period in ps, is not set"
+}
+set core_period $::env(CORE_PERIOD_PS)
+
 # core_clk
-create_clock -name core_clk -period 1176 [get_ports core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 35 [get_clocks core_clk]
 set_clock_uncertainty -hold 10 [get_clocks core_clk]
 # The LLR banks' write port captures on the falling edge, so those half-cycle
 # paths also carry a duty-cycle error of 5% of the period (45/55).
-set_clock_uncertainty -setup -rise_from [get_clocks core_clk] -fall_to [get_clocks core_clk] 94
+set fall_uncertainty [expr {35 + round(0.05 * $core_period)}]
+set_clock_uncertainty -setup -rise_from [get_clocks core_clk] -fall_to [get_clocks core_clk] $fall_uncertainty
 
 # det_clk
 create_clock -name det_clk -period 1600 [get_ports det_clk]
@@ -68,7 +78,7 @@ set_output_delay {*}$core_arrival -min 0 $status_ports
 # Both resets are asserted asynchronously and released through a synchronizer in
 # their own domain, so only the delay to the synchronizers is bounded. Hold has no
 # meaning for a pin with no clock.
-set_max_delay 1176 -ignore_clock_latency -from [get_ports {core_rst_n det_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n det_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n det_rst_n}]
 
 # Clock crossings
@@ -76,8 +86,8 @@ set_false_path -hold -from [get_ports {core_rst_n det_rst_n}]
 # between them, so the delay is bounded to one core_clk period, which keeps the
 # pointer bits within one sampling edge of each other. Hold between unrelated
 # clocks has no meaning.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks det_clk] -to [get_clocks core_clk]
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks det_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks det_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks det_clk]
 set_false_path -hold -from [get_clocks det_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks det_clk]
 
@@ -85,8 +95,8 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks det_clk]
 # No receiver samples the chain ports in functional mode, where scan_en holds
 # the scan flops' SI inputs off. They are bounded like asynchronous pins, and the
 # shift mode times them against their budget.
-set_max_delay 1176 -ignore_clock_latency -from [get_ports {scan_in[*]}]
-set_max_delay 1176 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {scan_in[*]}]
+set_max_delay $core_period -ignore_clock_latency -to [get_ports {scan_out[*]}]
 set_false_path -hold -from [get_ports {scan_in[*]}]
 set_false_path -hold -to [get_ports {scan_out[*]}]
 

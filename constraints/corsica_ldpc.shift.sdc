@@ -76,7 +76,8 @@ set_false_path -hold -from [all_registers -clock core_clk] -to [all_registers -c
 
 # Resets
 # Both resets are asserted asynchronously and released through a synchronizer in
-# their own domain, so only the delay to the synchronizers is bounded. Hold has no
-# meaning for a pin with no clock.
-set_max_delay 1176 -ignore_clock_latency -from [get_ports {core_rst_n det_rst_n}]
+# their own domain, so only the delay to the synchronizers is bounded, to one
+# functional core_clk period of the speed grade (CORE_PERIOD_PS), as in the
+# functional mode. Hold has no meaning for a pin with no clock.
+set_max_delay $::env(CORE_PERIOD_PS) -ignore_clock_latency -from [get_ports {core_rst_n det_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n det_rst_n}]

@@ -1,9 +1,15 @@
 # Kit, seven-layer stack, libraries and constraints for every layout stage
 
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
-set flow_dir build/flow
+
+# The speed grade's build folder (BUILD_DIR), which make sets with the grade
+if {![info exists ::env(BUILD_DIR)]} {
+  error "BUILD_DIR, the speed grade's build folder, is not set"
+}
+set build_dir $::env(BUILD_DIR)
+set flow_dir $build_dir/flow
 set stack_dir $flow_dir/platform
-set synth_netlist build/synth/corsica_ldpc.v
+set synth_netlist $build_dir/synth/corsica_ldpc.v
 set sdc_file constraints/corsica_ldpc.func.sdc
 set macro_masters {fakeram7_2048x39 fakeregfile_64x64 fakeram_256x128}
 

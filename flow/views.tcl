@@ -4,8 +4,9 @@
 set corner $::env(VIEW_CORNER)
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform_dir/lib/NLDM
-set view_dir build/views
-set generator "flow/views.tcl (make views) from build/flow/6_final.odb"
+set build_dir $::env(BUILD_DIR)
+set view_dir $build_dir/views
+set generator "flow/views.tcl (make views) from $build_dir/flow/6_final.odb"
 set macro_note "the SRAM macros have typical-only timing views"
 file mkdir $view_dir
 
@@ -42,7 +43,7 @@ foreach macro {fakeram7_2048x39 fakeregfile_64x64 fakeram_256x128} {
   read_liberty $lib_dir/$macro.lib
 }
 
-read_db build/flow/6_final.odb
+read_db $build_dir/flow/6_final.odb
 
 # Parasitics
 # The kit has a single rules set, so every corner gets the same RC. The rules
@@ -122,10 +123,10 @@ if {$corner eq "SS"} {
 
   # Manifest
   set manifest [open $view_dir/MANIFEST.txt w]
-  puts $manifest "Corsica-LDPC hand-off views
+  puts $manifest "Corsica-LDPC hand-off views, speed grade with core_clk at $::env(CORE_PERIOD_PS) ps
 
 Written by make views: flow/views.tcl, one session for each of SS, TT and FF, from
-build/flow/6_final.odb. The merged GDS is copied from build/flow/6_final.gds.
+$build_dir/flow/6_final.odb. The merged GDS is copied from $build_dir/flow/6_final.gds.
 
 view                     generator                            caveats
 corsica_ldpc.gds         finish stage, scripts/merge_gds.py   SRAM macros are empty abstracts; layer

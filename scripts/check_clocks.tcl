@@ -3,7 +3,7 @@
 # SDC_FILE set. A routed DEF is extracted, a placed one estimated.
 
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
-set stack_dir build/flow/platform
+set stack_dir $::env(BUILD_DIR)/flow/platform
 set corner $::env(CORNER)
 set_thread_count 8
 

@@ -1,3 +1,4 @@
+# 850 MHz speed grade, core_clk at 1176 ps
 include = "signoff/corsica_ldpc.limits.toml"
 design = "design.json"
 # The mutant check gives each survivor's equivalence proof about a minute
@@ -24,11 +25,13 @@ lef = ["build/flow/platform/asap7_tech_7m.lef",
 [[mode]]
 name = "func"
 sdc = ["constraints/corsica_ldpc.func.sdc"]
+vars = { CORE_PERIOD_PS = "1176" }
 
 # scan shift at 100 MHz on both clocks
 [[mode]]
 name = "shift"
 sdc = ["constraints/corsica_ldpc.shift.sdc"]
+vars = { CORE_PERIOD_PS = "1176" }
 
 [[macro]]
 name = "fakeram7_2048x39"
