@@ -116,16 +116,18 @@ set sequencer_x0 [expr {$x - $halo}]
 
 # LLR banks and message macros
 # Two columns of eight banks face each other across the channel that holds the
-# check-node unit, q buffer and crossbars. The message macros stand at the
-# channel's south end, back to the banks, pins facing each other across a pin
-# channel.
+# row loop: crossbars, check-node unit, q buffer and variable-node unit. The
+# message macros stand at the channel's south end, back to the banks, pins
+# facing each other across a pin channel. The east column stands at the core's
+# east edge, so that the channel also takes the width east of the message
+# macros, for the output unit and the row loop's overflow.
 set pin_channel 10.0
 set channel [expr {2 * $halo + 2 * $message_width + $pin_channel}]
 set block_width [expr {2 * $bank_width + $channel}]
 set sequencer_share 0.65
 set free_width [expr {$core_x1 - $sequencer_x0 - 2 * $halo - $block_width}]
 set west_bank_x [expr {$sequencer_x0 + $halo + $sequencer_share * $free_width}]
-set east_bank_x [expr {$west_bank_x + $bank_width + $channel}]
+set east_bank_x [expr {$core_x1 - $halo - $bank_width}]
 # The banks of a column are stacked at a whole number of M4 tracks, so that
 # the pins of every bank lie on track, with the wide-metal spacing of M4
 # (0.072 um) between their supply pins: 28.080 um for banks 28.0 um tall.
@@ -189,17 +191,89 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 # Pins
 # The input stream comes in on the west edge below the map macros, the output
 # stream and status leave on the east edge, clocks, resets and scan come up
-# from the south below the sequencer and loader.
-set west_pins [get_ports {s_axis_* det_clk det_rst_n}]
-set east_pins [get_ports {m_axis_* status_*}]
-set south_pins [get_ports {core_clk core_rst_n scan_en scan_in* scan_out*}]
-set_io_pin_constraint -pin_names $west_pins -region left:[expr {$core_y0 + $halo}]-[expr {$map_y - $halo}]
-set_io_pin_constraint -pin_names $east_pins -region right:*
-set_io_pin_constraint -pin_names $south_pins -region bottom:[expr {$core_x0 + $halo}]-[expr {$west_bank_x - $halo}]
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2
+# from the south below the sequencer and loader. The pin placer chose the
+# positions for release 1.0.1, and they are now frozen for the SoC, whose six
+# copies of the block share one pin map in every speed grade. The placer gives
+# each netlist other positions, so the released map is placed from its table.
+source flow/pins.tcl
+set unplaced {}
+foreach bterm [$block getBTerms] {
+  set bpins [$bterm getBPins]
+  if {![llength $bpins] || [[lindex $bpins 0] getPlacementStatus] eq "NONE"} {
+    lappend unplaced [$bterm getName]
+  }
+}
+if {[llength $unplaced]} {
+  puts "floorplan: [llength $unplaced] ports without a pin in flow/pins.tcl, such as [join [lrange $unplaced 0 9] {, }]"
+  exit 1
+}
 
 # Scan flops in place of plain ones
 scan::replace_flops
+
+# Units by the data flow
+# Map words arrive at the map macros' pins, so the sequencer and the in-flight
+# table stand along that edge, between the map macros and the west bank column.
+# The row loop reads and writes all sixteen banks, so the read crossbar, the
+# check-node unit, the q buffer, the variable-node unit and the write crossbar
+# stand in the channel between the bank columns, above the message macros.
+# The banks' write and lane registers, the message memory's logic and the
+# output unit join the row loop, since every bank and both message macros face
+# the channel, and the output unit reads the banks.
+# A unit is found by the names of its registers and clock gates. Its logic
+# cells carry no name of their own, so each unit also takes the logic in the
+# fan-in of its registers that no earlier unit took. The placer keeps other
+# cells out of a region.
+set row_loop_x0 [expr {$west_bank_x + $bank_width + $halo}]
+set row_loop_x1 [expr {$east_bank_x - $halo}]
+set row_loop_y0 [expr {$bank_y + $message_height + $halo}]
+set message_east_x [expr {$message_x + 2 * $message_width + $pin_channel + $halo}]
+set sequencer_x1 [expr {$west_bank_x - $halo}]
+set unit_regions [list \
+  row_loop [list [list $row_loop_x0 $row_loop_y0 $row_loop_x1 $core_y1] \
+    [list $message_east_x [expr {$core_y0 + $halo}] $row_loop_x1 $row_loop_y0]] \
+    {^(u_core\.(u_hazard\.|u_read_xbar\.|issue_|read_|u_cnu\.|check[12]_|u_q_buffer\.|u_vnu\.|u_write_xbar\.|u_bank_\d+\.|u_msg_mem\.)|u_out\.)} \
+  sequencer [list [list $sequencer_x0 $map_y $sequencer_x1 $core_y1]] \
+    {^u_core\.u_row_seq\.}]
+set grouped {}
+foreach {unit boxes pattern} $unit_regions {
+  set region [odb::dbRegion_create $block $unit]
+  $region setRegionType INCLUSIVE
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    odb::dbBox_create $region [expr {round($x0 * $micron)}] [expr {round($y0 * $micron)}] \
+      [expr {round($x1 * $micron)}] [expr {round($y1 * $micron)}]
+    puts $report [format "region_%s_um %.3f %.3f %.3f %.3f" $unit {*}$box]
+  }
+  set group [odb::dbGroup_create $region $unit]
+  set data_pins {}
+  set registers 0
+  foreach inst [$block getInsts] {
+    if {![regexp $pattern [$inst getName]]} continue
+    set master [[$inst getMaster] getName]
+    if {[regexp {^SDFH} $master]} {
+      $group addInst $inst
+      dict set grouped [$inst getName] 1
+      incr registers
+      lappend data_pins [get_pins [string map {[ \\[ ] \\]} [$inst getName]]/D]
+    } elseif {[regexp {^ICG} $master]} {
+      $group addInst $inst
+      dict set grouped [$inst getName] 1
+    }
+  }
+  set logic 0
+  foreach cell [get_fanin -to $data_pins -flat -only_cells] {
+    set name [get_full_name $cell]
+    if {$name eq "" || [dict exists $grouped $name]} continue
+    set inst [$block findInst $name]
+    if {[$inst isBlock] || [regexp {^(SDFH|DFF|ICG)} [[$inst getMaster] getName]]} continue
+    $group addInst $inst
+    dict set grouped $name 1
+    incr logic
+  }
+  puts $report "region_${unit}_registers $registers"
+  puts $report "region_${unit}_logic_cells $logic"
+}
 
 close $report
 save_stage 2_floorplan
