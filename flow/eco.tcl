@@ -49,7 +49,9 @@ if {![needs_repair $before]} {
   puts "eco: nothing to repair"
   close $report
   save_stage 7_eco
-  return
+  source flow/path_classes.tcl
+  report_path_classes $flow_dir/7_eco_classes.rpt
+  exit 0
 }
 
 # Repair
@@ -106,3 +108,5 @@ save_stage 7_eco
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 eco_figures after
 close $report
+source flow/path_classes.tcl
+report_path_classes $flow_dir/7_eco_classes.rpt

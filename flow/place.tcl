@@ -11,6 +11,16 @@ global_connect
 
 # Placement with the chains, port buffers and electrical repair
 global_placement -incremental -timing_driven -density 0.6
+
+# The unit regions have served global placement and come out before buffers
+# and repairs. Their new cells join no region, and the placer and legalizer
+# keep such cells out of every region, which in trials took port and repair
+# buffers far from their nets. Later stages move cells only a little, so the
+# units keep their places.
+set block [ord::get_db_block]
+foreach group [$block getGroups] { odb::dbGroup_destroy $group }
+foreach region [$block getRegions] { odb::dbRegion_destroy $region }
+
 buffer_ports
 estimate_parasitics -placement
 repair_design

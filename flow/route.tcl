@@ -8,18 +8,28 @@ open_stage $flow_dir/5_clock.odb
 global_route -congestion_report_file $flow_dir/6_route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 write_stage_report 6_global_route
+source flow/path_classes.tcl
+report_path_classes $flow_dir/6_global_route_classes.rpt
 
 # Repair on global routes
-# Hold is left to the ECO stage, which repairs it once on extracted wires:
-# repaired here, it was padded against wires that routing did not bring.
+# Setup repair aims at 5% of the period. Its first step sizes every cell at
+# once and is taken back whole if the worst end gets worse, and only ends
+# under the margin get the later steps: with a margin of 10 ps, run 11 kept no
+# change at +34.7 ps. Hold is left to the ECO stage, which repairs it once on
+# extracted wires: repaired here, it was padded against wires that routing
+# did not bring.
+set setup_margin [expr {0.05 * $::env(CORE_PERIOD_PS)}]
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin $setup_margin
 repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 check_placement
+write_stage_report 6_global_route_repaired
+report_path_classes $flow_dir/6_global_route_repaired_classes.rpt
+save_stage 6_global_route
 
 # Fill before detailed routing, so that the router sees every cell
 # Each gap is filled in the flavour of its neighbours, so all three are given.
