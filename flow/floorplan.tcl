@@ -212,14 +212,17 @@ if {[llength $unplaced]} {
 scan::replace_flops
 
 # Units by the data flow
-# Map words arrive at the map macros' pins, so the sequencer and the in-flight
-# table stand along that edge, between the map macros and the west bank column.
-# The row loop reads and writes all sixteen banks, so the read crossbar, the
-# check-node unit, the q buffer, the variable-node unit and the write crossbar
-# stand in the channel between the bank columns, above the message macros.
-# The banks' write and lane registers, the message memory's logic and the
-# output unit join the row loop, since every bank and both message macros face
-# the channel, and the output unit reads the banks.
+# Map words arrive at the map macros' pins, so the row sequencer stands along
+# that edge, between the map macros and the west bank column. The row loop
+# reads and writes all sixteen banks, so the read crossbar, the check-node
+# unit, the q buffer, the variable-node unit and the write crossbar stand in the
+# channel between the bank columns, above the message macros. The banks' write
+# and lane registers, the message memory's logic and the output unit join them,
+# since every bank and both message macros face the channel and the output unit
+# reads the banks. The in-flight table is read at issue and at write-back, and
+# it joins the row loop too: placed with the sequencer, the two sent 3,400 nets
+# across the west bank column, where only M6 runs east to west, and global
+# routing overflowed there.
 # A unit is found by the names of its registers and clock gates. Its logic
 # cells carry no name of their own, so each unit also takes the logic in the
 # fan-in of its registers that no earlier unit took. The placer keeps other
