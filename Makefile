@@ -252,12 +252,16 @@ compare-abstracts-bad:
 	done; \
 	echo "compare-abstracts-bad: the comparison found all four faults, as it must"
 
-GRADE_CHECKS_850mhz :=
+# The mutant proofs and the rate probes judge the RTL and the bench, which both
+# grades share (the probes run at both periods), so they run with the 850 MHz
+# grade's checks alone. Their build folders are shared too, so the two grades'
+# checks can run side by side.
+GRADE_CHECKS_850mhz := mutant-proofs rate-probes rate-probes-bad
 GRADE_CHECKS_1ghz := compare-abstracts compare-abstracts-bad
 
 checks: check-floorplan check-layout check-clocks check-floorplan-bad check-layout-bad check-clocks-bad \
 	scan-shift scan-shift-bad reset-x reset-x-bad idle-power idle-power-bad table-check table-check-bad \
-	mutant-proofs rate-probes rate-probes-bad $(GRADE_CHECKS_$(GRADE))
+	$(GRADE_CHECKS_$(GRADE))
 
 # Full sign-off from a clean checkout: every stage to the GDS, the sign-off
 # command and the project's own checks. It goes on after a failure, so that
@@ -410,12 +414,12 @@ MUTANT_PROOF_JOBS ?= 4
 mutant-proofs:
 	python3 scripts/mutant_proofs.py --jobs $(MUTANT_PROOF_JOBS)
 
-# Picture of the routed block for the README, standard cells coloured by unit.
+# Picture of the routed block of the grade, standard cells coloured by unit.
 # PICTURE_RUN names the run that routed the DEF, such as "run 9, commit abc1234".
 PICTURE_RUN ?=
 picture: $(FLOW)/6_final.def $(FLOW)/6_final.v
 	python3 scripts/layout_picture.py --def $(FLOW)/6_final.def --netlist $(FLOW)/6_final.v --lef $(KIT_LEFS) \
-		--title "$(PICTURE_RUN)" --out doc/images/layout.png
+		--title "$(PICTURE_RUN)" --out doc/images/layout_$(GRADE).png
 
 # Worst setup slack per stage of the row loop, on the placed block
 stage-report: $(FLOW)/4_place.odb

@@ -18,14 +18,22 @@ step() {
   fi
 }
 
-config=signoff/corsica_ldpc.toml
-
 step model python3 -m pytest -q tests/test_model.py
 step tables make table-check table-check-bad
-step signoff-function signoff run $config --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-function
+
+# 850 MHz grade
+step signoff-function signoff run signoff/corsica_ldpc.toml --only lock,design,bench,coverage,mutants -j 8 \
+  --out build/signoff/ci-function
 step flow make ci-flow
 step equivalence make equivalence
 step early make early
+
+# 1 GHz grade: the same RTL and bench, so the mutant draw and coverage are left to the 850 MHz level
+step signoff-function-1ghz signoff run signoff/corsica_ldpc_1ghz.toml --only lock,design,bench -j 8 \
+  --out build/1ghz/signoff/ci-function
+step flow-1ghz make GRADE=1ghz ci-flow
+step equivalence-1ghz make GRADE=1ghz equivalence
+step early-1ghz make GRADE=1ghz early
 
 for name in "${failures[@]}"; do
   echo "failed: $name"
