@@ -118,7 +118,7 @@ set sequencer_x0 [expr {$x - $halo}]
 # Two columns of eight banks face each other across the channel that holds the
 # row loop: crossbars, check-node unit, q buffer and variable-node unit. The
 # message macros stand at the channel's south end, back to the banks, pins
-# facing each other across a pin channel. The east column stands at the core's
+# facing each other across a pin channel. The east column stands near the core's
 # east edge, so that the channel also takes the width east of the message
 # macros, for the output unit and the row loop's overflow.
 set pin_channel 10.0
@@ -127,7 +127,19 @@ set block_width [expr {2 * $bank_width + $channel}]
 set sequencer_share 0.65
 set free_width [expr {$core_x1 - $sequencer_x0 - 2 * $halo - $block_width}]
 set west_bank_x [expr {$sequencer_x0 + $halo + $sequencer_share * $free_width}]
-set east_bank_x [expr {$core_x1 - $halo - $bank_width}]
+# The east column stands as far east as it can while a pair of the M7 supply
+# straps (flow/pdn.tcl: VSS centred 2.16 um into the core and every 12.96 um,
+# VDD 0.64 um east of it, 0.544 um wide) still runs over its banks, with 0.5 um
+# to spare. A bank draws its supply through the M5 straps over it, and with no
+# M7 strap above the column, at the core's edge, the banks' drop rose from
+# 8.8 mV to 12.3 mV (run 26).
+set m7_pitch 12.96
+set m7_first_vss [expr {$core_x0 + 2.16}]
+set m7_width 0.544
+set strap_margin 0.5
+set east_limit [expr {$core_x1 - $halo - $bank_width}]
+set pair [expr {floor(($east_limit + $strap_margin + $m7_width / 2 - $m7_first_vss) / $m7_pitch)}]
+set east_bank_x [expr {$m7_first_vss + $pair * $m7_pitch - $m7_width / 2 - $strap_margin}]
 # The banks of a column are stacked at a whole number of M4 tracks, so that
 # the pins of every bank lie on track, with the wide-metal spacing of M4
 # (0.072 um) between their supply pins: 28.080 um for banks 28.0 um tall.
