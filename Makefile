@@ -26,11 +26,11 @@ endif
 export CORE_PERIOD_PS
 export BUILD_DIR := $(BUILD)
 SIGNOFF_CONFIG := signoff/$(LEVEL).toml
+FLOW := $(BUILD)/flow
 
 include tools/tools.mk
 include tools/sim.mk
 
-FLOW := $(BUILD)/flow
 PLATFORM := $(FLOW)/platform/asap7_tech_7m.lef
 LAYOUT_SCRIPTS := flow/setup.tcl $(FUNC_SDC) $(SHIFT_SDC)
 KIT_LEFS := $(foreach flavour,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
