@@ -7,7 +7,9 @@ limits, errors and mode changes; budgets), worked concrete cases through it, and
 show. The plan was then fixed. The table keeps each finding, the fix and the test or run that covers it. Rows
 after DR-10 are faults found later. DR-13 to DR-17 come from a second review of the plan, by reading alone, and DR-18 to
 DR-21 from fresh reviews of the changes made for them. DR-22 to DR-27 were found while taking the block to
-sign-off and hand-off, from the layout reports and the views, and DR-28 while settling the mutant draw.
+sign-off and hand-off, from the layout reports and the views, and DR-28 while settling the mutant draw. DR-29 to
+DR-33 come from a review of the 1 GHz speed grade's plan by a reviewer who had no part in it, and DR-34 to DR-38
+were found while building that grade.
 
 .. list-table::
    :header-rows: 1
@@ -273,3 +275,87 @@ sign-off and hand-off, from the layout reports and the views, and DR-28 while se
      - ``make mutant-proofs`` (``doc/verification.rst``, Mutant proofs; 51 of 51 tasks in run 16); sign-off's
        mutant check at ``patience`` 15 (``runs/007-release-1.0.1.rst``) and at version 1.6d
        (``runs/008-release-1.0.1.rst``)
+   * - DR-29
+     - high
+     - The load is paced by ``det_clk``, so its 257 beats take 411 ``core_clk`` cycles at 1 GHz against 350. A
+       code whose every codeword ends after one iteration falls under 6.5 edges per cycle (about 6.47 for the
+       irregular code and 6.48 for the 33/25 code), while the workload, with three iterations, stays near 7.1, so
+       the rate goal does not see it.
+     - The rate goal stays on the workload. The one-iteration probes are kept as cases, measured at both periods
+       and reported in edges per cycle and per nanosecond, and a probe under 6.5 is listed open. Recovering it
+       needs more of the load hidden behind decoding, an architecture change.
+     - ``make rate-probes``: at 1 GHz 6.579 (regular), 6.471 (irregular) and 6.481 (33/25) edges per cycle,
+       against 6.741, 6.630 and 6.638 at 850 MHz; the 1 GHz workload 7.121 (sign-off's bench check of the
+       1 GHz level, run 30); the two irregular probes are open in the README
+   * - DR-30
+     - high
+     - The 1 GHz grade draws about 18% more power, so with the SoC grid built to the 850 MHz grade's share of the
+       3% drop the two drops add to more than 3%. The 1 GHz limits had also kept the 850 MHz macro power figures.
+     - The grade replaces the 850 MHz one for outline and pins only. Its limits scale the macro figures by 1.176,
+       and the integration notes give each grade's drop, current per copy and the SoC's share.
+     - sign-off's drop on the 1 GHz layout (run 27: 1.48% on VDD, 1.50% on VSS, 0.229 A a copy); the
+       integration notes' table of shares for both grades
+   * - DR-31
+     - medium
+     - ``m_axis_tready`` has 495 ps at 1 GHz (671 ps at 850 MHz) and selects every queue word in the output unit.
+       The path to ``u_out.issued[6]`` had +141.3 ps in the 850 MHz trial placement, about -35 ps at 1 GHz.
+     - The budget table lists the input. If the path failed, ``tready`` would be registered with one more queue
+       entry as a skid slot.
+     - the path class of run 18 (+84.5 ps at global route) and run 25 (+99.0 ps after the ECO), and
+       sign-off's port checks of runs 27 and 30; it never failed, so the RTL is unchanged
+   * - DR-32
+     - low
+     - Both modes' constraints held the period as fixed numbers, five bounds of 1,176 ps and a rise-to-fall
+       uncertainty of 94 ps. With only the clock changed, sign-off's 1.0 ns bound would have failed in both
+       modes, and the falling-edge budget would have kept the 850 MHz duty term.
+     - ``CORE_PERIOD_PS`` sets the period, every bound and the duty term (35 ps plus 5% of the period) in both
+       modes, and is the only timing difference between the grades.
+     - sign-off's ``sdc`` and ``constrained`` checks of both grades in both modes (runs 25, 26, 29 and 30)
+   * - DR-33
+     - low
+     - The only outline goal was the die area, so a die of 200.000 × 251.910 µm, or the outline turned by 90
+       degrees, would have passed and fitted none of the SoC's six places.
+     - Both limits files hold the die's width and height. The project compares the two grades' abstracts.
+     - sign-off's goals on both grades; ``make compare-abstracts`` and its bad case
+   * - DR-34
+     - high
+     - Found at the first 1 GHz floorplan. The pin placer placed the 1 GHz netlist's pins afresh, and 199 of its
+       259 signal pins left their released positions, so the grade would not have been a drop-in.
+     - The released pin map is placed from ``flow/pins.tcl``, generated from release 1.0.1's floorplan, in both
+       grades, and the floorplan stops on a port without a pin.
+     - ``make compare-abstracts``, which fails on any pin or outline that differs (run 30)
+   * - DR-35
+     - medium
+     - Found in the data-flow trials. With the in-flight table beside the sequencer at the map macros' pin edge,
+       as planned, 3,437 nets crossed the west bank column, over which only M6 runs east to west, and global
+       routing ended 8,143 tracks over there, at -701.3 ps.
+     - The in-flight table stands in the channel with the row loop, and the row sequencer alone at the map pins.
+       The east bank column moves east, as far as a pair of M7 straps still crosses it, which widens the channel
+       from 43 to 58 µm.
+     - run 24 (the failing case) and run 25 (+26.0 ps at global route, 441 tracks over, no router
+       violation); run 27 with the column moved for its supply (+11.1 ps at global route, no router violation)
+   * - DR-36
+     - medium
+     - Found in the data-flow trials. The placer and legalizer keep every cell outside a group out of the
+       regions, and the port and repair buffers join no group, so they were placed far from their nets
+       (``status_cycles[8]`` at -432.5 ps in run 23).
+     - The regions guide global placement only and are removed before buffers and repairs.
+     - runs 23 and 24
+   * - DR-37
+     - low
+     - Found while keeping the rate probes. The kit's Verilog models of the map and message macros OR each
+       written word into the old one, so a simulation with them goes wrong once a word is written twice: the
+       workload failed at its fourth codeword when built with them. The sign-off command corrects the model in
+       its own build.
+     - The probe build copies the two models with a plain write. The reset and scan shift simulations keep the
+       kit's models, since by reading neither depends on a macro's contents.
+     - ``make rate-probes``; the reset and scan shift simulations are not rerun with corrected models
+   * - DR-38
+     - medium
+     - Found in the trial sign-off of run 26. With the east bank column at the core's east edge, no M7 supply
+       strap crossed it, its banks drew their supply over M5 alone, and the worst static drop rose from 1.26% to
+       1.76% at 850 MHz and to 2.06% at 1 GHz, which would have taken most of the SoC grid's share.
+     - The east column stands as far east as a pair of M7 straps still runs over its banks, 0.5 µm inside their
+       west edge. The straps stay as released. The 850 MHz grade's VSS drop stays 0.10% above release 1.0.1's,
+       since the VSS strap no longer crosses the banks' middle, and the integration notes give the smaller share.
+     - runs 27 and 28 (VDD 1.48% and 1.26%, VSS 1.50% and 1.28%) and the release runs

@@ -8,6 +8,13 @@ stage before it and leaves its own database and DEF in ``build/flow/``.
 The tools behind each step, and their versions, are listed in
 ``tools/README.rst``.
 
+Both speed grades come from the same scripts. ``make`` builds the 850 MHz grade
+into ``build/``, and ``make GRADE=1ghz`` the 1 GHz grade into ``build/1ghz/``,
+with the same stage names below that folder. The grade sets only the functional
+``core_clk`` period (``CORE_PERIOD_PS``, 1176 or 1000), which the constraints
+read, and the sign-off level (``corsica_ldpc`` or ``corsica_ldpc_1ghz``), so
+each grade is synthesized, placed and routed for its own period.
+
 =========================  ==============  ==========================================  ==========================================
 Stage                      ``make``        Script                                      Result in ``build/``
 =========================  ==============  ==========================================  ==========================================
@@ -88,6 +95,8 @@ current netlist in it to ``2_floorplan.rpt`` (47.02% in run 11).
 
 Macros are found by their master and placed from their LEF sizes. Their signal
 pins lie on the west edge on M4 in R0, so only R0 and MY (pins east) are used.
+The map macros' read data pins lie on the lower 68 um of that edge, their write
+data above, and address and controls at the top.
 
 ==================  ======================  =====  =======================================
 Macro               Size (um)               Count  Place
@@ -116,11 +125,41 @@ the banks abutted at 28.0 um, and the router found no pin access on five of the
 eight banks of each column. At 28.032 um, the next whole number of tracks,
 neighbours broke the M4 spacing (:doc:`../runs/003-first-signoff`).
 
-The bank columns stand on the south edge and are 224.56 um tall. The region between
-the map macros' pin edge and the west bank column holds the sequencer and the
-in-flight table. It takes 65% of the width that the macros leave, and the strip
-east of the east bank column holds the output unit. The south-west corner below
-the map macros holds the input FIFO and the loader.
+The bank columns stand on the south edge and are 224.56 um tall. The west
+column takes 65% of the width that the map macros and the bank block leave, for
+the band between it and the map macros' pin edge. The east column stands as far
+east as it can while a pair of M7 supply straps still runs over its banks, at
+x = 184.988 um, so the channel between the columns is 58.4 um wide above the
+message macros and 13 um east of them. In run 26 the column stood at the core's
+east edge, where no M7 strap crossed it, the banks drew their supply over M5
+alone, and the worst drop on VDD rose from 1.26% to 1.76%. Until run 17 the
+east column stood 20 um further west, with the output unit east of it.
+
+Units are placed by the data flow, with one placement region for each group of
+units, found by query. A unit's registers and clock gates are found by their
+names, and its logic cells, which synthesis leaves unnamed, as the cells in the
+fan-in of its registers that no earlier group took.
+
+============  =========================================  =====================================================
+Region        Box                                        Units
+============  =========================================  =====================================================
+row loop      the channel above the message macros, and  in-flight table, read crossbar, check-node unit, q
+              the channel east of them                   buffer, variable-node unit, write crossbar, the banks'
+                                                         own registers, message memory logic, output unit
+sequencer     between the map macros' pin edge and the   row sequencer
+              west bank column, from the map macros'
+              south end up
+============  =========================================  =====================================================
+
+The in-flight table was first placed with the sequencer, as the plan drew it.
+It is read at issue and at write-back, and the two units then sent 3,437 nets
+across the west bank column, over which only M6 runs east to west. Global
+routing ended 8,143 tracks over capacity, nearly all on M6 over that column
+(run 24, :doc:`../runs/009-speed-grade`). In the channel, beside the write-back
+it serves, 441 tracks stayed over on the global routes, which detailed routing
+cleared. The south-west corner
+below the map macros holds the input FIFO and the loader, which place
+themselves by the input pins.
 
 Note that the three lowest banks of each column face the back of a message macro
 across 2 um. Their pins are reached from M5 and above, which the message macros
@@ -138,7 +177,14 @@ Ports                                                    Edge    Stretch
 ``core_clk``, ``core_rst_n``, ``scan_en``, ``scan_*``    south   west of the bank columns
 =======================================================  ======  =================================
 
-Pins are on M4 on the west and east edges and on M5 on the south edge.
+Pins are on M4 on the west and east edges and on M5 on the south edge. The pin
+placer chose the positions within these stretches for release 1.0.1, and since
+then they are frozen for the SoC. The placer gives another netlist other
+positions (199 of 259 pins moved for the 1 GHz netlist), so the floorplan places
+the released map from ``flow/pins.tcl``, which ``scripts/pin_table.py`` wrote
+from the 850 MHz floorplan of release 1.0.1, and stops if a port has no pin.
+``make compare-abstracts`` holds the 1 GHz grade's abstract to the 850 MHz
+grade's, pin by pin and shape by shape, supply pins and outline included.
 
 The floorplan stage stops when a macro with its halo leaves the core, turns into
 an orientation other than R0 or MY, or overlaps another macro.
@@ -210,8 +256,13 @@ Placement
 ---------
 
 Placement runs a timing-driven global placement at a target density of 0.6,
-stitches the chains, places again from there, buffers the ports, repairs slew,
-capacitance and fanout, and legalizes. The stage stops on an unconstrained
+stitches the chains and places again from there, both within the unit regions.
+The regions then come out of the database: the placer and the legalizer keep
+every cell outside a group out of a region, and the buffers that repair adds
+join no group, so in trials port and repair buffers were taken far from their
+nets (a status output at -432 ps in run 23). The later stages move cells only a little,
+so the units stay where global placement put them. The stage then buffers the
+ports, repairs slew, capacitance and fanout, and legalizes. The stage stops on an unconstrained
 endpoint or a loose supply pin. It writes the cell count, area, flavour shares,
 utilization and the slack of both modes at both corners, with ideal clocks, to
 ``build/flow/4_place.rpt``, and the placed netlist without taps to
@@ -246,8 +297,8 @@ Stage              Slew, capacitance, fanout        Setup margin  Hold margin
 =================  ===============================  ============  ===========
 clock tree         before setup repair, and again   20 ps         0
                    after hold repair with 10%
-routing            before and after setup repair,   10 ps         no repair
-                   both with 10%
+routing            before and after setup repair,   5% of the     no repair
+                   both with 10%                    period
 ECO                on extracted wires               0             2 ps
 =================  ===============================  ============  ===========
 
@@ -271,7 +322,15 @@ Routing
 -------
 
 ``flow/route.tcl`` routes signals on M2 to M7 and clock nets on M4 to M7. It
-repairs setup, slew and load on the global routes, and leaves hold to the ECO:
+repairs setup, slew and load on the global routes, and leaves hold to the ECO.
+Setup repair there aims at 5% of the period (50 ps at 1 GHz, 58.8 ps at
+850 MHz). Its first step sizes every cell at once and is taken back whole if the
+worst endpoint gets worse, and only endpoints under the margin get the later
+steps. With the 10 ps margin used until run 17, a layout that already met by
+more than that kept no change: run 11 started at +34.7 ps, and the first step
+took it to +29.7 ps at a bank write pin and was taken back, while in run 8 the
+same step gained (+42.5 ps to +128.9 ps, 342 cells resized) and was kept.
+Hold is left to the ECO:
 repaired here, hold was padded against wires that detailed routing did not
 bring: run 9 added 857 buffers there for one endpoint that missed hold, and
 its ECO 268 more, where run 10, from the same tree-stage database, needed 727
@@ -285,6 +344,13 @@ so that the router sees every cell. The fill cells are DECAPx10, DECAPx4,
 DECAPx2, DECAPx1, FILLER and FILLERxp5 in all three flavours, because a gap is
 filled in the flavour of the cells beside it. In run 4 fill first stopped for
 want of LVT fillers.
+
+Before and after the repair, the stage writes the worst setup slack and the
+failing endpoints of each path class of the row loop, the ports, the crossings
+and the reset bound (``flow/path_classes.tcl``) to
+``6_global_route_classes.rpt`` and ``6_global_route_repaired_classes.rpt``, and
+saves the repaired global-route database (``6_global_route.odb``). The ECO
+stage writes the same table on extracted wires to ``7_eco_classes.rpt``.
 
 Detailed routing writes its violations to ``6_route_drc.rpt``. Antennas and
 supplies are checked, and the database and DEF are saved before extraction. The
@@ -309,7 +375,11 @@ extraction and sign-off's, which read hold 1.1 ps apart on run 8's layout.
 In run 11 the ECO found hold at +0.4 ps in shift and +1.9 ps in func at FF,
 below its margin, added 453 delay cells, changed 27, rerouted 946 nets without
 a router violation, and left hold at +4.3 ps at FF with setup unchanged
-(+43.7 ps at SS on the flow's extraction).
+(+43.7 ps at SS on the flow's extraction). In runs 27 and 28 it added 780 and
+530 cells and left hold at +5.1 ps and +6.0 ps at FF on the flow's extraction.
+When nothing needs repair the stage saves the database as it is; in the first
+1 GHz layout that branch ended the script with an error, since a script
+cannot return outside a procedure, and it now exits cleanly.
 
 Finish
 ------
@@ -369,8 +439,11 @@ Checks
 Sign-off does not measure every target of the plan, so the project holds the
 rest with checks of its own. They read the files of the last build.
 
+The figures are the 850 MHz grade's on the layout of commit ``9a6eda3`` (run 28), with the 1 GHz grade's
+(run 27) where they differ.
+
 ==========================  ======================  ==========================================  ==============================
-Command                     Reads                   Holds                                       Run 11
+Command                     Reads                   Holds                                       Run 28 (run 27)
 ==========================  ======================  ==========================================  ==============================
 ``make check-floorplan``    ``4_place.def``,        the fixed die, starting utilization 47%     pass
                             floorplan report        and aspect 1.25, 21 macros in R0 or MY
@@ -379,20 +452,28 @@ Command                     Reads                   Holds                       
                                                     routing layers up to M7, straps within 25%
                                                     of M6 and M7, 12 chains, each in one clock
                                                     domain
-``make check-layout``       ``6_final.def``,        nothing above M7 in the DEF and the GDS,    SLVT 4.6%, utilization 50.1%
-                            ``6_final.gds``         SLVT at most 28% of cells, placed
+``make check-layout``       ``6_final.def``,        nothing above M7 in the DEF and the GDS,    SLVT 2.7% (10.9%),
+                            ``6_final.gds``         SLVT at most 28% of cells, placed           utilization 50.1% (50.2%)
                                                     utilization at most 60%
-``make check-clocks``       ``6_final.def`` at SS,  for each clock, skew at most 10% and        SS: ``core_clk`` 346 to 381 ps,
-                            TT and FF               latest arrival at most 50% of the period    skew 35.0 ps; ``det_clk`` 184
-                                                                                                to 190 ps, skew 5.4 ps
+``make check-clocks``       ``6_final.def`` at SS,  for each clock, skew at most 10% and        SS: ``core_clk`` 334 to 386 ps,
+                            TT and FF               latest arrival at most 50% of the period    skew 52.3 ps (368 to 420 ps,
+                                                                                                51.7 ps); ``det_clk`` skew
+                                                                                                5.8 ps (5.0 ps)
 ``make scan-shift``         ``6_final.v``           a pattern shifts through each of the 12     pass, 10,502 flops
                                                     chains
 ``make reset-x``            RTL                     no control output unknown after reset, in   pass
                                                     four states
-``make idle-power``         sign-off's power over   idle standard-cell power at most 15% of     1.08 against 14.83 mW, 7.3%
+``make idle-power``         sign-off's power over   idle standard-cell power at most 15% of     1.09 against 15.33 mW, 7.1%
+                                                                                                (1.35 against 18.46 mW, 7.3%;
+                                                                                                runs 29 and 30)
                             two workload windows    full load
 ``make table-check``        the Φ, Ψ and Θ tables   mutants 6, 31 and 16 change no corrected    pass
                             in the RTL              magnitude
+``make rate-probes``        the bench at 1.176 and  the one-iteration probes pass and give      6.741, 6.630, 6.638 at
+                            1.0 ns                  their rate (850 MHz grade only)             850 MHz; 6.579, 6.471, 6.481
+                                                                                                at 1 GHz
+``make compare-abstracts``  both grades'            outline and every pin, layer and shape      equal, 261 pins, 291 shapes
+                            abstracts               equal (1 GHz grade only)
 ==========================  ======================  ==========================================  ==============================
 
 Note that the 60% placed utilization of ``check-layout`` is the flow's own
@@ -401,7 +482,7 @@ budgets of ``check-clocks``. The utilization counts cells, taps and macros over
 the core. The clock check measures the rising edge at every register and SRAM
 clock pin, clock gates aside, on extracted wires. It also reports how far the
 port registers lie from the mean arrival, which sign-off holds to 5% of the
-period or 30 ps (run 11 at SS: 18.3 ps on ``core_clk``, 3.5 ps on ``det_clk``).
+period or 30 ps (run 28 at SS: 4.5 ps on ``core_clk``, 3.5 ps on ``det_clk``; run 27: 22.4 ps and 2.7 ps).
 The scan shift simulation runs the final netlist with the kit's cell models. The
 idle check runs sign-off's power check again over the workload's idle window
 (``idle_start_ns`` to ``idle_end_ns``) and compares it with the full-load window
@@ -439,8 +520,10 @@ Continuous integration
 Command                         What it holds
 ==============================  ===============================================
 ``make ci``                     the model's tests, ``table-check`` and its bad
-                                case, sign-off's function checks, ``ci-flow``,
-                                ``equivalence`` and ``early``
+                                case, then for each grade sign-off's function
+                                checks (the mutant draw and coverage on the
+                                850 MHz level), ``ci-flow``, ``equivalence``
+                                and ``early``
 ``make ci-flow``                synthesis through placement, then
                                 ``check-floorplan`` and ``check-floorplan-bad``
 ``make equivalence``            placed netlist equal to the RTL, scan held off
@@ -453,7 +536,12 @@ Sign-off
 ``make signoff`` builds every stage that is out of date up to the merged GDS
 (from a clean checkout, all of them), runs the sign-off command on
 ``signoff/corsica_ldpc.toml`` with ``--record`` into ``build/signoff/full``,
-then ``make checks`` and ``make views``. It goes on after a failure, so that
+then ``make checks`` and ``make views``. ``make signoff GRADE=1ghz`` does the
+same for the 1 GHz grade, on ``signoff/corsica_ldpc_1ghz.toml`` into
+``build/1ghz/signoff/full``, and its checks also compare its abstract with the
+850 MHz grade's (``compare-abstracts`` and its bad case, which build the
+850 MHz views if they are missing). Both levels record their figures in
+``runs/signoff.csv``, by level name. It goes on after a failure, so that
 every check gives its figure, and fails if any of them failed. The power check
 of the sign-off run uses the workload's full-load window (``load_start_ns`` to
 ``load_end_ns``), which the idle check compares against.

@@ -3,8 +3,9 @@ Corsica-LDPC design plan
 
 Corsica-LDPC is a layered min-sum decoder for unstructured LDPC codes of up to 4,096 columns, 512 rows and 16,384
 ones, with 17 to 64 ones per row. Six copies sit in a hard-disk read-channel SoC. It is one flat hardened block,
-``corsica_ldpc``, built in ASAP7 on a seven-layer metal stack (M1 to M7) for 850 MHz at the slow corner, with about
-48,700 placed cells (section *Cell count*) and 21 SRAM macros. The port-level behaviour, packet formats and arithmetic are in
+``corsica_ldpc``, built in ASAP7 on a seven-layer metal stack (M1 to M7) for 850 MHz at the slow corner, and as a
+second speed grade for 1 GHz (section *Speed grades*), with about 48,200 and 48,900 placed cells (section *Cell
+count*) and 21 SRAM macros. The port-level behaviour, packet formats and arithmetic are in
 :doc:`interface`. The decoding algorithm and the compressed message format follow Hosseini, Chan and Goh,
 "Reconfigurable FPGA LDPC decoder for unstructured codes" (2008), Sections II and III-A.
 
@@ -32,6 +33,37 @@ row latency                                 last map word of a row to its first 
                                             cycles
 sustained rate                              at least 6.5 edges per cycle on a full-size code
 ==========================================  ============================================================
+
+Speed grades
+------------
+
+The block comes in two speed grades from one RTL and one flow: ``corsica_ldpc`` with ``core_clk`` at 850 MHz
+(1.176 ns), and ``corsica_ldpc_1ghz`` at 1 GHz (1.000 ns) for a faster SoC product. Every other target is the
+same, ``det_clk`` stays at 625 MHz and scan shift at 100 MHz, and the port delays stay in picoseconds. The SoC
+places six copies of either grade in the same places, so the outline (die 202.446 µm × 251.910 µm), the pin map
+and the supply straps are the same in both, and the 1 GHz grade replaces the 850 MHz one for outline and pins. It
+does not for the SoC's grid, which must carry more current (:doc:`integration`).
+
+The functional period is a grade's only timing difference. The constraints derive from it the bounds on the
+resets, the crossings and the scan ports in both modes (one period), and the setup uncertainty of the
+falling-edge bank writes (35 ps plus 5% of the period, 94 ps at 850 MHz and 85 ps at 1 GHz). The budgets at the
+slow corner with OCV:
+
+=================================================================  =============  =============
+path                                                               850 MHz        1 GHz
+=================================================================  =============  =============
+register to register, after 35 ps uncertainty                      1,141 ps       965 ps
+bank write pins on the falling edge: half a period, less the       439 ps         360 ps
+uncertainty and the macro's 55 ps setup
+status sideband out (650 ps outside)                               491 ps         315 ps
+output stream out, and ``m_axis_tready`` in (470 ps outside)       671 ps         495 ps
+crossings, resets and scan ports                                   1.176 ns       1.0 ns
+=================================================================  =============  =============
+
+The row loop keeps its cycle count in both grades: a row's first write comes 10 cycles after its last map word,
+the hazard loop is 11 cycles, and the firmware keeps 12 words between rows that share a column. A stage added to
+the row loop would change that spacing rule, so it would be an architecture change. At 1 GHz the grade closed
+with placement, sizing and threshold voltage alone, and the RTL is the same as the 850 MHz grade's.
 
 Clocks, modes and resets
 ------------------------
@@ -264,6 +296,22 @@ ones (``runs/005-review-cases.rst``), 2% above the required 6.5. Rows in another
 but each step down in length costs issue cycles, and a code whose rows alternate between 17 and 47 ones ran at
 about 6.0.
 
+The load is paced by ``det_clk``, whatever the grade, so at 1 GHz the same 411 ns take 411 ``core_clk`` cycles
+and the rate in edges per cycle falls where the load is a large share of a codeword. The probes are kept in
+``tests/cases/probes/`` and run at both periods by ``make rate-probes``:
+
+==========================================  ====================  ====================
+code, every codeword after one iteration    850 MHz               1 GHz
+==========================================  ====================  ====================
+regular                                     6.741 (5.73 per ns)   6.579 (6.58 per ns)
+irregular, 17 to 47 ones                    6.630 (5.64 per ns)   6.471 (6.47 per ns)
+33 and 25 ones                              6.638 (5.64 per ns)   6.481 (6.48 per ns)
+==========================================  ====================  ====================
+
+The workload, with three iterations, measures 7.12 edges per cycle at 1 GHz. The two irregular probes fall under
+6.5 edges per cycle at 1 GHz, although they decode more edges per nanosecond than at 850 MHz. Recovering them
+needs more of the next codeword's load hidden behind the last iteration, which is an architecture change.
+
 Clock gating and idle power
 ---------------------------
 
@@ -292,6 +340,9 @@ scan output buffers             12      one behind each chain's last flop
 total                           48,687
 ==============================  ======  ==================================================================
 
+Release 1.1 places 48,237 cells in the 850 MHz grade and 48,856 in the 1 GHz grade (runs 29 and 30), whose
+netlist synthesizes to 42,336 cells against 41,553, since synthesis maps against the shorter period.
+
 Run 8 placed 54,521 cells, of which 7,226 were hold buffers, most of them on shift hops between flops on
 different clock leaves. Those hops now follow the tree (section *Scan*), and hold is repaired without margin
 beyond the constraints until the ECO. At the tree, 874 of the 881 data inputs that missed hold were entries of
@@ -312,29 +363,31 @@ the starting utilization that the netlist gives in it, and the floorplan check f
 
      north
   +--------------------------------------------------+
-  | MAP0 MAP1 MAP2 | q   |B|  sequencer, |B|         |
-  | (3 x 20x167)   | buf,|A|  hazard     |A|  out    | east:
-  | pins east      | VNU |N|  table,     |N|  and    | m_axis,
-  |----------------+     |K|  write xbar |K|  status | status
-  | FIFO, loader         |S| MSG0  MSG1  |S|         |
-  | CNU, read xbar       | | (facing)    | |         |
+  | MAP0 MAP1 MAP2 | row |B| hazard table,     |B|   |
+  | (3 x 20x167)   | se- |A| q buffer, write   |A|   | east:
+  | pins east      | quen|N| xbar, read xbar,  |N|   | m_axis,
+  |----------------+ cer |K| VNU, CNU, out     |K|   | status
+  | FIFO, loader         |S| MSG0  MSG1  CNU   |S|   |
+  |                      | | (facing)    msg   | |   |
   +--------------------------------------------------+
   west: s_axis, det_clk      south: core_clk, resets, scan
 
 The map macros stand side by side along the west edge with their pins facing east. The sixteen LLR banks stand
-in two columns of eight (224 µm tall) facing each other across a channel of about 45 µm, with the two message
+in two columns of eight (224 µm tall) facing each other across a channel of about 58 µm, with the two message
 macros at its south end, mirrored (MY) and unmirrored (R0), their pins facing each other across a pin channel of
 about 10 µm. Every macro keeps orientation R0 or MY, since its pins lie on one vertical edge on M4. The floorplan
 script places every macro from its LEF size and the core outline, and checks that each macro with its halo lies
 inside the core and overlaps nothing.
 
-The script places only the macros and pins, and the placer puts the cells. The sketch shows where it put them in
-run 11 (the README's picture). The plan had the check-node unit, the q buffer and both crossbars in the bank
-channel and the sequencer beside the map macros' pins. The placer instead filled the channel with the sequencer
-and the in-flight table, whose compares reach every bank, and put the other units in the free area west of the
-bank columns: the q buffer and the variable-node unit along the map macros' pin edge, the loader and input FIFO
-along the west edge beside the ``s_axis`` pins, and the check-node unit and read crossbar in the south-west
-corner. The crossbar buses to the east column are the longer for it, and setup still closes in run 11. The output unit sits at the east edge beside its pins.
+Units are placed by the data flow (``flow/floorplan.tcl``). The row sequencer stands along the map macros' pin
+edge, where map words arrive. The row loop (the read crossbar, check-node unit, q buffer, variable-node unit and
+write crossbar, with the in-flight table, the banks' own registers, the message memory's logic and the output
+unit) stands in the channel between the bank columns, where every bank and both message macros face it. The east
+bank column stands as far east as it can with a pair of M7 supply straps over it, so the channel is 58 µm wide above the message macros and the output
+unit reaches its pins over the east banks. The in-flight table is read at issue and at write-back, and beside the
+sequencer it sent 3,437 nets across the west bank column, where only M6 crosses, and global routing overflowed
+there (run 24). Until run 17 the placer placed freely and filled the channel with the sequencer and the in-flight
+table, with the check-node unit in the south-west corner, up to about 200 µm from banks 8 to 15 (DR-25).
 
 Power grid
 ----------

@@ -243,6 +243,38 @@ reset_detector, seed 2   23         1.4
 reset_core, seed 2       20         1.7
 =======================  =========  ========  =========================================================
 
+At 1 GHz the sign-off command runs the same bench with ``+period_ns=1.0`` (the 1 GHz level's design
+description). Every run passed there, the workload at 7.121 edges per cycle with a row latency of 10 cycles, and
+the mutant draw was the same as at 850 MHz, with the same five survivors (``runs/009-speed-grade.rst``).
+
+Rate probes
+~~~~~~~~~~~
+
+The workload's codewords take three iterations. Codes whose every codeword ends after one iteration spend a
+larger share of their time in the load, which ``det_clk`` paces in both grades, so three probe cases measure them:
+the regular code, the irregular code of 17 to 47 ones and a code of 33 and 25 ones, both packed by the firmware's
+rules, each with six clean codewords after the tables. ``tests/gen_probes.py`` writes them to
+``tests/cases/probes/``, and ``make rate-probes`` builds the bench once in Verilator and runs each probe at
+1.176 ns and at 1.0 ns (``scripts/rate_probes.py``). A probe fails unless its run ends with ``BENCH PASS`` and
+prints one rate that agrees with its edge and cycle counts. ``make rate-probes-bad`` runs two bad cases in
+``tests/cases/rate_probes_bad/``, one whose last codeword is expected an iteration later and one that prints no
+figure, and passes only if the script refuses both for those reasons. The figures are in :doc:`plan`
+(*Throughput*). Note that the kit's Verilog models of the map and message macros OR each written word into the
+old one. The sign-off command corrects this in its own build, and the probe build copies the two models with a
+plain write. The reset and scan shift simulations (``make reset-x``, ``make scan-shift``) still use the kit's
+models. By reading, neither depends on a macro's contents: the reset simulation loads no code, and in shift every
+flop takes its scan input. This was not shown by a run with corrected models.
+
+Abstract comparison
+~~~~~~~~~~~~~~~~~~~
+
+The two grades must have one outline and one pin map. ``make compare-abstracts`` builds both grades' views and
+compares their abstracts (``scripts/compare_abstracts.py``): the macro name, size and origin, and for every pin
+its direction, use, layers and every rectangle, supply pins included. Any difference fails, and so does a line of
+a pin that the script cannot read. ``make compare-abstracts-bad`` writes a copy of the 850 MHz abstract with one
+signal pin moved by a track, one pin on another layer, one VDD strap moved and the outline a site wider
+(``tests/cases/abstract_bad/write_bad.py``), and passes only if the comparison reports each of the four.
+
 Each check was seen to fail on a hand-made fault in a copy of the RTL:
 
 =======================================================  ==========================================================

@@ -213,15 +213,185 @@ that outline is fixed.
      - 48,687
      - 7,712
      - :doc:`008-release-1.0.1`
+   * - 18
+     - ``2baf326`` with the pin table, 1 GHz
+     - global route
+     - +30.0
+     - 0
+     - -9.5
+     - 10
+     -
+     - 48,235
+     - 7,701
+     - :doc:`009-speed-grade`
+   * - 19
+     - working tree before ``4d66c1e``, 1 GHz
+     - placement
+     - -108.5
+     -
+     -
+     -
+     -
+     - 53,747
+     -
+     - :doc:`009-speed-grade`
+   * - 20
+     - working tree before ``4d66c1e``, 1 GHz
+     - placement
+     - -513.2
+     -
+     -
+     -
+     -
+     - 49,244
+     -
+     - :doc:`009-speed-grade`
+   * - 21
+     - working tree before ``4d66c1e``, 1 GHz
+     - placement
+     - -182.4
+     -
+     - +7.9
+     -
+     -
+     - 48,378
+     -
+     - :doc:`009-speed-grade`
+   * - 22
+     - working tree before ``4d66c1e``, 1 GHz
+     - global route, stopped
+     - -897.6
+     -
+     -
+     - about 14,700
+     -
+     - 52,175
+     -
+     - :doc:`009-speed-grade`
+   * - 23
+     - working tree before ``4d66c1e``, 1 GHz
+     - placement
+     - -432.5
+     -
+     - +5.8
+     -
+     -
+     - 49,009
+     -
+     - :doc:`009-speed-grade`
+   * - 24
+     - working tree before ``4d66c1e``, 1 GHz
+     - global route
+     - -701.3
+     -
+     -
+     - 8,143
+     -
+     - 49,647
+     -
+     - :doc:`009-speed-grade`
+   * - 25
+     - ``e98b25c``, 1 GHz
+     - sign-off without lock, coverage and mutants; DRC and gate simulation stopped
+     - +83.9
+     - 0
+     - +4.5
+     - 441
+     - 0
+     - 48,918
+     - 7,752
+     - :doc:`009-speed-grade`
+   * - 26
+     - ``e98b25c``, 850 MHz
+     - the same
+     - +149.3
+     - 0
+     - +6.1
+     - 1,049
+     - 0
+     - 48,267
+     - 7,724
+     - :doc:`009-speed-grade`
+   * - 27
+     - ``9a6eda3``, 1 GHz
+     - sign-off's power, drop and slack; layout and clock checks
+     - +116.8
+     - 0
+     - +5.1
+     - 1,054
+     - 0
+     - 48,856
+     - 7,790
+     - :doc:`009-speed-grade`
+   * - 28
+     - ``9a6eda3``, 850 MHz
+     - the same
+     - +120.0
+     - 0
+     - +5.4
+     - 1,288
+     - 0
+     - 48,237
+     - 7,727
+     - :doc:`009-speed-grade`
+   * - 29
+     - ``9a6eda3``, clean checkout, 850 MHz
+     - ``make signoff``
+     - +120.0
+     - 0
+     - +5.4
+     - 1,288
+     - 0
+     - 48,237
+     - 7,727
+     - :doc:`010-release-1.1`
+   * - 30
+     - ``9a6eda3``, the same checkout, 1 GHz
+     - ``make signoff GRADE=1ghz``
+     - +116.8
+     - 0
+     - +5.1
+     - 1,054
+     - 0
+     - 48,856
+     - 7,790
+     - :doc:`010-release-1.1`
+   * - 31
+     - ``9a6eda3``, the same checkout, 850 MHz
+     - ``signoff run --release``
+     - +120.0
+     - 0
+     - +5.4
+     - 1,288
+     - 0
+     - 48,237
+     - 7,727
+     - :doc:`010-release-1.1`
+   * - 32
+     - ``9a6eda3``, the same checkout, 1 GHz
+     - ``signoff run --release``
+     - +116.8
+     - 0
+     - +5.1
+     - 1,054
+     - 0
+     - 48,856
+     - 7,790
+     - :doc:`010-release-1.1`
 
 Runs 11, 13 and 16 give the same layout and figures, since the flow repeats exactly and nothing that it reads
-changed between them.
+changed between them, and so do runs 28, 29 and 31 (850 MHz) and runs 27, 30 and 32 (1 GHz).
+
+From run 18 on, rows name the speed grade. Runs 19 to 24 are trials of the data-flow floorplan, in a build
+folder of their own, and give slack at the stage reached. Runs 25 to 28 give sign-off's slack (SS setup,
+FF hold); the overflow is that left on the global routes, which detailed routing cleared.
 
 Releases
 --------
 
 A release is a commit, judged by ``make signoff`` from a clean checkout and then by
-``signoff run signoff/corsica_ldpc.toml --release`` on the same checkout. The repository carries no tags, so
+``signoff run signoff/corsica_ldpc.toml --release`` on the same checkout, for each speed grade from release 1.1
+on. The repository carries no tags, so
 this table is the record.
 
 .. list-table::
