@@ -1,7 +1,7 @@
 Runs 29 to 32: release 1.1, both speed grades
 =============================================
 
-Release 1.1 holds both grades, built from one RTL and one flow: the 850 MHz grade (``corsica_ldpc``) and the
+Release 1.1, commit ``6057540``, holds both grades, built from one RTL and one flow: the 850 MHz grade (``corsica_ldpc``) and the
 1 GHz grade (``corsica_ldpc_1ghz``). Its code, flow and tests are those of commit ``9a6eda3`` (runs 27 and 28 in
 :doc:`009-speed-grade`). All four runs below used one clean checkout of ``9a6eda3`` with an empty build folder.
 There, ``make final views`` built the 850 MHz grade and its views and ``make GRADE=1ghz final`` the 1 GHz grade,

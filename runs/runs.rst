@@ -422,3 +422,12 @@ this table is the record.
      - ``make signoff`` SIGNOFF OPEN, release SIGNOFF FAIL
      - the mutant draw, whose check cannot decide its five survivors (each proved by ``make mutant-proofs``)
      - :doc:`008-release-1.0.1`
+   * - 1.1
+     - ``6057540``
+     - 29, 30, 31 and 32, on a clean checkout of ``9a6eda3``, whose files are those of the release but for
+       documents, the recorded figures that those runs wrote and one Makefile line that only ``make
+       equivalence`` reads
+     - ``make signoff`` SIGNOFF OPEN for both grades, release SIGNOFF FAIL for both
+     - the mutant draw in both grades, whose check cannot decide its five survivors (each proved by ``make
+       mutant-proofs``); the 1 GHz one-iteration probes of the irregular codes under 6.5 edges per cycle
+     - :doc:`010-release-1.1`
