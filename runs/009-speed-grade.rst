@@ -109,18 +109,14 @@ The repair on the global routes
 
 Run 11's setup repair on the global routes changed no cell at +34.7 ps, where run 8's resized 342. Both were
 repeated on this machine, run 11 by the flow of release 1.0.1 and run 8 from its commit (``0b9e576``), and both
-gave their recorded slacks. The two logs of the repair show the cause::
+gave their recorded slacks. The two logs of the repair, whose lines stand in ``tools/README.rst`` (*Setup
+repair on global routes*), show the cause. In run 11 the first step took the worst endpoint from +34.730 ps to
++29.687 ps, at ``u_core.u_bank_9.u_ram/wmask_in[33]``, and was taken back with no cell changed. In run 8 it took
+the worst endpoint from +42.469 ps to +128.880 ps, with 342 cells resized, and was kept.
 
-    run 11        0 |  0 |   0 | ... |   34.730 | u_core.u_cnu.u_final.message_mag_min[7]
-                1sx |  0 |   0 | ... |   29.687 | u_core.u_bank_9.u_ram/wmask_in[33]
-    run 8         0 |  0 |   0 | ... |   42.469 | u_core.u_cnu.u_final.message_mag_min[7]
-                 1s |  0 | 342 | ... |  128.880 | u_core.u_vnu.w1_data[73]
-    RSZ-9969 Before detailed routing all cells are sized together, for slack and area, whichever ends fail
-
-The repair's first step sizes every cell at once and is kept only if the worst endpoint does not get worse. In
-run 11 it took the worst endpoint from +34.7 ps to +29.7 ps at a falling-edge bank write pin and was taken back
-(``x``). The later steps work only on endpoints under the setup margin, and with a margin of 10 ps there were
-none, so nothing changed. In run 8 the same step gained and was kept. The margin is now 5% of the period
+So the repair's first step, which sizes every cell at once, is kept only if the worst endpoint does not get
+worse, and in run 11 it made a falling-edge bank write pin worse. The later steps work only on endpoints under
+the setup margin, and with a margin of 10 ps there were none, so nothing changed. The margin is now 5% of the period
 (50 ps at 1 GHz, 58.8 ps at 850 MHz), so the later steps work on every path near the limit. In run 25 the repair
 took the global routes from +26.0 ps to +55.1 ps, and the 850 MHz grade in run 26 from -9.2 ps to +100.7 ps.
 
