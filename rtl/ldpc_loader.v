@@ -108,13 +108,17 @@ module ldpc_loader #(
   wire limit_legal = header_limit != 6'd0;
   wire code_legal = columns_legal && rows_legal && words_legal && limit_legal;
 
-  wire is_code = header_type == TYPE_CODE;
+  (* dont_touch *) wire is_code = header_type == TYPE_CODE;
   wire is_map = header_type == TYPE_MAP;
   wire is_llr = header_type == TYPE_LLR;
 
   // Code and map packets wait for the read-out, because it uses the column count.
   wire header_waits = (is_code || is_map) && readout_busy;
-  wire header_go = (state == S_HEADER) && !header_waits;
+  // The start of a header and the types that take effect at their header stay as named nets through
+  // synthesis, so that a metal stepping can add a packet type of that kind from spare cells. The type
+  // term is held apart from is_code, with gates of its own, so that it can be cut alone.
+  (* keep *) wire header_go = (state == S_HEADER) && !header_waits;
+  (* dont_touch *) wire header_applies = header_type == TYPE_CODE;
   wire code_update = header_go && is_code && code_legal;
   wire map_open = header_go && is_map;
   wire llr_header_short = beat_last && (code_llr_beats != 9'd0);
@@ -125,12 +129,10 @@ module ldpc_loader #(
   reg [3:0] header_error;
 
   always @(*) begin
-    if (is_code) begin
-      if (!code_legal) begin
-        header_error = ERROR_CODE_RANGE;
-      end else begin
-        header_error = 4'd0;
-      end
+    if (is_code && !code_legal) begin
+      header_error = ERROR_CODE_RANGE;
+    end else if (header_applies) begin
+      header_error = 4'd0;
     end else if (is_map) begin
       if (!beat_last) begin
         header_error = 4'd0;
@@ -506,7 +508,7 @@ module ldpc_loader #(
               state <= is_llr ? S_LOADED : S_IDLE;
             end else if (header_cut || fifo_flush) begin
               state <= S_FLUSH;
-            end else if (is_code) begin
+            end else if (header_applies) begin
               state <= S_CODE_EXTRA;
             end else if (is_map) begin
               state <= S_MAP;

@@ -441,7 +441,10 @@ module ldpc_row_seq (
 
   wire converged = ~sign_changed & ~parity_odd;
   wire [6:0] iterations_run = {1'b0, iteration} + 7'd1;
-  wire last_iteration = iterations_run >= {1'b0, code_iteration_limit};
+  // The end-of-decoding decision and its iteration term stay as named nets through synthesis, so that a
+  // metal stepping can change the decision from spare cells.
+  (* keep *) wire last_iteration = iterations_run >= {1'b0, code_iteration_limit};
+  (* keep *) wire decode_stop = converged || last_iteration;
   wire drained = slots_empty & message_writes_done;
 
   // cycle count from the first issue, and its value at the latest write
@@ -515,7 +518,7 @@ module ldpc_row_seq (
         end
         DRAIN: begin
           if (drained) begin
-            if (converged || last_iteration) begin
+            if (decode_stop) begin
               state <= FINISH;
               decode_converged <= converged;
               decode_iterations <= iterations_run[5:0];
