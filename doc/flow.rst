@@ -268,6 +268,77 @@ utilization and the slack of both modes at both corners, with ideal clocks, to
 ``build/flow/4_place.rpt``, and the placed netlist without taps to
 ``4_place.v``, which the equivalence check reads.
 
+Spare cells
+-----------
+
+From release 1.2 on, each grade carries spare cells, so that a late change of
+function can be made in metal alone. ``flow/spares.tcl`` adds them in the
+placement stage, right after the first global placement: the scan chains, the
+second placement, legalization, the tree and routing then all see them.
+
+A group holds the cells that a small change of control logic needs, all of
+regular threshold voltage at the smallest drive that the flow allows:
+
+===============  =====  ==========================================================
+cell             count  use
+===============  =====  ==========================================================
+INVx1            2      inversions, and the last stage of a rebuilt net
+BUFx2            1      a longer wire
+NAND2x1          2      decodes
+NOR2x1           2      decodes, and a flop's D with a clear
+AOI21x1          1      a gate enable with its reset term
+OAI21x1          1      an AND-OR term such as a stop condition
+XOR2x1           1      a compare or a parity
+AOI22x1          1      with the OAI22, the stand-in for a two-input multiplexer
+OAI22x1          1
+SDFHx1           1      the design's scan flop, stitched into a chain
+TIELOx1          1      ties every input of the group, and the flop's D
+===============  =====  ==========================================================
+
+A group's logic inputs and its flop's D all sit on the group's tie cell, and
+every output is left open. The logic cells and ties are placed, legalized and
+then locked, and they are under ``dont_touch``, so no repair resizes, moves or
+removes them. The flops are stitched into the chains by location like any other
+register, and hang on eight spare clock gates (ICGx2). A gate's test enable is
+``scan_en`` and its functional enable the synchronized core reset, as in every
+gate of the design, where the reset is ORed with the gate's own condition. The
+flops therefore shift with the chains, load their tied D in reset, and take no
+clock in functional mode after it. The plan tied the functional enable low, but
+then no mode clocks the flops: sign-off's early check on the first layout with
+spares found 54 scan outputs and scan inputs behind spare flops untimed in both
+modes. The tree builder cannot drive a flop under ``dont_touch``, so the flops
+are free during the clock tree stage alone, and kept under ``dont_touch``
+before and after it (in a first trial repair had swapped one flop to LVT).
+
+Groups are placed by ``scripts/spare_sites.py`` from the cell centres of the
+first placement, with the pins standing in for the port buffers that come
+later. It first places 32 groups by logic density (weighted k-means with a
+fixed seed, on bins of 2 µm), so that they gather in the row-loop channel, along
+the map macros' pin edge and around the loader, where a fix of control logic
+is most likely. It then adds groups where a place is still out of reach, each on
+the far place that reaches the most others, until no place lies more than
+18 µm from a group. The free places of the core, on a 3 µm grid outside the
+macros, count for that reach as well as the cells do: in a trial that counted
+cells and pins alone, ten repair buffers that came later lay over 20 µm from a
+group, up to 44.8 µm (in a gap south of the map macros). The eight gates sit
+at the centres of the groups that they clock (k-means on the group sites).
+
+The sizes follow from the reach. A circle of 18 µm covers about 840 µm² when
+the circles are packed without gaps, and the core has about 32,600 µm² of
+free places outside the macros, so at least 39 groups are needed for the reach
+alone. The greedy cover above needs more, and the result in both grades is
+about 96 groups, so the flop nearest any cell is under 20 µm away. At 14 cells a
+group that is 1,344 cells, and 1,352 with the gates, about 2.7%
+of the placed cells, against about 2% in the plan. Their area is 158 µm², 2.0%
+of the cell area, and their leakage counts in the idle figure.
+
+``scripts/check_spares.py`` (``make check-spares``, and ``check-spares-final``
+on the routed design) counts the spares and their share, checks each group's
+cells, masters, ties, locking and the gates' pins, and measures the largest
+distance from any other standard cell to the nearest spare flop, which must be
+20 µm at most. ``make check-spares-bad`` shows it refusing a group without one
+of its cells, an open spare input and a cell 40 µm from every spare flop.
+
 Clock tree
 ----------
 
