@@ -30,6 +30,7 @@ FLOW := $(BUILD)/flow
 
 include tools/tools.mk
 include tools/sim.mk
+include eco/eco.mk
 
 PLATFORM := $(FLOW)/platform/asap7_tech_7m.lef
 LAYOUT_SCRIPTS := flow/setup.tcl $(FUNC_SDC) $(SHIFT_SDC)
@@ -81,17 +82,18 @@ $(FLOW)/3_pdn.odb: $(FLOW)/pdn.inputs
 	$(LAYOUT_RUN) flow/pdn.tcl > $(FLOW)/3_pdn.log 2>&1 || { tail -20 $(FLOW)/3_pdn.log; exit 1; }
 
 place: $(FLOW)/4_place.odb
-$(FLOW)/place.inputs: flow/place.tcl flow/scan.tcl $(LAYOUT_SCRIPTS) $(FLOW)/3_pdn.odb FORCE
+$(FLOW)/place.inputs: flow/place.tcl flow/scan.tcl flow/spares.tcl scripts/spare_sites.py $(LAYOUT_SCRIPTS) $(FLOW)/3_pdn.odb FORCE
 	$(record_inputs)
 $(FLOW)/4_place.odb: $(FLOW)/place.inputs
 	rm -f $@
 	$(LAYOUT_RUN) flow/place.tcl > $(FLOW)/4_place.log 2>&1 || { tail -20 $(FLOW)/4_place.log; exit 1; }
 $(FLOW)/4_place.def $(FLOW)/4_place.v: $(FLOW)/4_place.odb
 
-.PHONY: cts route eco final signoff checks check-layout check-layout-bad check-clocks check-clocks-bad
+.PHONY: cts route eco final signoff checks check-layout check-layout-bad check-clocks check-clocks-bad \
+	check-spares check-spares-final check-spares-bad
 
 cts: $(FLOW)/5_clock.odb
-$(FLOW)/clock.inputs: flow/clock.tcl $(LAYOUT_SCRIPTS) $(FLOW)/4_place.odb FORCE
+$(FLOW)/clock.inputs: flow/clock.tcl tools/estimate_from_extraction.tcl $(LAYOUT_SCRIPTS) $(FLOW)/4_place.odb FORCE
 	$(record_inputs)
 $(FLOW)/5_clock.odb: $(FLOW)/clock.inputs
 	rm -f $@
@@ -133,6 +135,58 @@ $(FLOW)/6_final.gds: $(FLOW)/gds.inputs
 		-rd top=corsica_ldpc -rd out=$@ -rd allow_empty='fake.*' > $(FLOW)/6_final_gds.log 2>&1 \
 		|| { tail -20 $(FLOW)/6_final_gds.log; exit 1; }
 
+# Release 1.2.1, the metal-only ECO of each grade: a fresh synthesis of the
+# patched RTL, then eco/run_to_limit.tcl on the grade's rebuilt final
+# database, and the GDS of the result. eco/eco.mk makes the patched copy.
+ECO_BUILD := $(BUILD)/eco
+ECO_FLOW := $(ECO_BUILD)/flow
+ECO_SIGNOFF_CONFIG := signoff/$(LEVEL)_eco1.toml
+ECO_SYNTH_RTL = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+
+.PHONY: eco-synth eco-layout eco-final eco-early hooks
+
+eco-synth: $(ECO_BUILD)/synth/corsica_ldpc.v
+$(ECO_BUILD)/synth/synth.inputs: tools/synth.tcl $(FUNC_SDC) $(ECO)/source.sha256 FORCE
+	$(record_inputs)
+$(ECO_BUILD)/synth/corsica_ldpc.v: $(ECO_BUILD)/synth/synth.inputs
+	rm -f $@
+	$(SYNTH_RUN) $(ECO_BUILD)/synth $(FUNC_SDC) $(ECO_SYNTH_RTL) > $(ECO_BUILD)/synth/synth.log 2>&1 \
+		|| { tail -20 $(ECO_BUILD)/synth/synth.log; exit 1; }
+
+eco-layout: $(ECO_FLOW)/eco.def
+$(ECO_FLOW)/eco.inputs: eco/run_to_limit.tcl $(LAYOUT_SCRIPTS) $(FLOW)/6_final.odb FORCE
+	$(record_inputs)
+$(ECO_FLOW)/eco.def: $(ECO_FLOW)/eco.inputs
+	rm -f $@
+	$(LAYOUT_RUN) eco/run_to_limit.tcl > $(ECO_FLOW)/eco.log 2>&1 || { tail -20 $(ECO_FLOW)/eco.log; exit 1; }
+$(ECO_FLOW)/eco.v $(ECO_FLOW)/eco.odb: $(ECO_FLOW)/eco.def
+
+eco-final: $(ECO_FLOW)/eco.gds $(ECO_BUILD)/synth/corsica_ldpc.v
+$(ECO_FLOW)/gds.inputs: scripts/merge_gds.py $(ECO_FLOW)/eco.def $(PLATFORM) FORCE
+	$(record_inputs)
+$(ECO_FLOW)/eco.gds: $(ECO_FLOW)/gds.inputs
+	rm -f $@
+	klayout -zz -r scripts/merge_gds.py -rd tech_file=$(FLOW)/platform/asap7_7m.lyt \
+		-rd lefs="$(KIT_LEFS)" -rd gds_files="$(KIT_GDS)" -rd def_file=$(ECO_FLOW)/eco.def \
+		-rd top=corsica_ldpc -rd out=$@ -rd allow_empty='fake.*' > $(ECO_FLOW)/eco_gds.log 2>&1 \
+		|| { tail -20 $(ECO_FLOW)/eco_gds.log; exit 1; }
+
+# Early checks of an ECO level. A metal-only change keeps every cell where
+# the base put it, so the level's placed design is the grade's. On the
+# synthesized netlist, whose chains are not stitched, the scan ports'
+# exceptions match no path.
+eco-early: $(FLOW)/4_place.def
+	signoff run $(ECO_SIGNOFF_CONFIG) --early $(FLOW)/4_place.def
+
+# The hook nets that the ECO cuts, in the grade's final netlist
+HOOK_NETS := u_loader.header_go u_loader.header_applies u_core.u_row_seq.decode_stop u_core.u_row_seq.last_iteration
+hooks: $(FLOW)/6_final.v
+	@status=0; for net in $(HOOK_NETS); do \
+		count=$$(grep -cF "\\$$net " $(FLOW)/6_final.v); \
+		echo "hooks: $$net $$count lines in $(FLOW)/6_final.v"; \
+		[ $$count -gt 1 ] || status=1; \
+	done; exit $$status
+
 # Checks on the placed design
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --tech-lef $(PLATFORM) --setup flow/setup.tcl --lef $(KIT_LEFS)
 
@@ -145,6 +199,27 @@ check-floorplan-bad: $(PLATFORM)
 		echo "check-floorplan-bad: the check passed a bad floorplan"; exit 1; \
 	else \
 		echo "check-floorplan-bad: the check refused the bad floorplan, as it must"; \
+	fi
+
+# Spare cells: their groups, ties and gates, and the reach of every cell to a
+# spare flop. The same check runs on the routed design.
+CHECK_SPARES = python3 scripts/check_spares.py --tech-lef $(PLATFORM) --lef $(KIT_LEFS)
+
+check-spares: $(FLOW)/4_place.def
+	@mkdir -p $(BUILD)/checks
+	$(CHECK_SPARES) --def $(FLOW)/4_place.def --report $(BUILD)/checks/spares_place.rpt
+
+check-spares-final: $(FLOW)/6_final.def
+	@mkdir -p $(BUILD)/checks
+	$(CHECK_SPARES) --def $(FLOW)/6_final.def --report $(BUILD)/checks/spares_final.rpt
+
+# The check must refuse a group without one of its cells, an open spare input
+# and a cell out of reach of every spare flop.
+check-spares-bad: $(PLATFORM)
+	@if $(CHECK_SPARES) --def tests/cases/spares_bad/placed.def; then \
+		echo "check-spares-bad: the check passed bad spare cells"; exit 1; \
+	else \
+		echo "check-spares-bad: the check refused the bad spare cells, as it must"; \
 	fi
 
 # Checks on the routed design
@@ -260,6 +335,7 @@ GRADE_CHECKS_850mhz := mutant-proofs rate-probes rate-probes-bad
 GRADE_CHECKS_1ghz := compare-abstracts compare-abstracts-bad
 
 checks: check-floorplan check-layout check-clocks check-floorplan-bad check-layout-bad check-clocks-bad \
+	check-spares check-spares-final check-spares-bad \
 	scan-shift scan-shift-bad reset-x reset-x-bad idle-power idle-power-bad table-check table-check-bad \
 	$(GRADE_CHECKS_$(GRADE))
 
@@ -273,7 +349,7 @@ signoff: $(FLOW)/6_final.gds
 	$(MAKE) --no-print-directory views || status=1; \
 	exit $$status
 
-ci-flow: place check-floorplan check-floorplan-bad
+ci-flow: place check-floorplan check-floorplan-bad check-spares check-spares-bad
 
 # Scan shift through every chain of the final netlist, with the kit's cell
 # models and the macros' models

@@ -28,7 +28,7 @@ port                   dir  width  clock      function
 ``m_axis_tlast``       out  1      core_clk   last beat of a codeword
 ``m_axis_tready``      in   1      core_clk   beat taken when high together with ``m_axis_tvalid``
 ``status_valid``       out  1      core_clk   one-cycle pulse with the first beat of each codeword
-``status_converged``   out  1      core_clk   decoding stopped because every parity check held
+``status_converged``   out  1      core_clk   the last iteration met the stopping condition
 ``status_iterations``  out  6      core_clk   iterations run on this codeword
 ``status_error``       out  4      core_clk   first error since the previous status, 0 for none
 ``status_cycles``      out  20     core_clk   decoding time in ``core_clk`` cycles, saturating
@@ -53,7 +53,10 @@ type  name    beats
 1     code    the header alone
 2     map     the header, then one map word per beat
 3     LLR     the header, then ceil(columns / 16) beats of channel LLRs
+5     mode    the header alone (release 1.2.1 on)
 ====  ======  ====================================================================
+
+Types 0, 4 and 6 to 15 are unknown, and so is type 5 before release 1.2.1.
 
 Header fields of a code packet:
 
@@ -67,8 +70,33 @@ bits       field                        legal values
 [69:64]    iteration limit              1 to 63
 =========  ===========================  ==============
 
+Header fields of a mode packet:
+
+=========  ===========================  ==============
+bits       field                        legal values
+=========  ===========================  ==============
+[3:0]      type, 5                      
+[16]       run to limit                 0 or 1
+=========  ===========================  ==============
+
 All other header bits of every packet type are ignored. A code packet replaces the code registers and marks the
-tables invalid, so a map packet must follow it.
+tables invalid, so a map packet must follow it. A mode packet sets the run-to-limit register and nothing else, so
+the code registers and tables valid keep their values and codewords can follow it at once. Both take effect at
+their header, for the LLR packets that follow them.
+
+Mode packet
+~~~~~~~~~~~
+
+The mode packet exists from release 1.2.1 on. With run to limit at 0, its reset value, decoding ends as `Decoding`_
+describes. With run to limit at 1, every codeword runs to the iteration limit, which is useful for error-rate
+measurements and for tests that need a fixed number of iterations. A typical sequence is a mode packet with bit 16
+set, the code and map packets, the LLR packets to be measured, and a mode packet with bit 16 clear to return to
+normal decoding.
+
+Firmware note: release 1.2 and earlier take type 5 as an unknown type and record error 13, so released firmware
+never sends it. The block has no register that gives its release, so firmware must know the stepping from the
+SoC before it sends a mode packet. On an earlier stepping the packet records error 13, which comes out with the
+next codeword's status, and decoding still ends at convergence.
 
 Map words
 ~~~~~~~~~
@@ -114,6 +142,7 @@ iteration limit      10           code packet
 tables valid         0            cleared by the header of every code or map packet and by a repeated
                                   column, set only at the last word of a map packet that passes
                                   every check
+run to limit         0            mode packet (release 1.2.1 on)
 ===================  ===========  ==================================================================
 
 Table checks
@@ -141,8 +170,8 @@ code  name              cause
 10    repeated column   one column appears twice in one row, found during decoding
 11    truncated         a packet cut off by a reset of the ``det_clk`` domain
 12    no tables         an LLR packet arrived while tables valid was 0
-13    packet            an unknown packet type, a code packet of more than one beat, or an LLR packet
-                        whose length is not ceil(columns / 16) beats
+13    packet            an unknown packet type, a code or mode packet of more than one beat, or an LLR
+                        packet whose length is not ceil(columns / 16) beats
 14    row-end lane      a word with its row-end flag set whose row-end lane holds no edge
 ====  ================  ================================================================================
 
@@ -162,8 +191,9 @@ Each check fires on the first beat at which it is certain:
   counts, empty ones included.
 
 Other packet errors behave as follows. A code packet with a field out of range changes no code register, clears
-tables valid and records error 1. A code packet with extra beats takes effect at its header and records 13 at the
-first extra beat, which is dropped with the rest. A packet of unknown type records 13 and changes nothing else.
+tables valid and records error 1. A code or mode packet with extra beats takes effect at its header and records
+13 at the first extra beat, which is dropped with the rest. A packet of unknown type records 13 and changes
+nothing else, whatever its bit 16 holds.
 An LLR packet of the wrong length records 13 at its first extra beat or at an early ``tlast``, and is not decoded.
 A codeword's ``status_error`` takes the errors recorded up to and including its own LLR packet and its
 decoding, never one from a later packet.
@@ -184,6 +214,13 @@ stalls the hardware takes.
 Decoding stops at the end of an iteration in which no posterior LLR changed sign and every row's parity was
 even (``status_converged`` = 1), or when the iteration limit is reached (``status_converged`` = 0). An iteration
 that meets the limit and the parity condition together reports ``status_converged`` = 1.
+
+With run to limit at 1, the stopping condition does not end decoding, and every codeword runs until the iteration
+limit is reached, so ``status_iterations`` equals the limit. ``status_converged`` still tells whether the last
+iteration met the stopping condition. A clean codeword at a limit of 10 therefore reports 10 iterations and
+``status_converged`` = 1, and one that never settles reports 10 and 0, as it would with the mode at 0. A repeated
+column still stops decoding (see `Results that are not decoded`_). The mode in force when a codeword starts
+decoding holds for its whole decoding, since no packet is taken in that time.
 
 Arithmetic
 ~~~~~~~~~~
@@ -235,7 +272,8 @@ status outputs change only in that cycle and hold until the next codeword's.
 =====================  ==========================================================================
 status output          value
 =====================  ==========================================================================
-``status_converged``   1 when decoding stopped on the parity condition
+``status_converged``   1 when the last iteration met the stopping condition (no sign change, every parity
+                       even), which ended decoding unless run to limit is 1
 ``status_iterations``  iterations run, 0 when the codeword was not decoded
 ``status_error``       first error since the previous status word, 0 for none
 ``status_cycles``      core_clk cycles from the first map-word issue of the codeword to its last LLR
@@ -280,6 +318,10 @@ an LLR packet arrives during read-out       its beats are written only behind th
                                             read-out has ended
 a code or map packet arrives during         it waits until the last beat of the read-out has been taken
 read-out
+a mode packet arrives during decoding       it waits in the input FIFO like any packet, and applies from
+                                            the next LLR packet on; the codeword being decoded keeps the
+                                            mode it started with
+a mode packet arrives during read-out       it takes effect at once, since the read-out does not use it
 ``m_axis_tready`` low                       the beat holds, the read-out and any load behind it wait, and
                                             the next codeword does not start decoding
 a row reads a column still being            the read waits until that column's new value is written, so
@@ -307,22 +349,21 @@ at most ten ``det_clk`` cycles after the later release. A second reset within te
 one's release may also lose beats accepted after that release.
 
 ``core_rst_n`` alone
-    clears the code registers (to the values above), the decode state and the output stream. ``m_axis_tvalid``,
-    ``status_valid`` and every status output are 0 from assertion. The input FIFO is emptied. If a packet was
-    open on the ``det_clk`` side when it stopped, the rest of it is accepted after the release and dropped up to
-    its ``tlast``. A packet whose last beat was accepted before that edge is lost with the reset, like every packet
-    in the FIFO, being decoded or waiting for read-out, and none of them gives a result. The next packet is taken
-    whole. The memories
-    keep their contents, but tables valid is 0 and the columns register is 0, so the code must be loaded again.
-    An error waiting to be reported is cleared.
+    clears the code registers (to the values above, run to limit included), the decode state and the output stream.
+    ``m_axis_tvalid``, ``status_valid`` and every status output are 0 from assertion. The input FIFO is emptied. If
+    a packet was open on the ``det_clk`` side when it stopped, the rest of it is accepted after the release and
+    dropped up to its ``tlast``. A packet whose last beat was accepted before that edge is lost with the reset, like
+    every packet in the FIFO, being decoded or waiting for read-out, and none of them gives a result. The next
+    packet is taken whole. The memories keep their contents, but tables valid is 0 and the columns register is 0, so
+    the code must be loaded again. An error waiting to be reported is cleared.
 
 ``det_rst_n`` alone
     empties the input FIFO. A packet in progress on either side is lost. If the loader was in the middle of that
     packet it drops it and records error 11, which comes out with the next codeword's status. A map packet so cut
     off leaves tables valid at 0; an LLR packet so cut off produces no codeword. Decoding and read-out go on
-    undisturbed. The next beat accepted after the release is taken as a header. The loader goes on taking beats
-    from the FIFO until it sees the reset, two to three ``core_clk`` cycles after the assertion, so a packet whose
-    last beat it takes in that time is complete and is acted on, a one-beat code packet included. The rest of the
+    undisturbed. The next beat accepted after the release is taken as a header. The loader goes on taking beats from
+    the FIFO until it sees the reset, two to three ``core_clk`` cycles after the assertion, so a packet whose last
+    beat it takes in that time is complete and is acted on, a one-beat code or mode packet included. The rest of the
     FIFO is lost, and a packet that lay wholly in it, with its header not yet taken, is lost without an error.
 
 The first codeword after a reset needs a code packet and a map packet ahead of it.

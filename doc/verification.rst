@@ -458,6 +458,108 @@ Outputs that the interface says hold are checked at every ``core_clk`` edge: a w
 status outputs outside ``status_valid``. The interface says nothing of ``m_axis_tdata`` while ``m_axis_tvalid`` is
 low, so that is not checked.
 
+Run-to-limit stepping (release 1.2.1)
+-------------------------------------
+
+Release 1.2.1 adds the mode packet (:doc:`interface`, *Mode packet*) as a metal-only ECO. The frozen RTL, model
+and case generator stay as they are, and ``eco/run_to_limit.patch`` changes a copy of them. ``make eco-source``
+copies ``rtl/``, ``model/`` and ``tests/*.py`` into ``build/eco/src`` and applies the patch, again whenever the
+patch or a copied file changes. The two ECO levels, ``designs/corsica_ldpc_eco1.json`` and
+``designs/corsica_ldpc_1ghz_eco1.json``, take their RTL and model from that copy and keep everything else of
+their grade's description.
+
+The patched generator writes one new case, ``run_to_limit``, into ``tests/cases/``, and it writes the other ten
+cases exactly as before. After a change to the patch we run ``make eco-source``, then
+``python3 build/eco/src/tests/gen_cases.py run_to_limit --folder tests/cases``, and commit the two files with the
+patch. The case decodes a code of 12 rows of 17 ones on 64 columns, on which a clean codeword converges in its
+first iteration:
+
+- with the mode at its reset value, a clean codeword (1 iteration), one that converges after 10 and one that
+  never settles, at a limit of 10;
+- header-only packets of types 4, 6, 7 and 13 with bit 16 set, each giving error 13 and leaving the mode at 0,
+  and of types 4 and 6 with bit 16 clear at mode 1, which stays;
+- the mode set by a header whose every ignored bit is random, with no code or map packet after it, so the
+  same three codewords run to 10 iterations (converged, converged and not);
+- limits of 1 and 63 loaded with the mode set, which outlasts the code and map packets;
+- a mode packet that clears the mode while a clean codeword runs to 63, and one that sets it while a codeword
+  converges after 10 iterations with the mode at 0. Each is sent well inside the shortest decoding time of the
+  codeword before it, so it waits in the input FIFO and applies only to the next codeword;
+- mode packets with two extra beats and with one, each giving error 13 at the first extra beat with the mode
+  applied;
+- a core reset between packets with the mode at 1, and one while a clean codeword runs to 63, each followed by
+  codewords that stop at convergence again.
+
+Types 0, 4 and 15 (as map packets of three words) and 6 and 7 (as one-beat packets) already give error 13 in the
+locked ``malformed`` case, which runs on the patched RTL too. The bench cannot see when the loader takes a packet,
+so the wait of the mode packets sent during decoding rests on the case's timing. One simulation of a copy of the
+patched RTL with display statements showed both mode packets accepted on ``s_axis`` while the codeword before them
+was being decoded and taken only after it, at 1.176 ns and 1.0 ns and at seeds 1 and 2.
+
+Bench list of the ECO levels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench takes twelve runs at most, and both grades use twelve, so each ECO level gives the place of
+``+test=reset_detector +seed=2`` to ``+test=run_to_limit``. That run is the second seed of a case that stays in
+the list, and the ECO touches nothing that it tests: the mode register and the end-of-decoding gate are
+``core_clk`` logic, reset by the core reset, and neither the ``det_clk`` side nor the input FIFO changes. The core
+reset's second seed stays, because the new register is cleared by that reset. ``make eco-regression`` still runs
+the left-out run on the patched RTL.
+
+Regression of the ECO
+~~~~~~~~~~~~~~~~~~~~~
+
+These targets (``eco/eco.mk``) work in ``build/eco/``:
+
+=======================  ==========================================================================================
+target                   what it does and when it passes
+=======================  ==========================================================================================
+``eco-source``           the patched copy in ``build/eco/src``, with the patch applied without fuzz
+``eco-cases``            the patched generator writes every case into ``build/eco/cases``, and each file equals
+                         the one in ``tests/cases/`` byte for byte, with none missing on either side
+``eco-cases-bad``        the same comparison against ``tests/cases/`` with ``tests/cases/eco_cases_bad/`` laid
+                         over it (``sign_change.expect.hex`` expecting its first codeword an iteration early), which
+                         must fail on that file alone
+``eco-model-tests``      the patched model's own tests (pytest)
+``eco-regression``       the bench built with Verilator (``--binary --timing``) on the patched RTL, the kit's RAM
+                         models with their write corrected and ``models/fakeregfile_64x64.v``, as sign-off builds
+                         it, and run from the project's root on the twelve runs of ``design.json`` and
+                         ``+test=run_to_limit``, each passing when its last line before the simulator's summary is
+                         ``BENCH PASS``. ``ECO_DESIGN=designs/corsica_ldpc_1ghz_eco1.json`` runs them at 1.0 ns
+``eco-regression-bad``   ``run_to_limit`` on the frozen RTL, which must fail at codeword 8, the first after the mode
+                         is set, with 1 iteration against 10
+=======================  ==========================================================================================
+
+All six passed on the patch as committed. The run times below are wall-clock seconds of one
+``make eco-regression`` at each period, one run at a time. The sign-off bench check's own build ran the twelve
+runs of the 850 MHz ECO level in 18.8 s of processor time, ``run_to_limit`` taking 1.3 s of it.
+
+=========================  ========  ========  =================================================================
+run                        1.176 ns  1.0 ns    notes
+=========================  ========  ========  =================================================================
+workload                   2.4       2.4
+irregular                  1.9       1.9
+packing                    0.8       0.9
+lanes                      1.0       0.9
+sign_change                0.1       0.1
+malformed                  0.5       0.3
+reset_detector             1.3       1.7
+reset_core                 2.1       2.4
+mixed                      1.3       1.4
+dense                      4.2       4.7
+reset_detector, seed 2     1.6       1.5       left out of the ECO levels' bench list
+reset_core, seed 2         2.3       2.2
+run_to_limit               1.1       1.2       24 codewords, 1, 10 and 63 iterations, 2 core resets
+=========================  ========  ========  =================================================================
+
+``eco-cases`` compared 22 files (the 20 locked ones and the new case's two), ``eco-model-tests`` passed 54 tests,
+and on the frozen RTL ``run_to_limit`` failed with ``codeword 8: status_iterations 1, expected 10``. Sign-off's
+design and bench checks passed on both ECO levels' descriptions. Its coverage and mutant checks, run on the
+850 MHz ECO level only, passed with 97.99% of lines and 95.79% of branches, and with 26 of 30 mutants caught over
+all modules and 19 of 20 in control logic. The patch draws other mutants than release 1.2. Only one of them lies
+in the changed lines (``decode_stop`` stuck at 1, caught by ``malformed``), and survivor 31 of release 1.2 is no
+longer drawn. Survivor 109, ``state == DRAIN`` stuck at 1 in the sequencer's ``fetching`` term, is new: it keeps
+map reads going outside the run and drain states, no run shows it, and it has neither a test nor a proof yet.
+
 What is not checked
 -------------------
 

@@ -35,6 +35,18 @@ step flow-1ghz make GRADE=1ghz ci-flow
 step equivalence-1ghz make GRADE=1ghz equivalence
 step early-1ghz make GRADE=1ghz early
 
+# Release 1.2.1, the ECO levels: the patched copy, its cases and bench runs, a
+# synthesis of the patched RTL, and each level's function and early checks
+step eco-source make eco-source
+step eco-cases make eco-cases eco-cases-bad
+step eco-regression make eco-regression
+step signoff-function-eco signoff run signoff/corsica_ldpc_eco1.toml --only lock,design,bench -j 8 \
+  --out build/eco/signoff/ci-function
+step early-eco make eco-synth eco-early
+step signoff-function-eco-1ghz signoff run signoff/corsica_ldpc_1ghz_eco1.toml --only lock,design,bench -j 8 \
+  --out build/1ghz/eco/signoff/ci-function
+step early-eco-1ghz make GRADE=1ghz eco-synth eco-early
+
 for name in "${failures[@]}"; do
   echo "failed: $name"
 done
