@@ -143,7 +143,7 @@ ECO_FLOW := $(ECO_BUILD)/flow
 ECO_SIGNOFF_CONFIG := signoff/$(LEVEL)_eco1.toml
 ECO_SYNTH_RTL = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 
-.PHONY: eco-synth eco-layout eco-final eco-early hooks
+.PHONY: eco-synth eco-layout eco-final eco-early eco-views signoff-eco hooks
 
 eco-synth: $(ECO_BUILD)/synth/corsica_ldpc.v
 $(ECO_BUILD)/synth/synth.inputs: tools/synth.tcl $(FUNC_SDC) $(ECO)/source.sha256 FORCE
@@ -286,6 +286,37 @@ $(VIEWS)/MANIFEST.txt: $(VIEWS)/views.inputs
 	cat $(VIEWS)/layout_check.txt >> $@
 	ls -l $(VIEWS)
 
+# Views of an ECO level, from the ECO stage's database
+ECO_VIEWS := $(ECO_BUILD)/views
+eco-views: $(ECO_VIEWS)/MANIFEST.txt
+$(ECO_VIEWS)/views.inputs: flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC) $(ECO_FLOW)/eco.odb $(ECO_FLOW)/eco.def \
+		$(ECO_FLOW)/eco.gds scripts/check_layout.py $(PLATFORM) FORCE
+	$(record_inputs)
+$(ECO_VIEWS)/MANIFEST.txt: $(ECO_VIEWS)/views.inputs
+	rm -f $@ $(ECO_VIEWS)/*.lib $(ECO_VIEWS)/*.spef $(ECO_VIEWS)/*.sdc $(ECO_VIEWS)/*.lef $(ECO_VIEWS)/*.v $(ECO_VIEWS)/*.gds
+	cp $(ECO_FLOW)/eco.gds $(ECO_VIEWS)/corsica_ldpc.gds
+	$(CHECK_LAYOUT) --def $(ECO_FLOW)/eco.def --gds $(ECO_VIEWS)/corsica_ldpc.gds \
+		--floorplan-report $(FLOW)/2_floorplan.rpt > $(ECO_VIEWS)/layout_check.txt \
+		|| { cat $(ECO_VIEWS)/layout_check.txt; exit 1; }
+	@for corner in $(VIEW_CORNERS); do \
+		VIEW_CORNER=$$corner VIEW_DATABASE=$(ECO_FLOW)/eco.odb VIEW_DIR=$(ECO_VIEWS) \
+			$(LAYOUT_RUN) flow/views.tcl > $(ECO_VIEWS)/views_$$corner.log 2>&1 \
+			|| { tail -20 $(ECO_VIEWS)/views_$$corner.log; rm -f $@; exit 1; }; \
+	done
+	printf '\nLayout check of corsica_ldpc.gds (scripts/check_layout.py):\n' >> $@
+	cat $(ECO_VIEWS)/layout_check.txt >> $@
+	ls -l $(ECO_VIEWS)
+
+# Sign-off of the grade's ECO level, after the base: the ECO stage on the
+# rebuilt base, the sign-off command, the ECO's own checks and its views
+ECO_CHECKS := eco-cases eco-cases-bad eco-model-tests eco-regression eco-regression-bad hooks
+signoff-eco: $(ECO_FLOW)/eco.gds $(ECO_BUILD)/synth/corsica_ldpc.v
+	@status=0; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j 8 --record --out $(ECO_BUILD)/signoff/full || status=1; \
+	$(MAKE) --no-print-directory -k $(ECO_CHECKS) ECO_DESIGN=designs/$(LEVEL)_eco1.json || status=1; \
+	$(MAKE) --no-print-directory eco-views || status=1; \
+	exit $$status
+
 # Idle against full-load standard-cell power: power over the workload's idle
 # window, against the full-load window of the whole sign-off run
 idle-power: $(BUILD)/signoff/full/report.json
@@ -335,7 +366,7 @@ GRADE_CHECKS_850mhz := mutant-proofs rate-probes rate-probes-bad
 GRADE_CHECKS_1ghz := compare-abstracts compare-abstracts-bad
 
 checks: check-floorplan check-layout check-clocks check-floorplan-bad check-layout-bad check-clocks-bad \
-	check-spares check-spares-final check-spares-bad \
+	check-spares check-spares-final check-spares-bad hooks \
 	scan-shift scan-shift-bad reset-x reset-x-bad idle-power idle-power-bad table-check table-check-bad \
 	$(GRADE_CHECKS_$(GRADE))
 

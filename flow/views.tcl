@@ -5,8 +5,14 @@ set corner $::env(VIEW_CORNER)
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform_dir/lib/NLDM
 set build_dir $::env(BUILD_DIR)
+
+# The grade's final database, or another such as an ECO's, by VIEW_DATABASE
+# and VIEW_DIR
+set database $build_dir/flow/6_final.odb
+if {[info exists ::env(VIEW_DATABASE)]} { set database $::env(VIEW_DATABASE) }
 set view_dir $build_dir/views
-set generator "flow/views.tcl (make views) from $build_dir/flow/6_final.odb"
+if {[info exists ::env(VIEW_DIR)]} { set view_dir $::env(VIEW_DIR) }
+set generator "flow/views.tcl (make views) from $database"
 set macro_note "the SRAM macros have typical-only timing views"
 file mkdir $view_dir
 
@@ -43,7 +49,7 @@ foreach macro {fakeram7_2048x39 fakeregfile_64x64 fakeram_256x128} {
   read_liberty $lib_dir/$macro.lib
 }
 
-read_db $build_dir/flow/6_final.odb
+read_db $database
 
 # Parasitics
 # The kit has a single rules set, so every corner gets the same RC. The rules
@@ -126,7 +132,7 @@ if {$corner eq "SS"} {
   puts $manifest "Corsica-LDPC hand-off views, speed grade with core_clk at $::env(CORE_PERIOD_PS) ps
 
 Written by make views: flow/views.tcl, one session for each of SS, TT and FF, from
-$build_dir/flow/6_final.odb. The merged GDS is copied from $build_dir/flow/6_final.gds.
+$database. The merged GDS is copied from the GDS of the same layout.
 
 view                     generator                            caveats
 corsica_ldpc.gds         finish stage, scripts/merge_gds.py   SRAM macros are empty abstracts; layer
