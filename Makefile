@@ -143,7 +143,7 @@ ECO_FLOW := $(ECO_BUILD)/flow
 ECO_SIGNOFF_CONFIG := signoff/$(LEVEL)_eco1.toml
 ECO_SYNTH_RTL = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 
-.PHONY: eco-synth eco-layout eco-final eco-early eco-views signoff-eco hooks
+.PHONY: eco-synth eco-layout eco-final eco-early eco-views signoff-eco hooks hooks-bad
 
 eco-synth: $(ECO_BUILD)/synth/corsica_ldpc.v
 $(ECO_BUILD)/synth/synth.inputs: tools/synth.tcl $(FUNC_SDC) $(ECO)/source.sha256 FORCE
@@ -180,12 +180,21 @@ eco-early: $(FLOW)/4_place.def
 
 # The hook nets that the ECO cuts, in the grade's final netlist
 HOOK_NETS := u_loader.header_go u_loader.header_applies u_core.u_row_seq.decode_stop u_core.u_row_seq.last_iteration
-hooks: $(FLOW)/6_final.v
+HOOK_NETLIST ?= $(FLOW)/6_final.v
+hooks: $(HOOK_NETLIST)
 	@status=0; for net in $(HOOK_NETS); do \
-		count=$$(grep -cF "\\$$net " $(FLOW)/6_final.v); \
-		echo "hooks: $$net $$count lines in $(FLOW)/6_final.v"; \
+		count=$$(grep -cF "\\$$net " $(HOOK_NETLIST)); \
+		echo "hooks: $$net $$count lines in $(HOOK_NETLIST)"; \
 		[ $$count -gt 1 ] || status=1; \
 	done; exit $$status
+
+# The check must refuse a netlist that lacks a hook.
+hooks-bad:
+	@if $(MAKE) --no-print-directory hooks HOOK_NETLIST=tests/cases/hooks_bad/final.v; then \
+		echo "hooks-bad: the check passed a netlist without its hooks"; exit 1; \
+	else \
+		echo "hooks-bad: the check refused the netlist without its hooks, as it must"; \
+	fi
 
 # Checks on the placed design
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --tech-lef $(PLATFORM) --setup flow/setup.tcl --lef $(KIT_LEFS)
@@ -366,7 +375,7 @@ GRADE_CHECKS_850mhz := mutant-proofs rate-probes rate-probes-bad
 GRADE_CHECKS_1ghz := compare-abstracts compare-abstracts-bad
 
 checks: check-floorplan check-layout check-clocks check-floorplan-bad check-layout-bad check-clocks-bad \
-	check-spares check-spares-final check-spares-bad hooks \
+	check-spares check-spares-final check-spares-bad hooks hooks-bad \
 	scan-shift scan-shift-bad reset-x reset-x-bad idle-power idle-power-bad table-check table-check-bad \
 	$(GRADE_CHECKS_$(GRADE))
 
