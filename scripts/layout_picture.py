@@ -29,6 +29,10 @@ UNITS = [
 UNIT_LABEL = {"loader": "FIFO, loader"}
 CLOCK = "clock"
 CLOCK_COLOUR = 0x9a9a9a
+SPARE = "spare"
+SPARE_COLOUR = 0x000000
+SPARE_CELL = re.compile(r"^spare_(g\d+|gate\d+)")
+SPARE_MARK = 1.6
 MACRO_COLOUR = 0xdcdcdc
 INK = 0x202020
 
@@ -229,6 +233,8 @@ def main():
             missing.append(master)
         if master in blocks or PHYSICAL_ONLY.match(master):
             continue
+        if SPARE_CELL.match(name):
+            continue
         if CLOCK_CELL.search(name) or CLOCK_MASTER.match(master):
             clock_cells.add(name)
             continue
@@ -241,6 +247,7 @@ def main():
 
     # Units of the unnamed cells
     skip = clock_cells | {name for name, master in masters.items() if master in blocks}
+    skip.update(name for name in masters if SPARE_CELL.match(name))
     skip.update(name for name in instances if name not in masters)
     places = {name: (x, y) for name, _, x, y, _ in components}
     waves = propagate(labels, instances, skip, places)
@@ -252,7 +259,7 @@ def main():
     layout.dbu = dbu
     top = layout.create_cell("picture")
     layer_of = {}
-    order = [unit for unit, _, _, _ in UNITS] + [CLOCK, "macro", "outline", "halo", "ink"]
+    order = [unit for unit, _, _, _ in UNITS] + [CLOCK, "macro", SPARE, "outline", "halo", "ink"]
     for number, key in enumerate(order, start=1):
         layer_of[key] = layout.layer(number, 0)
 
@@ -268,6 +275,7 @@ def main():
     counts = collections.Counter()
     unit_area = collections.Counter()
     unassigned = 0
+    spare_groups = collections.defaultdict(list)
     for name, master, x, y, orient in components:
         if master in blocks or PHYSICAL_ONLY.match(master):
             continue
@@ -275,6 +283,10 @@ def main():
         if orient in ("E", "W", "FE", "FW"):
             width, height = height, width
         box = kdb.Box(x, y, x + round(width * microns), y + round(height * microns))
+        spare = SPARE_CELL.match(name)
+        if spare:
+            spare_groups[spare.group(1)].append(box.center())
+            continue
         unit = CLOCK if name in clock_cells else labels.get(name)
         if unit is None:
             unassigned += 1
@@ -286,6 +298,15 @@ def main():
         region = kdb.Region(boxes)
         region.merge()
         top.shapes(layer_of[unit]).insert(region)
+
+    # Spare groups and gates, one mark each, since their cells are too small
+    # to see at this scale
+    mark = int(SPARE_MARK * microns)
+    for group, centres in spare_groups.items():
+        x = sum(centre.x for centre in centres) // len(centres)
+        y = sum(centre.y for centre in centres) // len(centres)
+        size = mark if group.startswith("g") else mark * 2
+        top.shapes(layer_of[SPARE]).insert(kdb.Box(x - size // 2, y - size // 2, x + size // 2, y + size // 2))
 
     # Macros with their names
     ink = kdb.Region()
@@ -362,6 +383,8 @@ def main():
     ink += place_text(text_region("units in data-flow order", NOTE, dbu), legend_x, legend_y + line, anchor="left")
     entries = [(unit, text) for unit, text, _, _ in UNITS]
     entries += [(CLOCK, "clock buffers, gates"), ("macro", "SRAM macros")]
+    if spare_groups:
+        entries.append((SPARE, "spare groups, gates"))
     for number, (key, text) in enumerate(entries):
         y = int(legend_y - number * line)
         top.shapes(layer_of[key]).insert(kdb.Box(legend_x, y - swatch // 2, legend_x + swatch, y + swatch // 2))
@@ -389,6 +412,7 @@ def main():
     fills = {unit: colour for unit, _, colour, _ in UNITS}
     fills[CLOCK] = CLOCK_COLOUR
     fills["macro"] = MACRO_COLOUR
+    fills[SPARE] = SPARE_COLOUR
     for key in order:
         properties = klay.LayerPropertiesNode()
         properties.source = "%d/0@%d" % (order.index(key) + 1, index + 1)
@@ -417,6 +441,7 @@ def main():
     total = sum(counts.values())
     print("layout_picture: %d cells drawn, %d named, %d by their nets in %d waves, %d clock, %d unassigned left out"
           % (total, named, len(labels) - named, waves, len(clock_cells), unassigned))
+    print("layout_picture: %d spare groups and gates marked" % len(spare_groups))
     if args.report:
         for unit, text, _, _ in UNITS:
             print("  %-12s %6d cells %9.1f um2" % (unit, counts[unit], unit_area[unit]))
