@@ -36,14 +36,15 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R \
   -max_skew 40 -max_slew 60
 report_cts -out_file $flow_dir/5_clock_tree.rpt
 
-# Spare flops are kept from repair from here on, like the other spares
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match spare_*_flop [$inst getName]]} { $inst setDoNotTouch 1 }
-}
 
 # Scan chains walked anew by clock leaf
 source flow/scan.tcl
 scan::order_chains_by_clock
+
+# Spare flops are kept from repair from here on, like the other spares
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_*_flop [$inst getName]]} { $inst setDoNotTouch 1 }
+}
 
 # Constraints again
 # Port budgets count from the mean arrival at the registers once the tree
