@@ -60,24 +60,31 @@ set loader_at [location [[driver $header_applies] getInst]]
 set sequencer_at [location [[driver $decode_stop] getInst]]
 
 # Synchronized core reset, taken from the buffer of its tree nearest the
-# loader. The reset synchronizer's last stage drives QN, which is the reset.
-set reset_nets [list [register_inverted u_core_reset.release_stages\[1\]]]
+# loader. The reset synchronizer's last stage drives QN, which is the reset,
+# and repair has built its tree of buffers and pairs of inverters.
+set reset_nets [list [list [register_inverted u_core_reset.release_stages\[1\]] 0]]
 set reset_tree {}
 set reset_net ""
 set reset_distance 1e9
 for {set index 0} {$index < [llength $reset_nets]} {incr index} {
-  set net [lindex $reset_nets $index]
-  dict set reset_tree [$net getName] 1
-  lassign [location [[driver $net] getInst]] x y
-  set distance [expr {hypot($x - [lindex $loader_at 0], $y - [lindex $loader_at 1])}]
-  if {$distance < $reset_distance} {
-    set reset_net $net
-    set reset_distance $distance
+  lassign [lindex $reset_nets $index] net inverted
+  if {!$inverted} {
+    dict set reset_tree [$net getName] 1
+    lassign [location [[driver $net] getInst]] x y
+    set distance [expr {hypot($x - [lindex $loader_at 0], $y - [lindex $loader_at 1])}]
+    if {$distance < $reset_distance} {
+      set reset_net $net
+      set reset_distance $distance
+    }
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-      lappend reset_nets [[$inst findITerm Y] getNet]
+    if {![$iterm isInputSignal]} continue
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|HB)} $master]} {
+      lappend reset_nets [list [[$inst findITerm Y] getNet] $inverted]
+    } elseif {[regexp {^(INV|CKINV)} $master]} {
+      lappend reset_nets [list [[$inst findITerm Y] getNet] [expr {!$inverted}]]
     }
   }
 }
@@ -147,8 +154,13 @@ proc attach {inst pin net} {
   }
   dict set ::attached [$inst getName] 1
   touch [$iterm getNet]
+
+  # Spares are under dont_touch, which bars any new connection, and stay so.
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
   $iterm disconnect
   $iterm connect $net
+  $inst setDoNotTouch $kept
   touch $net
 }
 set attached {}
