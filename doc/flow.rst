@@ -346,8 +346,15 @@ Clock tree
 BUFx8 and BUFx12 (RVT) and a BUFx12 at the root. The RTL's clock gates stay in
 the trees. The builder gets a skew bound of 40 ps, which keeps it from spending
 skew on timing, and a slew aim of 60 ps, which is sign-off's limit for a clock
-pin at the typical corner. Clock wires are estimated on M5 until they are
-routed.
+pin at the typical corner.
+
+The tree is built on wire estimates from the kit's extraction rules, set by the
+router's own command in ``tools/estimate_from_extraction.tcl``. From the layer
+values alone, which ignore a clock wire setting, the long single wires to the
+clock pins of map 0 and bank 8 (which have no rows beside them) came out about
+25 ps slower than routed, so the builder balanced those pins early, and
+``core_clk`` skew at SS was 52.3 ps (850 MHz) and 51.7 ps (1 GHz) in release
+1.1, against 35.0 ps in release 1.0.1 (DR-46).
 
 The 21 SRAM read clock pins (one on each map and message macro, and the read
 clock of each LLR bank) stay ordinary leaves of the ``core_clk`` tree. In the
@@ -356,8 +363,10 @@ spread of all ``core_clk`` sinks, so they were not balanced by hand. The 16 LLR
 bank write clocks hang behind a clock inverter on each bank's clock-gate output.
 The builder takes the inverter's input as a sink and builds nothing after it,
 so the inverter sits one buffer level above the bank's write registers and the
-write clock comes about 25 ps early against them, which the half-cycle write
-paths absorb. Repair may resize the inverter.
+write clock comes early against them, which the half-cycle write paths absorb.
+The inverters join no unit region, so global placement left them up to 146 µm
+from their banks (release 1.1), and the stage puts each back beside its bank's
+write clock pin before the tree is built. Repair may resize the inverter.
 
 Once the trees stand, the constraints are read again with propagated clocks
 (see below), and timing is repaired in both modes (func and shift) at the slow
@@ -466,6 +475,57 @@ SRAM masters have no GDS in the kit and stay empty abstracts. Any other cell
 without a layout, or a second top cell, stops the merge. Pins are written on
 datatype 251 of their metal (the M4 pins on 40/251, for example), which is the
 kit's pin datatype and the one that sign-off reads.
+
+Metal-only ECO (release 1.2.1)
+------------------------------
+
+Release 1.2.1 adds the run-to-limit mode (:doc:`interface`, *Mode packet*) in
+metal alone. The frozen design's RTL and scripts stay as they are, so ``make
+final`` rebuilds each grade's release 1.2 database, and ``make eco-layout`` runs
+``eco/run_to_limit.tcl`` on ``build/flow/6_final.odb`` (``build/1ghz/`` for the
+1 GHz grade) and writes ``build/eco/flow/eco.odb``, ``.def``, ``.v`` and
+``eco.rpt``; ``make eco-final`` adds the merged GDS. The RTL change is
+``eco/run_to_limit.patch`` on a copy (:doc:`verification`, *Run-to-limit
+stepping*), and ``make eco-synth`` synthesizes that copy for the grade's period.
+That netlist is the ECO level's ``files.synth``, which sign-off's ``equiv`` and
+``gatesim`` compare with the ECO'd layout.
+
+The stage finds the four hook nets by name (``make hooks``) and the registers
+``beat_data[0..3]``, ``beat_data[16]`` and the core reset synchronizer by their
+RTL names, and stops if one is missing. It then builds, from the nearest free
+spares (a spare is free while its inputs sit on its group's tie and its output
+drives nothing):
+
+=======================  ======================================================  ===============
+net                      logic (QN is a register's complement)                   spares
+=======================  ======================================================  ===============
+type 5 decode            NOR2(QN0, QN2), INV, NAND2(QN1, QN3), NOR2 of the two   NOR2, INV,
+                                                                                 NAND2, NOR2
+``header_applies``       the old term moves to a net of its own;                 NOR2, INV
+                         INV(NOR2(old term, type 5)) drives the hook net
+mode register            a spare flop; D = NOR2(reset, QN16)                     flop, NOR2
+its gate's enable        INV(AOI21(``header_go``, type 5, reset)), in place of   AOI21, INV
+                         the reset alone
+``decode_stop``          the old decision moves to a net of its own;             OAI21, INV
+                         INV(OAI21(mode QN, ``last_iteration``, old decision))
+                         drives the hook net
+=======================  ======================================================  ===============
+
+So the stop decision becomes ``(converged OR last) AND (NOT mode OR last)``,
+which is ``(converged AND NOT mode) OR last``. The mode register resets as the
+RTL's does, since its gate opens in reset and its D is then 0 (DR-42). The
+gate's other spare flops load their tied D with it. The reset comes from the
+buffer of the core reset's tree nearest the loader, traced through repair's
+buffers and inverter pairs.
+
+Only the changed nets lose their wires: the stage destroys them, routes them
+globally and in detail, and checks antennas, supplies and placement. No cell is
+added, removed, moved, resized or swapped, which sign-off's ``frozen`` check
+judges against the release 1.2 DEF with ``base_layers``, ``pins`` and
+``outline`` kept (``signoff/corsica_ldpc_eco1.toml``). Timing after the ECO is
+mended only with other spares and routing, so the stage runs no repair. It
+writes the spares taken, the nets touched and the slack of every scene to
+``eco.rpt``.
 
 Integration views
 -----------------

@@ -16,7 +16,7 @@ ROLES = {
     "aoi21": "AOI21x1", "oai21": "OAI21x1", "xor": "XOR2x1", "aoi22": "AOI22x1", "oai22": "OAI22x1",
     "flop": "SDFHx1", "tie": "TIELOx1",
 }
-GATE = "ICGx2"
+GATE = re.compile(r"^ICGx\w+_ASAP7_75t_(R|L|SL)$")
 TIE = "TIELOx1"
 GROUP_NAME = re.compile(r"spare_g(\d+)_([a-z0-9]+)$")
 GATE_NAME = re.compile(r"spare_gate(\d+)$")
@@ -219,7 +219,10 @@ class Checker:
         # Clock gates: the core reset as functional enable, scan_en as test enable
         for index in sorted(gates):
             gate = "spare_gate%d" % index
-            self.expect_master(gate, GATE)
+            # The tree builder sizes a spare gate, and picks its flavour, like
+            # every other gate of the tree.
+            if not GATE.match(self.master(gate) or ""):
+                self.faults.append("%s is %s, not a clock gate" % (gate, self.master(gate)))
             self.expect_status(gate, False)
             if self.traced(self.pin_net(gate, "ENA"), self.is_core_reset) is None:
                 self.faults.append("%s pin ENA is on %s, not the core reset" % (gate, self.pin_net(gate, "ENA")))
