@@ -279,7 +279,8 @@ def check_chains(design, directions, notes, unstitched):
         return None
 
     def next_scan_pins(net):
-        """SI pins reached from a net through buffers, delay cells and inverters."""
+        """SI pins reached from a net through buffers, delay cells and inverters, clock inverters among them,
+        which repair may take for a long scan hop."""
         found, stack, seen = [], [net], set()
         while stack:
             current = stack.pop()
@@ -289,7 +290,7 @@ def check_chains(design, directions, notes, unstitched):
             for inst, pin in loads.get(current, []):
                 if pin == "SI":
                     found.append(inst)
-                elif re.match(r"(BUF|INV|HB)", master(inst)) and pin == "A":
+                elif re.match(r"(BUF|INV|CKINV|HB)", master(inst)) and pin == "A":
                     stack.append(pins_of[inst].get("Y"))
         return found
 
@@ -303,7 +304,7 @@ def check_chains(design, directions, notes, unstitched):
             if ("PIN", port) in design.nets.get(current, []):
                 return True
             for inst, pin in loads.get(current, []):
-                if re.match(r"(BUF|INV|HB)", master(inst)) and pin == "A":
+                if re.match(r"(BUF|INV|CKINV|HB)", master(inst)) and pin == "A":
                     stack.append(pins_of[inst].get("Y"))
         return False
 
