@@ -313,10 +313,18 @@ time                                                     word issues
 Mutants
 -------
 
-The sign-off mutant check catches 25 of the 30 mutants drawn over all modules and 19 of the 20 drawn in control
-logic. The five survivors change no output, as the proofs below show, but the check cannot see that: its own
-equivalence proof of each survivor ends after 20 seconds of processor time, undecided, and the ``patience``
-setting does not lengthen it (DR-28). So they count as survivors, and ``signoff/pending`` holds the item open.
+From release 1.2 on, the sign-off mutant check catches 26 of the 30 mutants drawn over all modules and 19 of the
+20 drawn in control logic, which meets both bars, in both grades (runs 39 to 42). The draw follows each
+expression's text, and release 1.2's kept nets (:doc:`plan`, *Spare cells and the metal stepping*) gave the
+sequencer and loader new expressions, so the draw moved: mutant 31 is no longer drawn, and its place went to a
+mutant that the bench catches. The design was not changed for the draw. The four survivors over all modules, 6,
+14, 16 and 24, change no output, as the proofs below show, but the check cannot see that: its own equivalence
+proof of each survivor ends after 20 seconds of processor time, undecided, and the ``patience`` setting does not
+lengthen it (DR-28; tried again with sign-off 1.6d in this release, with the same result). Until release 1.1 the
+draw held 31 as well, gave 25 of 30 against 26, and ``signoff/pending`` held the item open. The control survivor
+109, ``state == DRAIN`` stuck at 1 in the sequencer's ``fetching`` term, has been in the control draw since
+release 1.1. It keeps map reads going outside the run and drain states, but it changes no output either, so no
+run can catch it, and ``m109_sequencer`` below proves it.
 
 =======  =============================================  =======================================================
 mutant   change                                         why no output changes
@@ -336,6 +344,14 @@ mutant   change                                         why no output changes
 24       loader clock-gate enable stuck at 1            Every loader register that the enable keeps idle holds
          (``corsica_ldpc``)                             its value anyway or is loaded again before it is read.
                                                         The write buses do change, but only while unwritten.
+109      ``state == DRAIN`` stuck at 1 in the fetch     Map reads go on in the abort, flush, finish and idle
+         term (``ldpc_row_seq``)                        states while the read queue has room. The extra words
+                                                        queue up behind the original's. In those states the
+                                                        original holds a head word or one on its way, except
+                                                        after a reset, when the sequencer's clock stays off
+                                                        until a start, so the head register loads the same
+                                                        words at the same edges. A start clears the queue,
+                                                        and the map macros are written as before.
 =======  =============================================  =======================================================
 
 Mutant proofs
@@ -387,10 +403,29 @@ proof                      claim                                                
                            the same in every cycle, its write buses whenever written
 ``m24_readers``            the map memory and the LLR banks take those buses only when    induction   3 s
                            written
+``m109_sequencer``         mutant 109: every sequencer output but the two map read pins   induction   323 s
+                           is the same in every cycle, and those pins are the same in
+                           the run and drain states. Two more claims back it: the loader
+                           raises ``decode_start`` only with ``tables_valid``
+                           (``proof_start``, PDR, 3 s), and the map macros are written
+                           the same whatever the read pins do (``proof_map``, 1 s)
 =========================  =============================================================  ==========  =========
 
 Run times are those of run 16's ``make checks`` (release 1.0.1), four tasks at a time, for the longest task of
-each proof. The 51 tasks took 11 minutes there.
+each proof. The 51 tasks took 11 minutes there. ``m109_sequencer`` came later and was timed on its own, two
+tasks at a time on a loaded machine (``python3 scripts/mutant_proofs.py --jobs 2 m109_sequencer``), where its
+eight tasks took 5 minutes.
+
+``m109_sequencer`` proves its claim by k-induction over invariants between the copies. Every register outside the
+read queue is equal. While fetching, the queues are equal too. In the other states the mutant's queue holds the
+original's entries and its read in flight, in the same places, with its own extra reads behind them, and the
+original always has a head word, a queued entry or a read in flight, except in the idle state after a reset, where
+both queues are empty and the sequencer's clock stays off until a start. Without a head word a queue holds at most
+one entry, because any edge that finds one loads it. The invariants are inductive over two solver steps.
+``proof_reach`` still reaches a mutant that has read ahead of the original and, with no reset in between, a later
+codeword whose words issue. The task keeps the cells at word level. On gate-level cells, as the other clock-gated
+proofs have them, the same induction took 19 minutes, and PDR, with or without the invariants, was still undecided
+after 20.
 
 ``m16_front`` follows each word and row beside the unit's pipeline with the number n of lane-3 edges of
 magnitude 2 in it (the only edges whose Φ differs, by 102), the number d of the two chosen Φ values that differ,
@@ -438,10 +473,23 @@ Assumptions, besides those common to all:
   files are black boxes judged at their pins (enables always, address while enabled, data while written). That
   ``map_write_data`` reaches only the map memory and ``load_write_data`` only the banks' load ports rests on
   reading ``ldpc_core``.
+* ``m109_sequencer``: reset and every input free in every step, except that ``decode_start`` comes only with
+  ``tables_valid``, which ``proof_start`` proves of the loader with all of its inputs free. Without it a start
+  that the idle sequencer refuses still opens its clock gate, and the mutant loads a map word into the idle head
+  register. The signals from the rest of the row loop are shared by both copies, which is what that logic gives
+  them for as long as the sequencer's outputs agree. Each copy has its own map read data, equal in both when
+  both copies read one address at the edge before. ``proof_map`` shows that the extra reads leave the macros'
+  write strobes, and the address and data of every write, as they were, with the macros as black boxes. That
+  the map pins and read data join only the map memory and the sequencer rests on reading ``ldpc_core``.
 
 With the claims of the check-node unit and its readers together, every output of the block is unchanged: the
 row sequencer reads the message parity only with a valid message, which is visible at its one use, and the
 CNU's other outputs are the same in every cycle.
+
+For mutant 109, the sequencer drives the rest of the core exactly as before, the map macros hold the same words,
+and the extra read data goes back only into the sequencer's queue, so no output of the block changes. The mutant
+does change the map macros' read enable and address outside the run and drain states. After a reset, for
+example, the macros read in every cycle until the first codeword starts, which costs only macro power.
 
 Bad cases: a Ψ index bit lost at the step of bit 3 (``m06_m31_final``); the same Φ change at the step of bit 2,
 which moves Φ(4) to Φ(5) (``m16_front``); the magnitudes compared in every cycle, and a floor of 306 instead of
@@ -449,7 +497,9 @@ which moves Φ(4) to Φ(5) (``m16_front``); the magnitudes compared in every cyc
 cycles (``m14_final``, ``m14_cnu``); a row check that accepts 9 edges, a read past the map and a doubled row end
 (``m14_rows``); a message memory that writes without a valid message, and a variable-node unit that takes the
 arriving message without one (readers); a gate enable without the FIFO's valid, a bank write register that also
-loads on decode writes, and a map write strobe that also follows reads (``m24``).
+loads on decode writes, and a map write strobe that also follows reads (``m24``); the fetch term's DRAIN compare
+stuck at 0, which stops the reads ahead of the next iteration, the mutant with a start that the idle sequencer
+refuses, a loader that decodes without valid tables, and that map write strobe again (``m109_sequencer``).
 
 ``make table-check`` keeps the older exhaustive check of the table mutants over every (a, Z) pair and every R,
 with ``make table-check-bad`` as its bad case.
@@ -557,8 +607,10 @@ design and bench checks passed on both ECO levels' descriptions. Its coverage an
 850 MHz ECO level only, passed with 97.99% of lines and 95.79% of branches, and with 26 of 30 mutants caught over
 all modules and 19 of 20 in control logic. The patch draws other mutants than release 1.2. Only one of them lies
 in the changed lines (``decode_stop`` stuck at 1, caught by ``malformed``), and survivor 31 of release 1.2 is no
-longer drawn. Survivor 109, ``state == DRAIN`` stuck at 1 in the sequencer's ``fetching`` term, is new: it keeps
-map reads going outside the run and drain states, no run shows it, and it has neither a test nor a proof yet.
+longer drawn. Survivor 109, ``state == DRAIN`` stuck at 1 in the sequencer's ``fetching`` term, is in release
+1.2's control draw too (*Mutants* above): it keeps map reads going outside the run and drain states, no run shows
+it, and ``m109_sequencer`` proves that it changes no output. That proof runs on release 1.2's RTL. The patch
+changes only the sequencer's stop decision, which the proof leaves free through the sequencer's inputs.
 
 What is not checked
 -------------------
