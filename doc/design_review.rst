@@ -9,7 +9,8 @@ after DR-10 are faults found later. DR-13 to DR-17 come from a second review of 
 DR-21 from fresh reviews of the changes made for them. DR-22 to DR-27 were found while taking the block to
 sign-off and hand-off, from the layout reports and the views, and DR-28 while settling the mutant draw. DR-29 to
 DR-33 come from a review of the 1 GHz speed grade's plan by a reviewer who had no part in it, and DR-34 to DR-38
-were found while building that grade.
+were found while building that grade. DR-39 to DR-43 come from a review of the plan for spare cells and the
+metal-only ECO (releases 1.2 and 1.2.1), and DR-44 to DR-49 were found while building them.
 
 .. list-table::
    :header-rows: 1
@@ -270,8 +271,9 @@ were found while building that grade.
        output, from the loader's map checks to the units that read each changed signal, with a bad case that
        must fail for every proof. The front-end proof of mutant 16 first ended undecided, relating the two
        copies' carry-save sums directly; split into claims that relate each copy's carry-save parts to its own
-       plain sum and the plain sums between the copies, it decides. The pending row says that the check itself
-       stays open.
+       plain sum and the plain sums between the copies, it decides. The pending row said that the check itself
+       stayed open. From release 1.2 on the draw passes, 26 of 30, since the kept nets' new text moved it off
+       survivor 31; the check's proofs still end undecided, and the row has gone.
      - ``make mutant-proofs`` (``doc/verification.rst``, Mutant proofs; 51 of 51 tasks in run 16); sign-off's
        mutant check at ``patience`` 15 (``runs/007-release-1.0.1.rst``) and at version 1.6d
        (``runs/008-release-1.0.1.rst``)
@@ -359,3 +361,100 @@ were found while building that grade.
        west edge. The straps stay as released. The 850 MHz grade's VSS drop stays 0.10% above release 1.0.1's,
        since the VSS strap no longer crosses the banks' middle, and the integration notes give the smaller share.
      - runs 27 and 28 (VDD 1.48% and 1.26%, VSS 1.50% and 1.28%) and the release runs
+   * - DR-39
+     - high
+     - The first plan put *run to limit* on bit [70] of the code packet header. The locked mixed-sizes case fills
+       every ignored header bit at random and sets bit 70 in its first two code packets, so codewords that
+       converge after 1, 1, 6 and 4 iterations would run to 3, 10, 10 and 10, and the locked case, both gate-level
+       simulations and the mutant check's clean run would fail. Any ignored bit may carry anything from released
+       firmware.
+     - The mode is a packet type of its own, type 5 (header alone, bit [16]), which released firmware never
+       sends because it gives error 13 there. Types 0, 4 and 6 to 15 stay unknown.
+     - the twenty locked cases on the patched RTL (``make eco-regression``); ``run_to_limit`` with mode packets
+       with extra beats and types 4, 6, 7 and 13 still giving error 13; on the ECO'd 850 MHz netlist by sign-off's
+       ``gatesim`` (run 47, pass); the 1 GHz ECO level not yet
+   * - DR-40
+     - high
+     - The bench takes twelve runs at most and ``design.json`` has twelve, so a thirteenth run for the new case
+       would fail sign-off's ``design`` check, in CI too. An extra bench does not count at a release.
+     - Each ECO level's bench list gives the place of ``+test=reset_detector +seed=2`` to ``+test=run_to_limit``
+       (:doc:`verification`, *Bench list of the ECO levels*). ``make eco-regression`` still runs all thirteen on
+       the patched RTL.
+     - sign-off's ``design`` and ``bench`` on both ECO levels (CI); ``make eco-regression``, 13 of 13 at both
+       periods
+   * - DR-41
+     - medium
+     - ``converged OR last_iteration`` picks a branch of the sequencer's drain state, which synthesis may merge
+       into the state register, the iteration counter and the flag clears. Each grade is synthesized for its own
+       period, so the two netlists could need different edits, and a scripted cut could find no net.
+     - The stop decision ``decode_stop`` and its term ``last_iteration`` in the sequencer, and ``header_go`` and
+       ``header_applies`` in the loader, stay as named nets through synthesis. The ECO script stops when one is
+       missing.
+     - ``make hooks`` on both grades' final netlists in the release runs, and ``make hooks-bad``; the ECO stage's
+       log (run 47, both grades)
+   * - DR-42
+     - medium
+     - A spare gate enabled by the mode's load condition alone would leave the mode register unreset by
+       ``core_rst_n``, where the RTL clears it, and sign-off's ``equiv`` and ``rtl`` would fail.
+     - The spare gates' enable is the synchronized core reset from release 1.2 on (DR-44), and the ECO ORs the
+       load condition into it, with D cleared in reset.
+     - sign-off's ``equiv`` and ``rtl`` on the 850 MHz ECO level (run 47, pass; the 1 GHz level not yet); the core
+       reset that clears the mode in ``run_to_limit``
+   * - DR-43
+     - medium
+     - The first plan had the project write its own metal-only checker and pointed every netlist of the ECO's
+       sign-off at the ECO'd one, so ``equiv`` would compare that netlist with itself and no synthesis of the new
+       RTL would be simulated.
+     - Each ECO level's ``files.synth`` is a fresh synthesis of the patched RTL, its layout is the ECO stage's DEF
+       and GDS, and its ``[frozen]`` table starts from the grade's rebuilt release 1.2 layout and keeps
+       ``base_layers``, ``pins`` and ``outline``. The project writes no checker of its own for this.
+     - sign-off's ``frozen``, ``equiv``, ``rtl`` and ``gatesim`` on the 850 MHz ECO level (run 47: no cell added,
+       removed, moved or resized, 26 nets rerouted, all four pass); the 1 GHz level not yet
+   * - DR-44
+     - medium
+     - Found by sign-off's early check on the first layout with spare cells (run 37). With the spare gates'
+       functional enable tied low, as planned, no mode clocks the spare flops: in functional mode the gate is
+       shut, and in shift mode the timer passes no edge through it. Six scan outputs and 48 scan inputs behind
+       spare flops were untimed in both modes.
+     - The spare gates take the synchronized core reset as functional enable, as every gate of the design does
+       beside its own condition. The flops load their tied D in reset and take no clock after it.
+     - run 37 (the failing case); ``constrained`` in the release runs of both grades
+   * - DR-45
+     - medium
+     - Found in the spare-cell trials (run 36). With group sites chosen from the cells of the first placement and
+       the pins, ten repair buffers added later in the stage lay over 20 µm from every spare flop, the farthest
+       44.8 µm, in a gap south of the map macros.
+     - Free places on a 3 µm grid outside the macros count for the reach too, with no weight for the density.
+       This takes 96 groups against 82, mostly in the empty south-west of the core.
+     - run 36; ``make check-spares`` and ``check-spares-final`` on both grades
+   * - DR-46
+     - medium
+     - ``core_clk`` skew at SS rose from 35.0 ps (release 1.0.1) to 52.3 ps (850 MHz) and 51.7 ps (1 GHz) in
+       release 1.1. The tree was balanced on wire estimates from layer values, which priced the long single wires
+       to the clock pins of map 0 and bank 8 (no rows beside them) about 25 ps slower than routed, and the banks'
+       write-clock inverters, which join no unit region, stood up to 146 µm from their banks.
+     - The clock stage estimates from the kit's extraction rules and puts each write-clock inverter back beside
+       its bank before the tree is built.
+     - runs 33 to 35 (52.3 to 28.5 ps and 51.7 to 35.0 ps on release 1.1's placements); ``make check-clocks`` in
+       the release runs
+   * - DR-47
+     - low
+     - Found in the spare-cell trials. Repair swapped a spare flop, left free for the tree builder, to LVT.
+     - The spare flops are under ``dont_touch`` but for the clock tree stage, whose builder cannot drive a flop
+       under it.
+     - ``make check-spares-final``, which fails on a spare of another threshold voltage
+   * - DR-48
+     - low
+     - Found at the first synthesis with hooks. A kept wire that only renames ``is_code`` is one net with it, and
+       synthesis dropped its name (OUT-027), so ``header_applies`` would have been read by the code packet's
+       wait and table logic too, and the ECO's cut would have changed them.
+     - ``header_applies`` compares the type itself, and both it and ``is_code`` are under ``dont_touch``, so each
+       keeps gates of its own. Its readers are the header error and the next-state choice alone.
+     - the synthesized netlists; sign-off's ``equiv`` on the 850 MHz ECO level (run 47, pass)
+   * - DR-49
+     - low
+     - The early check of an ECO level on its synthesized netlist fails, because the scan ports' exceptions match
+       no path before the chains are stitched.
+     - A metal-only change keeps every cell where the base put it, so an ECO level's early check runs on its
+       grade's placed DEF.
+     - ``make eco-early`` in CI

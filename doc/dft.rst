@@ -15,16 +15,19 @@ second short simulation checks that no control output of the RTL is unknown afte
 Chains
 ------
 
-The final netlist of run 11 holds 10,502 scan flops. The stitcher's report, the trace through the netlist and
-the shift simulation agree on the chains below.
+The final netlists of release 1.2 (runs 43 and 44) hold 10,602 scan flops, of which 96 are spare flops
+(:doc:`flow`, *Spare cells*), stitched by location like the others. The stitcher's report, the trace through the
+netlist and the shift simulation agree on the chains below, in both grades.
 
 =======  ==========  =====  ======================
 chain    clock       flops  ``scan_out`` shows
 =======  ==========  =====  ======================
-0 to 9   core_clk    867    its inverse
-10       core_clk    864    the bit shifted in
+0 to 9   core_clk    876    the bit shifted in
+10       core_clk    870    the bit shifted in
 11       det_clk     968    the bit shifted in
 =======  ==========  =====  ======================
+
+Until release 1.1 chains 0 to 9 held 867 flops (864 in chain 10) and showed the inverse of their input.
 
 A chain of L flops inverts when L is odd. Between two neighbouring flops the trace finds only buffers, delay
 cells and pairs of inverters, which keep the polarity. The stitcher prints its list on each placement, and the
@@ -62,21 +65,20 @@ delay it could take that flop's new value, so the chain would look one flop shor
 passes without the delay, in 1.4 s instead of 25 s, but the result must not depend on the order in which the
 simulator evaluates one clock edge.
 
-``make scan-shift`` passes on the final netlist of run 11 in 1,273 shifts. Every chain shows the single one after
-exactly its stitched length, with the polarity in the table, and every checked bit is right (406 bits on chains 0
-to 9, 409 on chain 10 and 305 on chain 11). It takes about 25 s on four threads, 3 s of it in the script.
+``make scan-shift`` passes on the final netlists of runs 43 and 44 in 1,273 shifts. Every chain shows the single
+one after exactly its stitched length, with the polarity in the table, and every checked bit is right. It takes about 25 s on four threads, 3 s of it in the script.
 
 Broken chain
 ~~~~~~~~~~~~
 
 ``tests/cases/scan_chain_break.txt`` names flop 300 of chain 4, counted from ``scan_in`` from 0. For
 ``make scan-shift-bad`` the script moves that flop's SI onto the net that feeds the SI of flop 299, so chain 4
-skips flop 299 and is 866 flops long. The trace then reports chain 4 forking after 299 flops, and the simulation
-fails on that chain alone:
+skips flop 299 and is 875 flops long. The trace then reports chain 4 forking after 299 flops, and the simulation
+fails on that chain alone (run 43):
 
 .. code-block:: text
 
-   chain  4  length  867  inverted 1  single one after  866 shifts  280 of 406 bits wrong, first at shift 867
+   chain  4  length  876  inverted 0  single one after  875 shifts  271 of 397 bits wrong, first at shift 876
    SCAN SHIFT FAIL: chains 4
 
 ``make scan-shift-bad`` passes only when the simulation fails and names exactly the chains in the case file, so

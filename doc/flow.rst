@@ -311,7 +311,7 @@ are free during the clock tree stage alone, and kept under ``dont_touch``
 before and after it (in a first trial repair had swapped one flop to LVT). The
 gates are placed as ICGx2 at regular threshold voltage, and the tree builder
 sizes them and picks their flavour like every other gate of the tree: in the
-release candidate of run 39 they ended as ICGx4 to ICGx8DC, most of them SLVT.
+release candidates of runs 39 to 42 they ended as ICGx4 to ICGx8DC, most of them SLVT.
 
 Groups are placed by ``scripts/spare_sites.py`` from the cell centres of the
 first placement, with the pins standing in for the port buffers that come

@@ -341,7 +341,10 @@ total                           48,687
 ==============================  ======  ==================================================================
 
 Release 1.1 places 48,237 cells in the 850 MHz grade and 48,856 in the 1 GHz grade (runs 29 and 30), whose
-netlist synthesizes to 42,336 cells against 41,553, since synthesis maps against the shorter period.
+netlist synthesizes to 42,336 cells against 41,553, since synthesis maps against the shorter period. Release 1.2
+adds 1,352 spare cells (section *Spare cells and the metal stepping*) and places 50,428 and 51,875 (runs 43 and
+44). At 1 GHz about 1,250 more repair buffers stay after the tree than in release 1.1, since the clock stage's
+repairs now see the extraction estimates (:doc:`../runs/011-release-1.2`, run 38).
 
 Run 8 placed 54,521 cells, of which 7,226 were hold buffers, most of them on shift hops between flops on
 different clock leaves. Those hops now follow the tree (section *Scan*), and hold is repaired without margin
@@ -349,6 +352,27 @@ beyond the constraints until the ECO. At the tree, 874 of the 881 data inputs th
 the input FIFO fed from ``s_axis``, which the constraints allow to change at the mean clock arrival, and the
 other hold cells sit on chain hops between clock leaves. The logic and
 registers make up 86% of the cells, and the count is 1.4% above the specification's figure.
+
+Spare cells and the metal stepping
+----------------------------------
+
+From release 1.2 on, each grade carries spare cells so that a late change of function can be made in metal
+alone: 96 groups of 14 cells (two inverters, a buffer, two NAND2, two NOR2, an AOI21, an OAI21, an XOR2, an AOI22
+and OAI22 pair for a multiplexer, a scan flop and a tie), spread by logic density and for reach, so that every
+standard cell lies within 20 µm of a spare flop, and eight spare clock gates (:doc:`flow`, *Spare cells*). The
+spare flops are in the scan chains and the clock tree, and their gates take the synchronized core reset as
+functional enable, so they load their tied D in reset and take no clock after it.
+
+Synthesis keeps four nets by name for the first stepping, in both grades: the row sequencer's end-of-decoding
+decision ``decode_stop`` (``converged OR last_iteration``) and its iteration term ``last_iteration``, and the
+loader's header start ``header_go`` and ``header_applies``, the term of the packet types that take effect at their
+header and allow no second beat (the code packet until release 1.2.1). ``header_applies`` compares the type itself
+and has gates of its own apart from ``is_code``, whose other readers the stepping must not change.
+
+Release 1.2.1 is that stepping: the mode packet (:doc:`interface`, *Mode packet*), made from spares by
+``eco/run_to_limit.tcl`` on each grade's release 1.2 layout (:doc:`flow`, *Metal-only ECO*). The mode register
+is a spare flop in the loader; the type-5 decode joins ``header_applies``; and the stop decision becomes
+``(converged AND NOT run_to_limit) OR last_iteration``, made from ``decode_stop`` and ``last_iteration``.
 
 Floorplan
 ---------

@@ -378,6 +378,171 @@ that outline is fixed.
      - 48,856
      - 7,790
      - :doc:`010-release-1.1`
+   * - 33
+     - release 1.1's placements, release 1.0.1's clock stage, 850 MHz
+     - finish
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`011-release-1.2`
+   * - 34
+     - release 1.1's placements, inverters moved, both grades
+     - finish
+     - +97.2, +70.1 (flow)
+     - 0
+     - +6.1, +6.8 (flow)
+     - 
+     - 0
+     - 48,206, 48,865
+     - 
+     - :doc:`011-release-1.2`
+   * - 35
+     - release 1.1's placements, inverters and extraction estimates, both grades
+     - finish
+     - +127.8, +71.5 (flow)
+     - 0
+     - +9.3, +7.1 (flow)
+     - 
+     - 0
+     - 48,504, 48,724
+     - 
+     - :doc:`011-release-1.2`
+   * - 36
+     - working tree after ``de5c166``, 850 MHz, four spare-cell trials
+     - placement
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 49,238 to 49,470
+     - 7,729 to 7,748
+     - :doc:`011-release-1.2`
+   * - 37
+     - trial d of run 36, 850 MHz
+     - ``make early``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 49,470
+     - 7,748
+     - :doc:`011-release-1.2`
+   * - 38
+     - ``0b30b94``'s placement, 1 GHz, layer values for the clock stage's repair
+     - finish
+     - +72.9 (flow)
+     - 0
+     - +5.6 (flow)
+     - 
+     - 0
+     - 50,585
+     - 
+     - :doc:`011-release-1.2`
+   * - 39
+     - ``0b30b94``, clean checkout, 850 MHz
+     - ``make signoff`` (stopped in the checks)
+     - +133.4
+     - 0
+     - +5.7
+     - 1,493
+     - 0
+     - 50,428
+     - 7,930
+     - :doc:`011-release-1.2`
+   * - 40
+     - ``0b30b94``, the same checkout, 1 GHz
+     - ``make signoff GRADE=1ghz`` (stopped)
+     - +83.9
+     - 0
+     - +7.4
+     - 1,189
+     - 0
+     - 51,875
+     - 8,055
+     - :doc:`011-release-1.2`
+   * - 41
+     - ``bcfa5e3``, clean checkout, 850 MHz
+     - ``make signoff`` (stopped in the checks)
+     - +133.4
+     - 0
+     - +5.7
+     - 1,493
+     - 0
+     - 50,428
+     - 7,930
+     - :doc:`011-release-1.2`
+   * - 42
+     - ``bcfa5e3``, the same checkout, 1 GHz
+     - ``make signoff GRADE=1ghz`` (stopped)
+     - +83.9
+     - 0
+     - +7.4
+     - 1,189
+     - 0
+     - 51,875
+     - 8,055
+     - :doc:`011-release-1.2`
+   * - 43
+     - ``d9c49c9``, clean checkout, 850 MHz
+     - ``make signoff``
+     - +133.4
+     - 0
+     - +5.7
+     - 1,493
+     - 0
+     - 50,428
+     - 7,930
+     - :doc:`011-release-1.2`
+   * - 44
+     - ``d9c49c9``, the same checkout, 1 GHz
+     - ``make signoff GRADE=1ghz``
+     - +83.9
+     - 0
+     - +7.4
+     - 1,189
+     - 0
+     - 51,875
+     - 8,055
+     - :doc:`011-release-1.2`
+   * - 45
+     - ``d9c49c9``, the same checkout, 850 MHz
+     - ``signoff run --release``
+     - +133.4
+     - 0
+     - +5.7
+     - 1,493
+     - 0
+     - 50,428
+     - 7,930
+     - :doc:`011-release-1.2`
+   * - 46
+     - ``d9c49c9``, the same checkout, 1 GHz
+     - ``signoff run --release``
+     - +83.9
+     - 0
+     - +7.4
+     - 1,189
+     - 0
+     - 51,875
+     - 8,055
+     - :doc:`011-release-1.2`
+   * - 47
+     - runs 39 and 42's layouts with the ECO stage of ``a1c0e14``
+     - ECO stage, part of sign-off
+     - +133.4 (850 MHz)
+     - 0
+     - +5.7 (850 MHz)
+     - 
+     - 0
+     - 50,428, 51,875
+     - 
+     - :doc:`011-release-1.2`
 
 Runs 11, 13 and 16 give the same layout and figures, since the flow repeats exactly and nothing that it reads
 changed between them, and so do runs 28, 29 and 31 (850 MHz) and runs 27, 30 and 32 (1 GHz).
@@ -385,6 +550,10 @@ changed between them, and so do runs 28, 29 and 31 (850 MHz) and runs 27, 30 and
 From run 18 on, rows name the speed grade. Runs 19 to 24 are trials of the data-flow floorplan, in a build
 folder of their own, and give slack at the stage reached. Runs 25 to 28 give sign-off's slack (SS setup,
 FF hold); the overflow is that left on the global routes, which detailed routing cleared.
+
+Runs 39 to 46 give the same layouts and figures, since their final DEFs are equal byte for byte. Runs 33 to 35
+and 38 give the flow's own slack after its ECO stage, since sign-off was not run on them. Run 47's figures are
+those of its base layouts, which the ECO left as they were in the flow's timing.
 
 Releases
 --------
@@ -431,3 +600,9 @@ this table is the record.
      - the mutant draw in both grades, whose check cannot decide its five survivors (each proved by ``make
        mutant-proofs``); the 1 GHz one-iteration probes of the irregular codes under 6.5 edges per cycle
      - :doc:`010-release-1.1`
+   * - 1.2
+     - ``d9c49c9``
+     - 43, 44, 45 and 46, on one clean checkout of the release commit
+     - ``make signoff`` SIGNOFF PASS for both grades, release SIGNOFF PASS
+     - the 1 GHz one-iteration probes of the irregular codes under 6.5 edges per cycle
+     - :doc:`011-release-1.2`

@@ -5,35 +5,35 @@ corsica_ldpc,bench_idle_start_ns,75664.8
 corsica_ldpc,bench_load_end_ns,37443.6
 corsica_ldpc,bench_load_start_ns,3319.5
 corsica_ldpc,bench_row_latency_cycles,10
-corsica_ldpc,cell_area_um2,7726.83
+corsica_ldpc,cell_area_um2,7930.31
 corsica_ldpc,core_area_um2,49054
 corsica_ldpc,die_area_um2,50998.2
-corsica_ldpc,excepted_endpoints,481
+corsica_ldpc,excepted_endpoints,484
 corsica_ldpc,exceptions,16
-corsica_ldpc,hold_slack_ns,0.005395
+corsica_ldpc,hold_slack_ns,0.005688
 corsica_ldpc,max_delays_ns,1.176
 corsica_ldpc,period_ns,1.176
-corsica_ldpc,power_mw,136.189
-corsica_ldpc,setup_slack_ns,0.11998
-corsica_ldpc,synth_cells,41553
-corsica_ldpc,timed_endpoints,46884
-corsica_ldpc,wire_length_um,556297
+corsica_ldpc,power_mw,136.459
+corsica_ldpc,setup_slack_ns,0.133352
+corsica_ldpc,synth_cells,41684
+corsica_ldpc,timed_endpoints,47092
+corsica_ldpc,wire_length_um,616274
 corsica_ldpc_1ghz,bench_edges_per_cycle,7.121
 corsica_ldpc_1ghz,bench_idle_end_ns,68076.8
 corsica_ldpc_1ghz,bench_idle_start_ns,66076.8
 corsica_ldpc_1ghz,bench_load_end_ns,32690.8
 corsica_ldpc_1ghz,bench_load_start_ns,3316.3
 corsica_ldpc_1ghz,bench_row_latency_cycles,10
-corsica_ldpc_1ghz,cell_area_um2,7790.27
+corsica_ldpc_1ghz,cell_area_um2,8055.03
 corsica_ldpc_1ghz,core_area_um2,49054
 corsica_ldpc_1ghz,die_area_um2,50998.2
-corsica_ldpc_1ghz,excepted_endpoints,481
+corsica_ldpc_1ghz,excepted_endpoints,484
 corsica_ldpc_1ghz,exceptions,16
-corsica_ldpc_1ghz,hold_slack_ns,0.005057
+corsica_ldpc_1ghz,hold_slack_ns,0.007379
 corsica_ldpc_1ghz,max_delays_ns,1
 corsica_ldpc_1ghz,period_ns,1
-corsica_ldpc_1ghz,power_mw,160.079
-corsica_ldpc_1ghz,setup_slack_ns,0.116751
-corsica_ldpc_1ghz,synth_cells,42336
-corsica_ldpc_1ghz,timed_endpoints,46884
-corsica_ldpc_1ghz,wire_length_um,548692
+corsica_ldpc_1ghz,power_mw,160.468
+corsica_ldpc_1ghz,setup_slack_ns,0.083856
+corsica_ldpc_1ghz,synth_cells,42461
+corsica_ldpc_1ghz,timed_endpoints,47092
+corsica_ldpc_1ghz,wire_length_um,645186
