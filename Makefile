@@ -46,7 +46,7 @@ define record_inputs
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all ci views idle-power idle-power-bad checks signoff picture stage-report synth platform floorplan pdn place ci-flow check-floorplan check-floorplan-bad early equivalence clean FORCE
+.PHONY: all ci views base-views idle-power idle-power-bad checks signoff picture stage-report synth platform floorplan pdn place ci-flow check-floorplan check-floorplan-bad early equivalence clean FORCE
 
 all: place
 
@@ -277,7 +277,10 @@ VIEWS := $(BUILD)/views
 VIEW_CORNERS := SS TT FF
 $(FLOW)/6_final.odb: $(FLOW)/6_final.def
 
-views: $(VIEWS)/MANIFEST.txt
+# make views builds the views of both levels of the grade: the base and, from
+# release 1.2.1 on, its ECO
+views: $(VIEWS)/MANIFEST.txt eco-views
+base-views: $(VIEWS)/MANIFEST.txt
 $(VIEWS)/views.inputs: flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC) $(FLOW)/6_final.odb $(FLOW)/6_final.def \
 		$(FLOW)/6_final.gds scripts/check_layout.py $(PLATFORM) FORCE
 	$(record_inputs)
@@ -322,7 +325,7 @@ ECO_CHECKS := eco-cases eco-cases-bad eco-model-tests eco-regression eco-regress
 signoff-eco: $(ECO_FLOW)/eco.gds $(ECO_BUILD)/synth/corsica_ldpc.v
 	@status=0; \
 	signoff run $(ECO_SIGNOFF_CONFIG) -j 8 --record --out $(ECO_BUILD)/signoff/full || status=1; \
-	$(MAKE) --no-print-directory -k $(ECO_CHECKS) ECO_DESIGN=designs/$(LEVEL)_eco1.json || status=1; \
+	$(MAKE) --no-print-directory -k $(ECO_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory eco-views || status=1; \
 	exit $$status
 
@@ -349,12 +352,12 @@ ABSTRACT_850 := build/views/corsica_ldpc.lef
 ABSTRACT_1GHZ := build/1ghz/views/corsica_ldpc.lef
 .PHONY: compare-abstracts compare-abstracts-bad
 compare-abstracts:
-	$(MAKE) --no-print-directory GRADE=850mhz views
-	$(MAKE) --no-print-directory GRADE=1ghz views
+	$(MAKE) --no-print-directory GRADE=850mhz base-views
+	$(MAKE) --no-print-directory GRADE=1ghz base-views
 	python3 scripts/compare_abstracts.py --reference $(ABSTRACT_850) --candidate $(ABSTRACT_1GHZ)
 
 compare-abstracts-bad:
-	$(MAKE) --no-print-directory GRADE=850mhz views
+	$(MAKE) --no-print-directory GRADE=850mhz base-views
 	@mkdir -p $(BUILD)/checks
 	python3 tests/cases/abstract_bad/write_bad.py $(ABSTRACT_850) $(BUILD)/checks/abstract_bad.lef
 	@if python3 scripts/compare_abstracts.py --reference $(ABSTRACT_850) --candidate $(BUILD)/checks/abstract_bad.lef \
@@ -386,7 +389,8 @@ signoff: $(FLOW)/6_final.gds
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 --record --out $(BUILD)/signoff/full || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
-	$(MAKE) --no-print-directory views || status=1; \
+	$(MAKE) --no-print-directory base-views || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	exit $$status
 
 ci-flow: place check-floorplan check-floorplan-bad check-spares check-spares-bad

@@ -1,31 +1,31 @@
 {
   "top": "corsica_ldpc",
   "files": [
-    "build/eco/src/rtl/corsica_ldpc.v",
-    "build/eco/src/rtl/ldpc_clock_gate.v",
-    "build/eco/src/rtl/ldpc_clock_inverter.v",
-    "build/eco/src/rtl/ldpc_cnu.v",
-    "build/eco/src/rtl/ldpc_cnu_final.v",
-    "build/eco/src/rtl/ldpc_cnu_lane.v",
-    "build/eco/src/rtl/ldpc_core.v",
-    "build/eco/src/rtl/ldpc_hazard.v",
-    "build/eco/src/rtl/ldpc_in_fifo.v",
-    "build/eco/src/rtl/ldpc_llr_bank.v",
-    "build/eco/src/rtl/ldpc_loader.v",
-    "build/eco/src/rtl/ldpc_map_mem.v",
-    "build/eco/src/rtl/ldpc_min_tree.v",
-    "build/eco/src/rtl/ldpc_msg_mem.v",
-    "build/eco/src/rtl/ldpc_out.v",
-    "build/eco/src/rtl/ldpc_phi_table.v",
-    "build/eco/src/rtl/ldpc_psi_table.v",
-    "build/eco/src/rtl/ldpc_q_buffer.v",
-    "build/eco/src/rtl/ldpc_read_xbar.v",
-    "build/eco/src/rtl/ldpc_reset_sync.v",
-    "build/eco/src/rtl/ldpc_row_seq.v",
-    "build/eco/src/rtl/ldpc_sync.v",
-    "build/eco/src/rtl/ldpc_theta_table.v",
-    "build/eco/src/rtl/ldpc_vnu.v",
-    "build/eco/src/rtl/ldpc_write_xbar.v"
+    "build/1ghz/eco/src/rtl/corsica_ldpc.v",
+    "build/1ghz/eco/src/rtl/ldpc_clock_gate.v",
+    "build/1ghz/eco/src/rtl/ldpc_clock_inverter.v",
+    "build/1ghz/eco/src/rtl/ldpc_cnu.v",
+    "build/1ghz/eco/src/rtl/ldpc_cnu_final.v",
+    "build/1ghz/eco/src/rtl/ldpc_cnu_lane.v",
+    "build/1ghz/eco/src/rtl/ldpc_core.v",
+    "build/1ghz/eco/src/rtl/ldpc_hazard.v",
+    "build/1ghz/eco/src/rtl/ldpc_in_fifo.v",
+    "build/1ghz/eco/src/rtl/ldpc_llr_bank.v",
+    "build/1ghz/eco/src/rtl/ldpc_loader.v",
+    "build/1ghz/eco/src/rtl/ldpc_map_mem.v",
+    "build/1ghz/eco/src/rtl/ldpc_min_tree.v",
+    "build/1ghz/eco/src/rtl/ldpc_msg_mem.v",
+    "build/1ghz/eco/src/rtl/ldpc_out.v",
+    "build/1ghz/eco/src/rtl/ldpc_phi_table.v",
+    "build/1ghz/eco/src/rtl/ldpc_psi_table.v",
+    "build/1ghz/eco/src/rtl/ldpc_q_buffer.v",
+    "build/1ghz/eco/src/rtl/ldpc_read_xbar.v",
+    "build/1ghz/eco/src/rtl/ldpc_reset_sync.v",
+    "build/1ghz/eco/src/rtl/ldpc_row_seq.v",
+    "build/1ghz/eco/src/rtl/ldpc_sync.v",
+    "build/1ghz/eco/src/rtl/ldpc_theta_table.v",
+    "build/1ghz/eco/src/rtl/ldpc_vnu.v",
+    "build/1ghz/eco/src/rtl/ldpc_write_xbar.v"
   ],
   "inc": [],
   "clocks": [
@@ -79,7 +79,7 @@
     ]
   },
   "spec": "doc/interface.rst",
-  "model": "build/eco/src/model/decoder.py",
+  "model": "build/1ghz/eco/src/model/decoder.py",
   "macros": [
     "fakeram7_2048x39",
     "fakeregfile_64x64",

@@ -513,7 +513,8 @@ Run-to-limit stepping (release 1.2.1)
 
 Release 1.2.1 adds the mode packet (:doc:`interface`, *Mode packet*) as a metal-only ECO. The frozen RTL, model
 and case generator stay as they are, and ``eco/run_to_limit.patch`` changes a copy of them. ``make eco-source``
-copies ``rtl/``, ``model/`` and ``tests/*.py`` into ``build/eco/src`` and applies the patch, again whenever the
+copies ``rtl/``, ``model/`` and ``tests/*.py`` into ``build/eco/src`` (``build/1ghz/eco/src`` with
+``GRADE=1ghz``, so that both grades can run side by side) and applies the patch, again whenever the
 patch or a copied file changes. The two ECO levels, ``designs/corsica_ldpc_eco1.json`` and
 ``designs/corsica_ldpc_1ghz_eco1.json``, take their RTL and model from that copy and keep everything else of
 their grade's description.
@@ -558,7 +559,7 @@ the left-out run on the patched RTL.
 Regression of the ECO
 ~~~~~~~~~~~~~~~~~~~~~
 
-These targets (``eco/eco.mk``) work in ``build/eco/``:
+These targets (``eco/eco.mk``) work in ``build/eco/``, and with ``GRADE=1ghz`` in ``build/1ghz/eco/`` at 1.0 ns:
 
 =======================  ==========================================================================================
 target                   what it does and when it passes
@@ -574,7 +575,7 @@ target                   what it does and when it passes
                          models with their write corrected and ``models/fakeregfile_64x64.v``, as sign-off builds
                          it, and run from the project's root on the twelve runs of ``design.json`` and
                          ``+test=run_to_limit``, each passing when its last line before the simulator's summary is
-                         ``BENCH PASS``. ``ECO_DESIGN=designs/corsica_ldpc_1ghz_eco1.json`` runs them at 1.0 ns
+                         ``BENCH PASS``
 ``eco-regression-bad``   ``run_to_limit`` on the frozen RTL, which must fail at codeword 8, the first after the mode
                          is set, with 1 iteration against 10
 =======================  ==========================================================================================

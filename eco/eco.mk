@@ -1,10 +1,11 @@
 # Release 1.2.1: the run-to-limit mode, as a patch on a copy of the frozen RTL, model and case generator
 
-ECO := build/eco
+# Each grade keeps its own patched copy and runs, so that both can run side by side.
+ECO := $(BUILD)/eco
 ECO_SRC := $(ECO)/src
 ECO_PATCH := eco/run_to_limit.patch
 ECO_COPIED := $(wildcard rtl/*.v model/*.py tests/*.py)
-ECO_DESIGN ?= designs/corsica_ldpc_eco1.json
+ECO_DESIGN ?= designs/$(LEVEL)_eco1.json
 ECO_CASE := run_to_limit
 
 ECO_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))' 2>/dev/null)

@@ -38,6 +38,7 @@ step early-1ghz make GRADE=1ghz early
 # Release 1.2.1, the ECO levels: the patched copy, its cases and bench runs, a
 # synthesis of the patched RTL, and each level's function and early checks
 step eco-source make eco-source
+step eco-source-1ghz make GRADE=1ghz eco-source
 step eco-cases make eco-cases eco-cases-bad
 step eco-regression make eco-regression
 step signoff-function-eco signoff run signoff/corsica_ldpc_eco1.toml --only lock,design,bench -j 8 \
