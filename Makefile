@@ -319,9 +319,56 @@ $(ECO_VIEWS)/MANIFEST.txt: $(ECO_VIEWS)/views.inputs
 	cat $(ECO_VIEWS)/layout_check.txt >> $@
 	ls -l $(ECO_VIEWS)
 
+# The ECO level's own figures: spares in use and the reach of the free ones,
+# the mask layers that the ECO changes against the rebuilt base, clock skew
+# and idle power, each with a bad case
+.PHONY: eco-spares eco-spares-bad eco-layers eco-layers-bad eco-clocks eco-idle-power
+eco-spares: $(ECO_FLOW)/eco.def
+	@mkdir -p $(ECO_BUILD)/checks
+	$(CHECK_SPARES) --eco --def $(ECO_FLOW)/eco.def --report $(ECO_BUILD)/checks/spares_eco.rpt
+
+# The base has no spare in use, so it is no ECO'd design.
+eco-spares-bad: $(FLOW)/6_final.def
+	@if $(CHECK_SPARES) --eco --def $(FLOW)/6_final.def; then \
+		echo "eco-spares-bad: the check passed a design without a spare in use"; exit 1; \
+	else \
+		echo "eco-spares-bad: the check refused the design without a spare in use, as it must"; \
+	fi
+
+eco-layers: $(ECO_FLOW)/eco.def $(FLOW)/6_final.def
+	@mkdir -p $(ECO_BUILD)/checks
+	python3 scripts/eco_layers.py $(FLOW)/6_final.def $(ECO_FLOW)/eco.def --report $(ECO_BUILD)/checks/eco_layers.rpt
+
+# The comparison must refuse two equal DEFs, and an ECO that changes a layer
+# outside those allowed.
+eco-layers-bad: $(ECO_FLOW)/eco.def $(FLOW)/6_final.def
+	@if python3 scripts/eco_layers.py $(FLOW)/6_final.def $(FLOW)/6_final.def > /dev/null; then \
+		echo "eco-layers-bad: the comparison passed two equal DEFs"; exit 1; \
+	elif python3 scripts/eco_layers.py $(FLOW)/6_final.def $(ECO_FLOW)/eco.def --expect M1,V1,M2 > /dev/null; then \
+		echo "eco-layers-bad: the comparison passed layers above M2"; exit 1; \
+	else \
+		echo "eco-layers-bad: the comparison refused equal DEFs and layers outside M1, V1 and M2, as it must"; \
+	fi
+
+eco-clocks: $(ECO_FLOW)/eco.def
+	@mkdir -p $(ECO_BUILD)/checks
+	@for corner in $(CLOCK_CORNERS); do \
+		DEF_FILE=$(ECO_FLOW)/eco.def CORNER=$$corner REPORT=$(ECO_BUILD)/checks/clocks_$$corner.rpt \
+			$(LAYOUT_RUN) scripts/check_clocks.tcl > $(ECO_BUILD)/checks/clocks_$$corner.log 2>&1 \
+			|| { grep -h "check_clocks" $(ECO_BUILD)/checks/clocks_$$corner.log; tail -3 $(ECO_BUILD)/checks/clocks_$$corner.log; exit 1; }; \
+		grep -h "check_clocks" $(ECO_BUILD)/checks/clocks_$$corner.log; \
+	done
+
+eco-idle-power: $(ECO_BUILD)/signoff/full/report.json
+	@mkdir -p $(ECO_BUILD)/checks
+	signoff run $(ECO_SIGNOFF_CONFIG) --only power -j 4 -D power_from=idle_start_ns -D power_to=idle_end_ns \
+		--out $(ECO_BUILD)/signoff/power-idle > $(ECO_BUILD)/checks/power_idle.log 2>&1 || { tail -20 $(ECO_BUILD)/checks/power_idle.log; exit 1; }
+	python3 scripts/idle_power.py --idle $(ECO_BUILD)/signoff/power-idle/report.json --load $(ECO_BUILD)/signoff/full/report.json
+
 # Sign-off of the grade's ECO level, after the base: the ECO stage on the
 # rebuilt base, the sign-off command, the ECO's own checks and its views
-ECO_CHECKS := eco-cases eco-cases-bad eco-model-tests eco-regression eco-regression-bad hooks
+ECO_CHECKS := eco-cases eco-cases-bad eco-model-tests eco-regression eco-regression-bad hooks \
+	eco-spares eco-spares-bad eco-layers eco-layers-bad eco-clocks eco-idle-power
 signoff-eco: $(ECO_FLOW)/eco.gds $(ECO_BUILD)/synth/corsica_ldpc.v
 	@status=0; \
 	signoff run $(ECO_SIGNOFF_CONFIG) -j 8 --record --out $(ECO_BUILD)/signoff/full || status=1; \

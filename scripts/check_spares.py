@@ -1,5 +1,11 @@
 #!/usr/bin/env python3
-"""Holds the spare cells of a placed or routed DEF to their groups, ties, clock gates and reach."""
+"""Holds the spare cells of a placed or routed DEF to their groups, ties, clock gates and reach.
+
+With --eco, the DEF is that of a metal-only ECO: a spare cell whose inputs have
+left its tie net, or whose output drives a net, and a spare gate whose enable
+is no longer the core reset, count as in use rather than as faults. The reach
+is then measured to the free spare flops, and a DEF with no spare in use fails.
+"""
 
 import argparse
 import math
@@ -167,7 +173,7 @@ class Checker:
         elif found != net:
             self.faults.append("%s pin %s is on %s, not %s" % (inst, pin, found, net))
 
-    def check(self, max_distance):
+    def check(self, max_distance, eco=False):
         spares = sorted(name for name in self.design.components if name.startswith("spare_"))
         if not spares:
             self.faults.append("the design has no spare cells")
@@ -194,6 +200,7 @@ class Checker:
 
         # Groups: roles, masters, placement and ties
         flops = []
+        in_use = []
         for number, roles in sorted(groups.items(), key=lambda item: (int(item[0]), item[0])):
             prefix = "spare_g" + number
             low = prefix + "_low"
@@ -205,6 +212,9 @@ class Checker:
                 self.expect_master(inst, ROLES[role])
                 self.expect_status(inst, role != "flop")
                 if role == "tie":
+                    continue
+                if eco and self.in_use(inst, role, low):
+                    in_use.append(inst)
                     continue
                 if role == "flop":
                     self.expect_on(inst, "D", low)
@@ -224,7 +234,9 @@ class Checker:
             if not GATE.match(self.master(gate) or ""):
                 self.faults.append("%s is %s, not a clock gate" % (gate, self.master(gate)))
             self.expect_status(gate, False)
-            if self.traced(self.pin_net(gate, "ENA"), self.is_core_reset) is None:
+            if eco and self.traced(self.pin_net(gate, "ENA"), self.is_core_reset) is None:
+                in_use.append(gate)
+            elif self.traced(self.pin_net(gate, "ENA"), self.is_core_reset) is None:
                 self.faults.append("%s pin ENA is on %s, not the core reset" % (gate, self.pin_net(gate, "ENA")))
             if self.pin_net(gate, "CLK") is None:
                 self.faults.append("%s pin CLK is unconnected" % gate)
@@ -270,9 +282,26 @@ class Checker:
         values["spare_ties"] = sum(1 for roles in groups.values() if "tie" in roles)
         values["placed_cells"] = counted
         values["spare_share_pct"] = "%.2f" % (100.0 * len(spares) / counted if counted else 0.0)
+        if eco:
+            values["spares_in_use"] = len(in_use)
+            values["spares_in_use_cells"] = " ".join(in_use)
+            values["spare_cells_free"] = len(spares) - len(in_use)
+            values["spare_flops_free"] = len(flops)
+            if not in_use:
+                self.faults.append("no spare cell is in use, so this is no ECO'd design")
 
         self.check_distance(placed, flops, max_distance)
         values["faults"] = len(self.faults)
+
+    def in_use(self, inst, role, low):
+        """Whether a spare cell has left its ties: an input off the tie net or a driven output."""
+        for pin, direction in sorted(self.directions.get(self.master(inst), {}).items()):
+            net = self.pin_net(inst, pin)
+            if direction == "INPUT" and (role != "flop" or pin == "D") and net != low:
+                return True
+            if direction == "OUTPUT" and role != "flop" and net:
+                return True
+        return False
 
     def centre(self, inst):
         master, (x, y, orientation), _ = self.design.components[inst]
@@ -356,6 +385,8 @@ def main():
     parser.add_argument("--report", help="key and value lines")
     parser.add_argument("--max-distance", type=float, default=MAX_DISTANCE,
                         help="largest distance in um from a placed cell to a spare flop")
+    parser.add_argument("--eco", action="store_true",
+                        help="the DEF of a metal-only ECO, which has spares in use")
     args = parser.parse_args()
     for path in [args.def_file, args.tech_lef] + args.lef:
         if not os.path.exists(path):
@@ -364,7 +395,7 @@ def main():
     try:
         directions, sizes, classes = read_lef([args.tech_lef] + args.lef)
         checker = Checker(Design(args.def_file), directions, sizes, classes)
-        checker.check(args.max_distance)
+        checker.check(args.max_distance, args.eco)
     except (OSError, KeyError, ValueError, AttributeError, IndexError) as error:
         print("check_spares: cannot read the design: %r" % error)
         return 2
@@ -384,6 +415,8 @@ def main():
     if "flop_distance_max_um" in values:
         reach = ", farthest cell %s um from a spare flop (mean %s um)" % (
             values["flop_distance_max_um"], values["flop_distance_mean_um"])
+    if args.eco:
+        reach += ", %s in use, %d free" % (plural(values["spares_in_use"], "spare cell"), values["spare_cells_free"])
     print("check_spares: %s %s in %s with %s, %s%% of %d placed cells%s%s" % (
         "FAIL" if faults else "PASS", plural(values["spare_cells"], "spare cell"),
         plural(values["spare_groups"], "group"), plural(values["spare_gates"], "clock gate"),
