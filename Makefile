@@ -365,15 +365,54 @@ eco-idle-power: $(ECO_BUILD)/signoff/full/report.json
 		--out $(ECO_BUILD)/signoff/power-idle > $(ECO_BUILD)/checks/power_idle.log 2>&1 || { tail -20 $(ECO_BUILD)/checks/power_idle.log; exit 1; }
 	python3 scripts/idle_power.py --idle $(ECO_BUILD)/signoff/power-idle/report.json --load $(ECO_BUILD)/signoff/full/report.json
 
+# Scan shift through every chain of the ECO'd netlist, whose mode flop is a
+# spare flop in chain order, and the four-state reset simulation of the
+# patched RTL. That simulation runs no codeword, so it cannot see the mode
+# register, whose reset make eco-mode-reset-bad shows the bench to see.
+.PHONY: eco-scan-shift eco-reset-x
+eco-scan-shift: $(ECO_FLOW)/eco.v
+	python3 scripts/scan_chains.py --netlist $(ECO_FLOW)/eco.v --stitch-report $(FLOW)/4_place.log --out $(ECO_BUILD)/dft/scan
+	@$(call scan_shift,$(ECO_BUILD)/dft/scan); status=$$?; \
+	grep -E '^chain |SCAN SHIFT' $(ECO_BUILD)/dft/scan/shift.log || tail -20 $(ECO_BUILD)/dft/scan/shift.log; \
+	[ $$status -eq 0 ] && grep -q 'SCAN SHIFT PASS' $(ECO_BUILD)/dft/scan/shift.log
+
+eco-reset-x: $(ECO)/source.sha256
+	@mkdir -p $(ECO_BUILD)/dft
+	@$(call reset_x,$(ECO_SYNTH_RTL),$(ECO_BUILD)/dft/reset_x.log); status=$$?; \
+	grep -E '^unknown|RESET X' $(ECO_BUILD)/dft/reset_x.log || tail -20 $(ECO_BUILD)/dft/reset_x.log; \
+	[ $$status -eq 0 ] && grep -q 'RESET X PASS' $(ECO_BUILD)/dft/reset_x.log
+
+# What the ECO changes in the hand-off views: the abstract must equal the
+# base's, and the timing models are compared arc by arc, corner by corner.
+# The comparison of models must refuse a model with a pin renamed.
+.PHONY: eco-compare-views eco-compare-views-bad
+eco-compare-views: $(VIEWS)/MANIFEST.txt $(ECO_VIEWS)/MANIFEST.txt
+	@mkdir -p $(ECO_BUILD)/checks
+	python3 scripts/compare_abstracts.py --reference $(VIEWS)/corsica_ldpc.lef --candidate $(ECO_VIEWS)/corsica_ldpc.lef
+	@for corner in SS TT FF; do \
+		python3 scripts/compare_models.py $(VIEWS)/corsica_ldpc_$$corner.lib $(ECO_VIEWS)/corsica_ldpc_$$corner.lib \
+			--report $(ECO_BUILD)/checks/models_$$corner.rpt | tail -1 || exit 1; \
+	done
+
+eco-compare-views-bad: $(VIEWS)/MANIFEST.txt
+	@mkdir -p $(ECO_BUILD)/checks
+	sed 's/pin("scan_in\[7\]")/pin("scan_in_7")/' $(VIEWS)/corsica_ldpc_SS.lib > $(ECO_BUILD)/checks/model_bad.lib
+	@if python3 scripts/compare_models.py $(VIEWS)/corsica_ldpc_SS.lib $(ECO_BUILD)/checks/model_bad.lib > /dev/null; then \
+		echo "eco-compare-views-bad: the comparison passed a model with a pin renamed"; exit 1; \
+	else \
+		echo "eco-compare-views-bad: the comparison refused the model with a pin renamed, as it must"; \
+	fi
+
 # Sign-off of the grade's ECO level, after the base: the ECO stage on the
 # rebuilt base, the sign-off command, the ECO's own checks and its views
 ECO_CHECKS := eco-cases eco-cases-bad eco-model-tests eco-regression eco-regression-bad hooks \
-	eco-spares eco-spares-bad eco-layers eco-layers-bad eco-clocks eco-idle-power
+	eco-spares eco-spares-bad eco-layers eco-layers-bad eco-clocks eco-idle-power eco-scan-shift eco-reset-x eco-mode-reset-bad
 signoff-eco: $(ECO_FLOW)/eco.gds $(ECO_BUILD)/synth/corsica_ldpc.v
 	@status=0; \
 	signoff run $(ECO_SIGNOFF_CONFIG) -j 8 --record --out $(ECO_BUILD)/signoff/full || status=1; \
 	$(MAKE) --no-print-directory -k $(ECO_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory eco-views || status=1; \
+	$(MAKE) --no-print-directory -k eco-compare-views eco-compare-views-bad || status=1; \
 	exit $$status
 
 # Idle against full-load standard-cell power: power over the workload's idle

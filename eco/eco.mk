@@ -160,3 +160,38 @@ eco-regression-bad: $(ECO)/frozen/obj/bench
 	else \
 		echo "eco-regression-bad: the new case failed on the frozen RTL for another reason"; exit 1; \
 	fi
+
+# The mutant proofs on the patched RTL. The ECO level's draw leaves the same survivors as the base's (6, 14, 16,
+# 24 and 109), and the patch changes the loader and the sequencer that the proofs of 24 and 109 read, so every
+# proof and bad case runs again on a copy of the proofs whose RTL is the patched copy's.
+ECO_PROOFS := $(ECO)/proofs
+.PHONY: eco-mutant-proofs
+eco-mutant-proofs: $(ECO)/source.sha256
+	rm -rf $(ECO_PROOFS)
+	mkdir -p $(ECO_PROOFS)
+	cp -r $(ECO_SRC)/rtl $(ECO_PROOFS)/rtl
+	cp --parents -r tests/formal tests/cases/mutant_proofs scripts/mutant_proofs.py $(ECO_PROOFS)
+	cd $(ECO_PROOFS) && python3 scripts/mutant_proofs.py --jobs $(MUTANT_PROOF_JOBS)
+
+# The new case must see the mode register's reset (DR-42): on the patched RTL with that reset taken out
+# (tests/cases/eco_mode_reset_bad.patch), run_to_limit must fail at codeword 22, the first after the core reset
+# that comes with the mode at 1, which runs to the limit of 10 where it must stop after 1 iteration. The
+# four-state reset simulation (make eco-reset-x) cannot see this, since it runs no codeword.
+ECO_RESET_BAD := $(ECO)/mode_reset_bad
+.PHONY: eco-mode-reset-bad
+eco-mode-reset-bad: $(ECO)/source.sha256 $(ECO_MODELS) tests/cases/eco_mode_reset_bad.patch
+	rm -rf $(ECO_RESET_BAD)
+	mkdir -p $(ECO_RESET_BAD)
+	cp -r $(ECO_SRC)/rtl $(ECO_RESET_BAD)/rtl
+	patch -s -p1 -F0 --no-backup-if-mismatch -d $(ECO_RESET_BAD) < tests/cases/eco_mode_reset_bad.patch
+	$(call eco_bench,$(ECO_RESET_BAD),$(addprefix $(ECO_RESET_BAD)/,$(RTL_FILES)))
+	@$(call eco_run,$(ECO_RESET_BAD)/obj/bench,$(ECO_RESET_BAD),+test=$(ECO_CASE)) | tee $(ECO_RESET_BAD)/summary.txt
+	@if grep -q ' pass ' $(ECO_RESET_BAD)/summary.txt; then \
+		echo "eco-mode-reset-bad: the new case passed with the mode register out of reset"; exit 1; \
+	fi; \
+	if grep -m 1 'BENCH FAIL' $(ECO_RESET_BAD)/test=$(ECO_CASE).log \
+		| grep -q 'BENCH FAIL: codeword 22: status_iterations 10, expected 1 '; then \
+		echo "eco-mode-reset-bad: the new case failed after the core reset, as it must"; \
+	else \
+		echo "eco-mode-reset-bad: the new case failed for another reason"; exit 1; \
+	fi
