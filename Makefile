@@ -627,6 +627,12 @@ picture: $(FLOW)/6_final.def $(FLOW)/6_final.v
 	python3 scripts/layout_picture.py --def $(FLOW)/6_final.def --netlist $(FLOW)/6_final.v --lef $(KIT_LEFS) \
 		--title "$(PICTURE_RUN)" --out doc/images/layout_$(GRADE).png
 
+# Picture of the ECO level's routed block, with the spares that the ECO took
+# ringed (from make eco-spares)
+eco-picture: $(ECO_FLOW)/eco.def $(ECO_FLOW)/eco.v $(ECO_BUILD)/checks/spares_eco.rpt
+	python3 scripts/layout_picture.py --def $(ECO_FLOW)/eco.def --netlist $(ECO_FLOW)/eco.v --lef $(KIT_LEFS) \
+		--in-use $(ECO_BUILD)/checks/spares_eco.rpt --title "$(PICTURE_RUN)" --out doc/images/layout_eco_$(GRADE).png
+
 # Worst setup slack per stage of the row loop, on the placed block
 stage-report: $(FLOW)/4_place.odb
 	$(LAYOUT_RUN) scripts/stage_paths.tcl > $(FLOW)/stage_paths.log 2>&1 || { tail -20 $(FLOW)/stage_paths.log; exit 1; }

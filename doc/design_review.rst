@@ -10,7 +10,7 @@ DR-21 from fresh reviews of the changes made for them. DR-22 to DR-27 were found
 sign-off and hand-off, from the layout reports and the views, and DR-28 while settling the mutant draw. DR-29 to
 DR-33 come from a review of the 1 GHz speed grade's plan by a reviewer who had no part in it, and DR-34 to DR-38
 were found while building that grade. DR-39 to DR-43 come from a review of the plan for spare cells and the
-metal-only ECO (releases 1.2 and 1.2.1), and DR-44 to DR-49 were found while building them.
+metal-only ECO (releases 1.2 and 1.2.1), and DR-44 to DR-51 were found while building them.
 
 .. list-table::
    :header-rows: 1
@@ -371,8 +371,8 @@ metal-only ECO (releases 1.2 and 1.2.1), and DR-44 to DR-49 were found while bui
      - The mode is a packet type of its own, type 5 (header alone, bit [16]), which released firmware never
        sends because it gives error 13 there. Types 0, 4 and 6 to 15 stay unknown.
      - the twenty locked cases on the patched RTL (``make eco-regression``); ``run_to_limit`` with mode packets
-       with extra beats and types 4, 6, 7 and 13 still giving error 13; on the ECO'd 850 MHz netlist by sign-off's
-       ``gatesim`` (run 47, pass); the 1 GHz ECO level not yet
+       with extra beats and types 4, 6, 7 and 13 still giving error 13; on both ECO'd netlists by sign-off's
+       ``gatesim`` (runs 49 and 50, pass, and the release runs 52 and 54)
    * - DR-40
      - high
      - The bench takes twelve runs at most and ``design.json`` has twelve, so a thirteenth run for the new case
@@ -380,8 +380,8 @@ metal-only ECO (releases 1.2 and 1.2.1), and DR-44 to DR-49 were found while bui
      - Each ECO level's bench list gives the place of ``+test=reset_detector +seed=2`` to ``+test=run_to_limit``
        (:doc:`verification`, *Bench list of the ECO levels*). ``make eco-regression`` still runs all thirteen on
        the patched RTL.
-     - sign-off's ``design`` and ``bench`` on both ECO levels (CI); ``make eco-regression``, 13 of 13 at both
-       periods
+     - sign-off's ``design`` and ``bench`` on both ECO levels (CI, runs 49 to 54); ``make eco-regression``, 13
+       of 13 at both periods (runs 49 and 50)
    * - DR-41
      - medium
      - ``converged OR last_iteration`` picks a branch of the sequencer's drain state, which synthesis may merge
@@ -390,16 +390,17 @@ metal-only ECO (releases 1.2 and 1.2.1), and DR-44 to DR-49 were found while bui
      - The stop decision ``decode_stop`` and its term ``last_iteration`` in the sequencer, and ``header_go`` and
        ``header_applies`` in the loader, stay as named nets through synthesis. The ECO script stops when one is
        missing.
-     - ``make hooks`` on both grades' final netlists in the release runs, and ``make hooks-bad``; the ECO stage's
-       log (run 47, both grades)
+     - ``make hooks`` on both grades' final netlists, and ``make hooks-bad`` (runs 49 and 50); the ECO stage
+       found all four in both grades (runs 47, 49 and 50)
    * - DR-42
      - medium
      - A spare gate enabled by the mode's load condition alone would leave the mode register unreset by
        ``core_rst_n``, where the RTL clears it, and sign-off's ``equiv`` and ``rtl`` would fail.
      - The spare gates' enable is the synchronized core reset from release 1.2 on (DR-44), and the ECO ORs the
        load condition into it, with D cleared in reset.
-     - sign-off's ``equiv`` and ``rtl`` on the 850 MHz ECO level (run 47, pass; the 1 GHz level not yet); the core
-       reset that clears the mode in ``run_to_limit``
+     - sign-off's ``equiv`` and ``rtl`` on both ECO levels (runs 49 to 54, pass); the core reset that clears the
+       mode in ``run_to_limit``, which fails at codeword 22 when the mode register loses its reset (``make
+       eco-mode-reset-bad``); the four-state reset simulation cannot see the mode register
    * - DR-43
      - medium
      - The first plan had the project write its own metal-only checker and pointed every netlist of the ECO's
@@ -408,8 +409,8 @@ metal-only ECO (releases 1.2 and 1.2.1), and DR-44 to DR-49 were found while bui
      - Each ECO level's ``files.synth`` is a fresh synthesis of the patched RTL, its layout is the ECO stage's DEF
        and GDS, and its ``[frozen]`` table starts from the grade's rebuilt release 1.2 layout and keeps
        ``base_layers``, ``pins`` and ``outline``. The project writes no checker of its own for this.
-     - sign-off's ``frozen``, ``equiv``, ``rtl`` and ``gatesim`` on the 850 MHz ECO level (run 47: no cell added,
-       removed, moved or resized, 26 nets rerouted, all four pass); the 1 GHz level not yet
+     - sign-off's ``frozen``, ``equiv``, ``rtl`` and ``gatesim`` on both ECO levels (runs 49 and 50: no cell
+       added, removed, moved or resized, 26 and 31 nets rerouted, all four pass; the release runs 52 and 54)
    * - DR-44
      - medium
      - Found by sign-off's early check on the first layout with spare cells (run 37). With the spare gates'
@@ -450,7 +451,7 @@ metal-only ECO (releases 1.2 and 1.2.1), and DR-44 to DR-49 were found while bui
        wait and table logic too, and the ECO's cut would have changed them.
      - ``header_applies`` compares the type itself, and both it and ``is_code`` are under ``dont_touch``, so each
        keeps gates of its own. Its readers are the header error and the next-state choice alone.
-     - the synthesized netlists; sign-off's ``equiv`` on the 850 MHz ECO level (run 47, pass)
+     - the synthesized netlists; sign-off's ``equiv`` on both ECO levels (runs 49 and 50, pass)
    * - DR-49
      - low
      - The early check of an ECO level on its synthesized netlist fails, because the scan ports' exceptions match
@@ -458,3 +459,19 @@ metal-only ECO (releases 1.2 and 1.2.1), and DR-44 to DR-49 were found while bui
      - A metal-only change keeps every cell where the base put it, so an ECO level's early check runs on its
        grade's placed DEF.
      - ``make eco-early`` in CI
+   * - DR-50
+     - medium
+     - Found by ``make eco-layers`` on the first ECO (run 47) and in the routing trials (run 48). The ECO routes
+       only the nets whose pins change, but the router takes any layer from M2 to M7 for them, so the stepping
+       changes all seven metal masks and the six via masks. Guides limited to M2 to M4 did not hold the router
+       there, and a lower top layer on the routed block made it tear up every net above that layer.
+     - None in release 1.2.1, which needs the full metal and via mask set. A stepping that keeps the upper masks
+       would route the changed nets in a session of their own with every other wire fixed, and splice them in.
+     - ``make eco-layers`` (runs 49 and 50: V1 to M7 changed in both grades); run 48
+   * - DR-51
+     - low
+     - Found by reading the ECO level's mutant draw (runs 49 and 50). It leaves the same survivors as the base,
+       whose proofs were written on the frozen RTL, while the patch changes the loader and the sequencer that the
+       proofs of survivors 24 and 109 read. Those proofs would not speak for the patched RTL.
+     - ``make eco-mutant-proofs`` runs every proof and bad case on a copy whose RTL is the patched one.
+     - ``make eco-mutant-proofs``, 59 of 59 tasks as wanted on the release 1.2.1 checkout

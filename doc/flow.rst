@@ -530,6 +530,38 @@ mended only with other spares and routing, so the stage runs no repair. It
 writes the spares taken, the nets touched and the slack of every scene to
 ``eco.rpt``.
 
+The stage repeats exactly: the ECO'd DEF of run 49 equals run 47's byte for
+byte. At 850 MHz it takes 12 spare cells and one spare clock gate from groups
+28, 29 and 47, 6.4 to 12.0 µm from the place they serve (the header decode or
+the stop decision), and at 1 GHz from groups 28, 54 and 25, 1.7 to 17.8 µm. It
+touches 25 nets in each grade, and the router moves 1 (850 MHz) and 6 (1 GHz)
+neighbours as well, so sign-off's ``frozen`` check counts 26 and 31 nets
+rerouted. The flow's slack of every scene stays within 0.1 ps of the base's;
+sign-off's setup at SS and hold at FF stay within 0.1 ps too, and its other
+figures move by under 1 ps (1 GHz setup at TT, 155.0 to 154.1 ps; runs 49 and
+50).
+
+Masks. The stage routes only the changed nets, but the router puts them on any
+layer from M2 to M7, and the new vias' pads land on M1: ``make eco-layers``
+(``scripts/eco_layers.py``) compares the ECO'd DEF with the rebuilt base shape
+by shape and found changes on every metal from M1 to M7 and every via layer in
+both grades (26 nets at 850 MHz, 31 at 1 GHz). The trials of run 48 showed why
+limits do not hold: guides limited to M2 to M4 leave the router free to climb in
+its repair passes, and a lower top layer on the routed block makes it tear up
+every net above that layer. A stepping that keeps M5 to M7 would route the
+changed nets in a session of their own, with every other wire fixed as special
+wiring, and splice the result into the DEF; that is not built.
+
+The ECO level's own checks, after sign-off (``make signoff-eco``): the new case
+and the regression on the patched RTL, ``make hooks``, the spares in use and the
+reach of the free ones (``make eco-spares``, ``scripts/check_spares.py --eco``,
+which fails on a design with no spare in use), the changed layers, the clock
+check on the ECO'd DEF, idle power, scan shift through every chain of the ECO'd
+netlist, the four-state reset simulation of the patched RTL, and the views
+compared with the base's (``make eco-compare-views``: the abstract must be
+equal, and the timing models are compared arc by arc). The mutant proofs run on
+the patched RTL with ``make eco-mutant-proofs``.
+
 Integration views
 -----------------
 

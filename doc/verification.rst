@@ -603,15 +603,29 @@ run_to_limit               1.1       1.2       24 codewords, 1, 10 and 63 iterat
 =========================  ========  ========  =================================================================
 
 ``eco-cases`` compared 22 files (the 20 locked ones and the new case's two), ``eco-model-tests`` passed 54 tests,
-and on the frozen RTL ``run_to_limit`` failed with ``codeword 8: status_iterations 1, expected 10``. Sign-off's
-design and bench checks passed on both ECO levels' descriptions. Its coverage and mutant checks, run on the
-850 MHz ECO level only, passed with 97.99% of lines and 95.79% of branches, and with 26 of 30 mutants caught over
-all modules and 19 of 20 in control logic. The patch draws other mutants than release 1.2. Only one of them lies
-in the changed lines (``decode_stop`` stuck at 1, caught by ``malformed``), and survivor 31 of release 1.2 is no
-longer drawn. Survivor 109, ``state == DRAIN`` stuck at 1 in the sequencer's ``fetching`` term, is in release
-1.2's control draw too (*Mutants* above): it keeps map reads going outside the run and drain states, no run shows
-it, and ``m109_sequencer`` proves that it changes no output. That proof runs on release 1.2's RTL. The patch
-changes only the sequencer's stop decision, which the proof leaves free through the sequencer's inputs.
+and on the frozen RTL ``run_to_limit`` failed with ``codeword 8: status_iterations 1, expected 10``. In ``make
+signoff`` of release 1.2.1 (runs 49 and 50) all six passed again at both periods, and sign-off's design, bench,
+coverage and mutant checks passed on both ECO levels: 97.99% of lines and 95.79% of branches, and 26 of 30 mutants
+caught over all modules and 19 of 20 in control logic.
+
+Each ECO level drew the same 54 mutants as its base level, at lines that the patch shifts, with the same
+verdicts but for the run that caught mutant 20. One of them lies on a hook net (26, ``decode_stop`` stuck at 1,
+caught by ``malformed``). The survivors are those of release 1.2 (*Mutants* above): 6, 14, 16, 24 and 109. Their
+proofs were written on the frozen RTL, and the patch changes the loader and the sequencer that the proofs of 24
+and 109 read, so ``make eco-mutant-proofs`` runs every proof and bad case again on a copy whose RTL is the
+patched one. It gave 59 of 59 tasks as wanted on the patched copy of the release 1.2.1 checkout (after runs 51
+to 54).
+
+Beside sign-off, ``make signoff-eco`` runs the ECO level's own checks on the ECO'd layout (:doc:`flow`,
+*Metal-only ECO*): scan shift through every chain of the ECO'd netlist (``make eco-scan-shift``), the four-state
+reset simulation of the patched RTL (``make eco-reset-x``), the spares in use, the layers changed, the clock check,
+idle power and the views against the base's. The reset simulation runs no codeword, and the mode register reaches
+no control output without one, so it cannot see whether the core reset clears the mode: a copy of the patched RTL
+whose mode register keeps its value in reset passed it. The bench sees it: ``make eco-mode-reset-bad`` applies
+``tests/cases/eco_mode_reset_bad.patch`` to the patched copy, and ``run_to_limit`` must fail on it at codeword 22,
+the first after a core reset that comes with the mode at 1, with 10 iterations against 1 (it did, at 1.176 ns and 1.0 ns). The
+scan shift, reset, mode-reset and view comparisons joined ``make signoff-eco`` after the release runs, which ran
+without them; they were run on the same checkout after those runs (:doc:`../runs/012-release-1.2.1`).
 
 What is not checked
 -------------------

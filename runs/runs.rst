@@ -543,6 +543,83 @@ that outline is fixed.
      - 50,428, 51,875
      - 
      - :doc:`011-release-1.2`
+   * - 48
+     - ``eco/run_to_limit.tcl`` of ``d98d723`` in three variants, on a copy of the 850 MHz release 1.2 database
+     - ECO stage trials (B stopped)
+     - +112.4 (flow, A)
+     - 0
+     - +5.9 (flow, A)
+     - 
+     - 0 (A, C)
+     - 50,428
+     - 
+     - :doc:`012-release-1.2.1`
+   * - 49
+     - ``defe5d2``, clean checkout, 850 MHz
+     - ``make signoff``, base and ECO levels
+     - +133.4
+     - 0
+     - +5.7
+     - 1,493
+     - 0
+     - 50,428
+     - 7,930
+     - :doc:`012-release-1.2.1`
+   * - 50
+     - ``defe5d2``, the same checkout, 1 GHz
+     - ``make signoff GRADE=1ghz``, base and ECO levels
+     - +83.9
+     - 0
+     - +7.4
+     - 1,189
+     - 0
+     - 51,875
+     - 8,055
+     - :doc:`012-release-1.2.1`
+   * - 51
+     - ``defe5d2``, the same checkout, ``corsica_ldpc``
+     - ``signoff run --release``
+     - +133.4
+     - 0
+     - +5.7
+     - 1,493
+     - 0
+     - 50,428
+     - 7,930
+     - :doc:`012-release-1.2.1`
+   * - 52
+     - ``defe5d2``, the same checkout, ``corsica_ldpc_eco1``
+     - ``signoff run --release``
+     - +133.4
+     - 0
+     - +5.7
+     - 
+     - 0
+     - 50,428
+     - 7,930
+     - :doc:`012-release-1.2.1`
+   * - 53
+     - ``defe5d2``, the same checkout, ``corsica_ldpc_1ghz``
+     - ``signoff run --release``
+     - +83.9
+     - 0
+     - +7.4
+     - 1,189
+     - 0
+     - 51,875
+     - 8,055
+     - :doc:`012-release-1.2.1`
+   * - 54
+     - ``defe5d2``, the same checkout, ``corsica_ldpc_1ghz_eco1``
+     - ``signoff run --release``
+     - +83.9
+     - 0
+     - +7.4
+     - 
+     - 0
+     - 51,875
+     - 8,055
+     - :doc:`012-release-1.2.1`
 
 Runs 11, 13 and 16 give the same layout and figures, since the flow repeats exactly and nothing that it reads
 changed between them, and so do runs 28, 29 and 31 (850 MHz) and runs 27, 30 and 32 (1 GHz).
@@ -551,7 +628,10 @@ From run 18 on, rows name the speed grade. Runs 19 to 24 are trials of the data-
 folder of their own, and give slack at the stage reached. Runs 25 to 28 give sign-off's slack (SS setup,
 FF hold); the overflow is that left on the global routes, which detailed routing cleared.
 
-Runs 39 to 46 give the same layouts and figures, since their final DEFs are equal byte for byte. Runs 33 to 35
+Runs 39 to 46 give the same layouts and figures, since their final DEFs are equal byte for byte, and so do the
+base levels of runs 49 to 54 (release 1.2.1 rebuilds release 1.2's DEFs byte for byte). The ECO levels' rows (52,
+54) give sign-off's figures of the ECO'd layout, which has no global route of its own. Run 48's figures are the
+flow's, on the trials' ECO'd databases, and trial B was stopped in detailed routing. Runs 33 to 35
 and 38 give the flow's own slack after its ECO stage, since sign-off was not run on them. Run 47's figures are
 those of its base layouts, which the ECO left as they were in the flow's timing.
 
@@ -560,7 +640,7 @@ Releases
 
 A release is a commit, judged by ``make signoff`` from a clean checkout and then by
 ``signoff run signoff/corsica_ldpc.toml --release`` on the same checkout, for each speed grade from release 1.1
-on. The repository carries no tags, so
+on, and for each ECO level from release 1.2.1 on. The repository carries no tags, so
 this table is the record.
 
 .. list-table::
@@ -606,3 +686,11 @@ this table is the record.
      - ``make signoff`` SIGNOFF PASS for both grades, release SIGNOFF PASS
      - the 1 GHz one-iteration probes of the irregular codes under 6.5 edges per cycle
      - :doc:`011-release-1.2`
+   * - 1.2.1
+     - ``defe5d2``
+     - 49, 50, 51, 52, 53 and 54, on one clean checkout of the release commit, for the base and ECO levels of
+       both grades
+     - ``make signoff`` SIGNOFF PASS for all four levels, release SIGNOFF PASS for all four
+     - every metal and via mask changes (DR-50); the 1 GHz one-iteration probes of the irregular codes under 6.5
+       edges per cycle
+     - :doc:`012-release-1.2.1`

@@ -37,3 +37,41 @@ corsica_ldpc_1ghz,setup_slack_ns,0.083856
 corsica_ldpc_1ghz,synth_cells,42461
 corsica_ldpc_1ghz,timed_endpoints,47092
 corsica_ldpc_1ghz,wire_length_um,645186
+corsica_ldpc_1ghz_eco1,bench_edges_per_cycle,7.121
+corsica_ldpc_1ghz_eco1,bench_idle_end_ns,68076.8
+corsica_ldpc_1ghz_eco1,bench_idle_start_ns,66076.8
+corsica_ldpc_1ghz_eco1,bench_load_end_ns,32690.8
+corsica_ldpc_1ghz_eco1,bench_load_start_ns,3316.3
+corsica_ldpc_1ghz_eco1,bench_row_latency_cycles,10
+corsica_ldpc_1ghz_eco1,cell_area_um2,8055.03
+corsica_ldpc_1ghz_eco1,core_area_um2,49054
+corsica_ldpc_1ghz_eco1,die_area_um2,50998.2
+corsica_ldpc_1ghz_eco1,excepted_endpoints,484
+corsica_ldpc_1ghz_eco1,exceptions,16
+corsica_ldpc_1ghz_eco1,hold_slack_ns,0.007379
+corsica_ldpc_1ghz_eco1,max_delays_ns,1
+corsica_ldpc_1ghz_eco1,period_ns,1
+corsica_ldpc_1ghz_eco1,power_mw,160.468
+corsica_ldpc_1ghz_eco1,setup_slack_ns,0.083856
+corsica_ldpc_1ghz_eco1,synth_cells,42409
+corsica_ldpc_1ghz_eco1,timed_endpoints,47094
+corsica_ldpc_1ghz_eco1,wire_length_um,645495
+corsica_ldpc_eco1,bench_edges_per_cycle,7.209
+corsica_ldpc_eco1,bench_idle_end_ns,77664.8
+corsica_ldpc_eco1,bench_idle_start_ns,75664.8
+corsica_ldpc_eco1,bench_load_end_ns,37443.6
+corsica_ldpc_eco1,bench_load_start_ns,3319.5
+corsica_ldpc_eco1,bench_row_latency_cycles,10
+corsica_ldpc_eco1,cell_area_um2,7930.31
+corsica_ldpc_eco1,core_area_um2,49054
+corsica_ldpc_eco1,die_area_um2,50998.2
+corsica_ldpc_eco1,excepted_endpoints,484
+corsica_ldpc_eco1,exceptions,16
+corsica_ldpc_eco1,hold_slack_ns,0.005688
+corsica_ldpc_eco1,max_delays_ns,1.176
+corsica_ldpc_eco1,period_ns,1.176
+corsica_ldpc_eco1,power_mw,136.459
+corsica_ldpc_eco1,setup_slack_ns,0.133352
+corsica_ldpc_eco1,synth_cells,42018
+corsica_ldpc_eco1,timed_endpoints,47094
+corsica_ldpc_eco1,wire_length_um,616544

@@ -31,6 +31,8 @@ CLOCK = "clock"
 CLOCK_COLOUR = 0x9a9a9a
 SPARE = "spare"
 SPARE_COLOUR = 0x000000
+USED = "used"
+USED_COLOUR = 0xff00ff
 SPARE_CELL = re.compile(r"^spare_(g\d+|gate\d+)")
 SPARE_MARK = 1.6
 MACRO_COLOUR = 0xdcdcdc
@@ -212,6 +214,7 @@ def main():
     parser.add_argument("--title", default="")
     parser.add_argument("--width", type=int, default=800)
     parser.add_argument("--report", action="store_true", help="print the cell count and area of each unit")
+    parser.add_argument("--in-use", help="a spare report of check_spares.py --eco, whose spares in use are ringed")
     args = parser.parse_args()
 
     sizes, blocks = lef_sizes(args.lef)
@@ -259,7 +262,7 @@ def main():
     layout.dbu = dbu
     top = layout.create_cell("picture")
     layer_of = {}
-    order = [unit for unit, _, _, _ in UNITS] + [CLOCK, "macro", SPARE, "outline", "halo", "ink"]
+    order = [unit for unit, _, _, _ in UNITS] + [CLOCK, "macro", SPARE, USED, "outline", "halo", "ink"]
     for number, key in enumerate(order, start=1):
         layer_of[key] = layout.layer(number, 0)
 
@@ -276,6 +279,16 @@ def main():
     unit_area = collections.Counter()
     unassigned = 0
     spare_groups = collections.defaultdict(list)
+    in_use = set()
+    if args.in_use:
+        with open(args.in_use) as report:
+            for line in report:
+                key, _, value = line.strip().partition(" ")
+                if key == "spares_in_use_cells":
+                    in_use = set(value.split())
+        if not in_use:
+            sys.exit("layout_picture: %s names no spare in use" % args.in_use)
+    used_boxes = []
     for name, master, x, y, orient in components:
         if master in blocks or PHYSICAL_ONLY.match(master):
             continue
@@ -286,6 +299,8 @@ def main():
         spare = SPARE_CELL.match(name)
         if spare:
             spare_groups[spare.group(1)].append(box.center())
+            if name in in_use:
+                used_boxes.append(box)
             continue
         unit = CLOCK if name in clock_cells else labels.get(name)
         if unit is None:
@@ -307,6 +322,15 @@ def main():
         y = sum(centre.y for centre in centres) // len(centres)
         size = mark if group.startswith("g") else mark * 2
         top.shapes(layer_of[SPARE]).insert(kdb.Box(x - size // 2, y - size // 2, x + size // 2, y + size // 2))
+
+    # Spares that an ECO took: a ring round each
+    for box in used_boxes:
+        centre = box.center()
+        outer = kdb.Region(kdb.Box(centre.x - 3 * mark, centre.y - 3 * mark, centre.x + 3 * mark, centre.y + 3 * mark))
+        outer -= kdb.Region(kdb.Box(centre.x - 2 * mark, centre.y - 2 * mark, centre.x + 2 * mark, centre.y + 2 * mark))
+        top.shapes(layer_of[USED]).insert(outer)
+    if in_use and len(used_boxes) != len(in_use):
+        sys.exit("layout_picture: %d of the %d spares in use are not in the DEF" % (len(in_use) - len(used_boxes), len(in_use)))
 
     # Macros with their names
     ink = kdb.Region()
@@ -385,6 +409,8 @@ def main():
     entries += [(CLOCK, "clock buffers, gates"), ("macro", "SRAM macros")]
     if spare_groups:
         entries.append((SPARE, "spare groups, gates"))
+    if used_boxes:
+        entries.append((USED, "spares the ECO took"))
     for number, (key, text) in enumerate(entries):
         y = int(legend_y - number * line)
         top.shapes(layer_of[key]).insert(kdb.Box(legend_x, y - swatch // 2, legend_x + swatch, y + swatch // 2))
@@ -413,6 +439,7 @@ def main():
     fills[CLOCK] = CLOCK_COLOUR
     fills["macro"] = MACRO_COLOUR
     fills[SPARE] = SPARE_COLOUR
+    fills[USED] = USED_COLOUR
     for key in order:
         properties = klay.LayerPropertiesNode()
         properties.source = "%d/0@%d" % (order.index(key) + 1, index + 1)
