@@ -153,12 +153,17 @@ $(ECO_BUILD)/synth/corsica_ldpc.v: $(ECO_BUILD)/synth/synth.inputs
 	$(SYNTH_RUN) $(ECO_BUILD)/synth $(FUNC_SDC) $(ECO_SYNTH_RTL) > $(ECO_BUILD)/synth/synth.log 2>&1 \
 		|| { tail -20 $(ECO_BUILD)/synth/synth.log; exit 1; }
 
+# From release 1.2.2 the changed nets are routed on M4 and below in a scratch
+# design of their own and written back (eco/stage.sh), so that V4 to M7 stay
+# as the base drew them.
+ECO_STAGE := eco/stage.sh eco/run_to_limit.tcl eco/route_lower.tcl eco/write_back.tcl scripts/eco_scratch.py \
+	tools/wiring_check.tcl
 eco-layout: $(ECO_FLOW)/eco.def
-$(ECO_FLOW)/eco.inputs: eco/run_to_limit.tcl $(LAYOUT_SCRIPTS) $(FLOW)/6_final.odb FORCE
+$(ECO_FLOW)/eco.inputs: $(ECO_STAGE) $(LAYOUT_SCRIPTS) $(FLOW)/6_final.odb FORCE
 	$(record_inputs)
 $(ECO_FLOW)/eco.def: $(ECO_FLOW)/eco.inputs
 	rm -f $@
-	$(LAYOUT_RUN) eco/run_to_limit.tcl > $(ECO_FLOW)/eco.log 2>&1 || { tail -20 $(ECO_FLOW)/eco.log; exit 1; }
+	LAYOUT_RUN="$(LAYOUT_RUN)" bash eco/stage.sh
 $(ECO_FLOW)/eco.v $(ECO_FLOW)/eco.odb: $(ECO_FLOW)/eco.def
 
 eco-final: $(ECO_FLOW)/eco.gds $(ECO_BUILD)/synth/corsica_ldpc.v
@@ -335,9 +340,13 @@ eco-spares-bad: $(FLOW)/6_final.def
 		echo "eco-spares-bad: the check refused the design without a spare in use, as it must"; \
 	fi
 
+# The stepping changes the lower seven masks alone (release 1.2.2): the check
+# fails when V4 or a layer above it changes.
+ECO_LAYERS := M1,V1,M2,V2,M3,V3,M4
 eco-layers: $(ECO_FLOW)/eco.def $(FLOW)/6_final.def
 	@mkdir -p $(ECO_BUILD)/checks
-	python3 scripts/eco_layers.py $(FLOW)/6_final.def $(ECO_FLOW)/eco.def --report $(ECO_BUILD)/checks/eco_layers.rpt
+	python3 scripts/eco_layers.py $(FLOW)/6_final.def $(ECO_FLOW)/eco.def --expect $(ECO_LAYERS) \
+		--lengths --report $(ECO_BUILD)/checks/eco_layers.rpt
 
 # The comparison must refuse two equal DEFs, and an ECO that changes a layer
 # outside those allowed.
@@ -349,6 +358,42 @@ eco-layers-bad: $(ECO_FLOW)/eco.def $(FLOW)/6_final.def
 	else \
 		echo "eco-layers-bad: the comparison refused equal DEFs and layers outside M1, V1 and M2, as it must"; \
 	fi
+
+# The stage's own checks must refuse a changed net drawn above M4 when its
+# routes are written back, and an open in the result.
+ECO_BAD := $(ECO_BUILD)/stage_bad
+.PHONY: eco-stage-bad eco-boxed-spares
+eco-stage-bad: $(ECO_FLOW)/eco.def
+	rm -rf $(ECO_BAD)
+	mkdir -p $(ECO_BAD)/flow $(ECO_BAD)/eco/flow
+	ln -s $(abspath $(FLOW))/platform $(ECO_BAD)/flow/platform
+	python3 scripts/eco_scratch.py bad m5 $(ECO_FLOW)/eco_scratch_routed.def eco_is_mode --out $(ECO_BAD)/routed_m5.def
+	@if python3 scripts/eco_scratch.py splice $(ECO_FLOW)/eco_edit.def $(ECO_FLOW)/eco_scratch.def $(ECO_BAD)/routed_m5.def \
+		$(ECO_FLOW)/eco_nets.txt $$(cat $(ECO_FLOW)/lef_files.txt) --out $(ECO_BAD)/spliced_m5.def > $(ECO_BAD)/splice.log 2>&1; then \
+		echo "eco-stage-bad: the splice took a wire on M5"; exit 1; \
+	fi; grep -q "drew above M4" $(ECO_BAD)/splice.log || { cat $(ECO_BAD)/splice.log; exit 1; }; \
+	echo "eco-stage-bad: the splice refused a changed net with a wire on M5, as it must"
+	python3 scripts/eco_scratch.py bad open $(ECO_FLOW)/eco_spliced.def eco_is_mode --out $(ECO_BAD)/eco/flow/eco_spliced.def
+	touch $(ECO_BAD)/eco/flow/eco.rpt
+	@if BUILD_DIR=$(ECO_BAD) $(LAYOUT_RUN) eco/write_back.tcl > $(ECO_BAD)/write_back.log 2>&1; then \
+		echo "eco-stage-bad: the write-back took a design with an open"; exit 1; \
+	fi; grep "^eco:" $(ECO_BAD)/write_back.log; grep -q "wiring faults" $(ECO_BAD)/write_back.log || exit 1; \
+	echo "eco-stage-bad: the write-back refused the design with an open, as it must"
+
+# Where M2 to M4 are full over a group of spares, the stage must take spares
+# of other groups, not a higher layer: the test bars M2 to M4 over the cells of
+# group 28, whose spares the stage takes first.
+ECO_BOXED := $(ECO_BUILD)/boxed
+eco-boxed-spares: $(FLOW)/6_final.odb
+	rm -rf $(ECO_BOXED)
+	mkdir -p $(ECO_BOXED)/flow
+	ln -s $(abspath $(FLOW))/platform $(ECO_BOXED)/flow/platform
+	ln -s $(abspath $(FLOW))/6_final.odb $(ECO_BOXED)/flow/6_final.odb
+	BUILD_DIR=$(ECO_BOXED) ECO_TEST_OBSTRUCTION='spare_g28_*' LAYOUT_RUN="$(LAYOUT_RUN)" bash eco/stage.sh | tee $(ECO_BOXED)/stage.log
+	@grep -q "^eco: tries [23]," $(ECO_BOXED)/stage.log || { echo "eco-boxed-spares: the stage did not take other spares"; exit 1; }
+	@if grep -q "^spare spare_g28_" $(ECO_BOXED)/eco/flow/eco.rpt; then echo "eco-boxed-spares: a spare of group 28 was taken"; exit 1; fi
+	python3 scripts/eco_layers.py $(FLOW)/6_final.def $(ECO_BOXED)/eco/flow/eco.def --expect $(ECO_LAYERS) | tail -1
+	@echo "eco-boxed-spares: the stage took spares of other groups and kept to M4, as it must"
 
 eco-clocks: $(ECO_FLOW)/eco.def
 	@mkdir -p $(ECO_BUILD)/checks
@@ -406,7 +451,8 @@ eco-compare-views-bad: $(VIEWS)/MANIFEST.txt
 # Sign-off of the grade's ECO level, after the base: the ECO stage on the
 # rebuilt base, the sign-off command, the ECO's own checks and its views
 ECO_CHECKS := eco-cases eco-cases-bad eco-model-tests eco-regression eco-regression-bad hooks \
-	eco-spares eco-spares-bad eco-layers eco-layers-bad eco-clocks eco-idle-power eco-scan-shift eco-reset-x eco-mode-reset-bad
+	eco-spares eco-spares-bad eco-layers eco-layers-bad eco-stage-bad eco-boxed-spares eco-clocks eco-idle-power eco-scan-shift \
+	eco-reset-x eco-mode-reset-bad
 signoff-eco: $(ECO_FLOW)/eco.gds $(ECO_BUILD)/synth/corsica_ldpc.v
 	@status=0; \
 	signoff run $(ECO_SIGNOFF_CONFIG) -j 8 --record --out $(ECO_BUILD)/signoff/full || status=1; \

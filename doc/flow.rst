@@ -479,19 +479,24 @@ without a layout, or a second top cell, stops the merge. Pins are written on
 datatype 251 of their metal (the M4 pins on 40/251, for example), which is the
 kit's pin datatype and the one that sign-off reads.
 
-Metal-only ECO (release 1.2.1)
-------------------------------
+Metal-only ECO (releases 1.2.1 and 1.2.2)
+-----------------------------------------
 
 Release 1.2.1 adds the run-to-limit mode (:doc:`interface`, *Mode packet*) in
-metal alone. The frozen design's RTL and scripts stay as they are, so ``make
+metal alone, and release 1.2.2 makes the same change on the lower seven masks:
+V1, M1, V2, M2, V3, M3 and M4 change, and V4, M5, V5, M6, V6 and M7 stay as the
+base drew them. The frozen design's RTL and scripts stay as they are, so ``make
 final`` rebuilds each grade's release 1.2 database, and ``make eco-layout`` runs
-``eco/run_to_limit.tcl`` on ``build/flow/6_final.odb`` (``build/1ghz/`` for the
-1 GHz grade) and writes ``build/eco/flow/eco.odb``, ``.def``, ``.v`` and
+the stage, ``eco/stage.sh``, on ``build/flow/6_final.odb`` (``build/1ghz/`` for
+the 1 GHz grade) and writes ``build/eco/flow/eco.odb``, ``.def``, ``.v`` and
 ``eco.rpt``; ``make eco-final`` adds the merged GDS. The RTL change is
 ``eco/run_to_limit.patch`` on a copy (:doc:`verification`, *Run-to-limit
 stepping*), and ``make eco-synth`` synthesizes that copy for the grade's period.
 That netlist is the ECO level's ``files.synth``, which sign-off's ``equiv`` and
 ``gatesim`` compare with the ECO'd layout.
+
+The logic
+~~~~~~~~~
 
 The stage finds the four hook nets by name (``make hooks``) and the registers
 ``beat_data[0..3]``, ``beat_data[16]`` and the core reset synchronizer by their
@@ -521,36 +526,90 @@ gate's other spare flops load their tied D with it. The reset comes from the
 buffer of the core reset's tree nearest the loader, traced through repair's
 buffers and inverter pairs.
 
-Only the changed nets lose their wires: the stage destroys them, routes them
-globally and in detail, and checks antennas, supplies and placement. No cell is
-added, removed, moved, resized or swapped, which sign-off's ``frozen`` check
-judges against the release 1.2 DEF with ``base_layers``, ``pins`` and
-``outline`` kept (``signoff/corsica_ldpc_eco1.toml``). Timing after the ECO is
-mended only with other spares and routing, so the stage runs no repair. It
-writes the spares taken, the nets touched and the slack of every scene to
-``eco.rpt``.
+Release 1.2.2 takes the same spares as release 1.2.1, the nearest free one of
+each kind as the crow flies, so that the two steppings differ in their wires
+alone.
 
-The stage repeats exactly: the ECO'd DEF of run 49 equals run 47's byte for
-byte. At 850 MHz it takes 12 spare cells and one spare clock gate from groups
-28, 29 and 47, 6.4 to 12.0 µm from the place they serve (the header decode or
-the stop decision), and at 1 GHz from groups 28, 54 and 25, 1.7 to 17.8 µm. It
-touches 25 nets in each grade, and the router moves 1 (850 MHz) and 6 (1 GHz)
-neighbours as well, so sign-off's ``frozen`` check counts 26 and 31 nets
-rerouted. The flow's slack of every scene stays within 0.1 ps of the base's;
-sign-off's setup at SS and hold at FF stay within 0.1 ps too, and its other
-figures move by under 1 ps (1 GHz setup at TT, 155.0 to 154.1 ps; runs 49 and
-50).
+Routing on M4 and below (release 1.2.2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Masks. The stage routes only the changed nets, but the router puts them on any
-layer from M2 to M7, and the new vias' pads land on M1: ``make eco-layers``
-(``scripts/eco_layers.py``) compares the ECO'd DEF with the rebuilt base shape
-by shape and found changes on every metal from M1 to M7 and every via layer in
-both grades (26 nets at 850 MHz, 31 at 1 GHz). The trials of run 48 showed why
-limits do not hold: guides limited to M2 to M4 leave the router free to climb in
-its repair passes, and a lower top layer on the routed block makes it tear up
-every net above that layer. A stepping that keeps M5 to M7 would route the
-changed nets in a session of their own, with every other wire fixed as special
-wiring, and splice the result into the DEF; that is not built.
+Release 1.2.1 destroyed the changed nets' wires and let the router route them
+again on the whole block; the router took any layer from M2 to M7, moved some
+neighbours, and every metal and via mask changed (run 48 and DR-50). Run 48's
+trials showed that neither guides nor a lower top layer hold it there: the
+router's repair passes leave a net's guides, and a lower top layer on a routed
+block tears up every net that has wire above it. Release 1.2.2 therefore routes
+the changed nets in a design of their own, in which nothing else can move and
+nothing lies above M4. ``eco/stage.sh`` runs five steps:
+
+1. ``eco/run_to_limit.tcl`` makes the edits on the final database, as in
+   release 1.2.1, and writes them as ``eco_edit.def`` with every net's wires as
+   the base drew them. It lists the changed nets (every net that gains or loses
+   a pin, and the new nets) with the boxes of their pins, and the pins that
+   each one lost, in ``eco_nets.txt``.
+2. ``scripts/eco_scratch.py scratch`` writes the scratch design,
+   ``eco_scratch.def``. Every net that is not changed becomes special wiring
+   with exactly its shapes, which the router sees as fixed metal of that net:
+   it neither routes nor moves it, and keeps its spacing to it. A changed net
+   keeps its wires, less those that served a pin it lost: the cut is made at
+   the lowest level, the via or pad on that pin, and each piece of wire on M4
+   or below that then ends in the open is pruned, one piece after another.
+   What the net has above M4 (its V4 vias and everything on M5 to M7) leaves
+   the scratch design; each V4 via stands there as its M4 landing pad, and
+   each landing pad is a pin of the net, so that the router joins the new
+   wiring to the old route there and keeps it joined. Where the route above M4
+   joins pieces of the net that are apart on M4 and below, only the piece
+   nearest each new pin is given to the router, as a net of its own, and the
+   other pieces are held with the rest, so that the router does not join
+   pieces that the route above M4 already joins.
+3. ``eco/route_lower.tcl`` routes the scratch design globally and in detail
+   with M2 as the lowest and M4 as the highest routing layer. Nothing of the
+   scratch design's own wiring lies above M4, so the router has no net to tear
+   up, and its repair passes have no layer above M4 to go to. A changed net
+   that keeps a violation, or a wiring fault (an open, a dead end, a ring), is
+   one that does not route on M4 and below: the stage stops there and does not
+   let it climb.
+4. ``scripts/eco_scratch.py splice`` writes each changed net's new wiring into
+   ``eco_edit.def`` (as ``eco_spliced.def``), together with its pieces that
+   were held and its own wires above M4, unchanged; the landing pads go, since
+   the V4 vias draw them again. Where the router met a pad away from its
+   centre, or passed across it, a short M4 wire inside the pad's own metal
+   joins the via's point. The splice fails if a changed net has any shape above
+   M4, or a pad that no new wire meets.
+5. ``eco/write_back.tcl`` reads the spliced DEF, checks the rules as the router
+   checks them, antennas, the wiring (opens, dead ends, rings), supplies and
+   placement, and writes ``eco.odb``, ``eco.def`` and ``eco.v`` with the slack
+   of every scene in ``eco.rpt``. It routes and moves nothing, and stops on any
+   fault.
+
+A net cut by the ECO (``header_applies`` and ``decode_stop``, whose old driver
+moves to a net of its own) keeps its route to its loads: the cut is at the old
+driver's pin, the bottom of its via stack, and the new driver joins the old
+route on M4 or below. The nets that only gain a pin keep their wires and gain a
+branch; the router splits a wire where the branch joins it, and may move a few
+short pieces on M4 and below to make way. The core reset's net loses the spare
+gate's enable: the stack down to that pin goes, and the rest stays.
+
+Where the changed nets do not route on M4 and below, for instance because the
+spares sit where M2 to M4 are full, the stage runs again without the groups of
+the spares that the stage took on those nets, and takes the next free spares
+of other groups, up to three tries; it never lets a net climb. ``make
+eco-boxed-spares`` shows it: with M2 to M4 barred over the cells of group 28 in
+the scratch design, the stage takes spares of other groups and keeps to M4.
+A whole group goes out on one violation, which can drop spares that would have
+served; the choice of the next spare is by straight distance, not by the
+length of its route.
+
+No cell is added, removed, moved, resized or swapped, which sign-off's
+``frozen`` check judges against the release 1.2 DEF with ``base_layers``,
+``pins`` and ``outline`` kept (``signoff/corsica_ldpc_eco1.toml``) and, from
+release 1.2.2, V4 to M7 held (the locked limits' ``[frozen]`` layers). Timing
+after the ECO is mended only with other spares and routing, so the stage runs no
+repair. ``make eco-layers`` (``scripts/eco_layers.py --expect
+M1,V1,M2,V2,M3,V3,M4 --lengths``) compares the ECO'd DEF with the rebuilt base
+shape by shape, fails when a layer from V4 up changes, and gives each changed
+net's wire length on each metal. ``make eco-stage-bad`` shows the stage's own
+checks refusing a changed net with a wire on M5 and a result with an open.
 
 The ECO level's own checks, after sign-off (``make signoff-eco``): the new case
 and the regression on the patched RTL, ``make hooks``, the spares in use and the

@@ -1,6 +1,9 @@
-# Release 1.2.1: the mode packet and run to limit as a metal-only change of
-# release 1.2's routed database, from spare cells. doc/flow.rst, Metal-only
-# ECO, gives the logic and the order of the steps.
+# The mode packet and run to limit as a metal-only change of release 1.2's
+# routed database, from spare cells (release 1.2.1; from release 1.2.2 the
+# first step of eco/stage.sh). It makes the edits and writes them, with every
+# net's wires as the base drew them, as eco_edit.def, and the changed nets with
+# their pins as eco_nets.txt. doc/flow.rst, Metal-only ECO, gives the logic and
+# the order of the steps.
 source flow/setup.tcl
 set ::clock_tree_built 1
 open_stage $flow_dir/6_final.odb
@@ -120,13 +123,26 @@ proc is_free {inst} {
   return 1
 }
 set taken {}
+# Spares that an earlier try of the stage could not reach on M4 and below
+# (eco/stage.sh), by name or by pattern such as spare_g28_* for a group, are
+# passed over.
+set avoid {}
+if {[info exists ::env(ECO_AVOID_SPARES)]} { set avoid $::env(ECO_AVOID_SPARES) }
+puts $report "avoid [llength $avoid] $avoid"
+proc avoided {name} {
+  foreach pattern $::avoid {
+    if {[string match $pattern $name]} { return 1 }
+  }
+  return 0
+}
+# The nearest free spare of a kind, as the crow flies, as in release 1.2.1
 proc take {kind at} {
   lassign $at x y
   set best ""
   set best_distance 1e9
   foreach inst $::spare_cells {
     if {![regexp "^spare_g\\d+_${kind}\\d*\$" [$inst getName]] || [dict exists $::taken [$inst getName]]} continue
-    if {![is_free $inst]} continue
+    if {![is_free $inst] || [avoided [$inst getName]]} continue
     lassign [location $inst] inst_x inst_y
     set distance [expr {hypot($inst_x - $x, $inst_y - $y)}]
     if {$distance < $best_distance} {
@@ -141,7 +157,8 @@ proc take {kind at} {
 }
 
 # Edits
-# Every net whose pins change loses its wires and is routed again.
+# Every net whose pins change is routed again on M4 and below; its wires stay
+# but for those that served a pin it lost (scripts/eco_scratch.py).
 set touched {}
 proc touch {net} {
   if {$net ne "NULL" && ![$net isSpecial]} { dict set ::touched [$net getName] $net }
@@ -154,6 +171,7 @@ proc attach {inst pin net} {
   }
   dict set ::attached [$inst getName] 1
   touch [$iterm getNet]
+  lose $iterm
 
   # Spares are under dont_touch, which bars any new connection, and stay so.
   set kept [$inst isDoNotTouch]
@@ -164,13 +182,32 @@ proc attach {inst pin net} {
   touch $net
 }
 set attached {}
+
+# A pin that leaves a net with wires: the wires that served it are cut there.
+set lost {}
+# A pin's box on each of its layers (the box of the whole pin, which is enough
+# to find the vias and pads on it)
+proc pin_boxes {kind net iterm} {
+  set layers {}
+  foreach mpin [[$iterm getMTerm] getMPins] {
+    foreach geometry [$mpin getGeometry] {
+      set layer [$geometry getTechLayer]
+      if {$layer ne "NULL" && [lsearch $layers [$layer getName]] < 0} { lappend layers [$layer getName] }
+    }
+  }
+  set box [$iterm getBBox]
+  set name "[plain [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
+  lmap layer $layers { list $kind [$net getName] $name $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax] }
+}
+proc lose {iterm} {
+  set net [$iterm getNet]
+  if {$net ne "NULL"} { lappend ::lost {*}[pin_boxes lost $net $iterm] }
+}
 proc new_net {name} {
   set net [odb::dbNet_create $::block $name]
   touch $net
   return $net
 }
-
-global_route -start_incremental
 
 # Type 5 decode: beat_data[3:0] == 4'b0101
 set both_set [new_net eco_type_bits_0_2]
@@ -198,6 +235,7 @@ attach $nor_mode Y $is_mode
 set code_term [new_net eco_header_applies_code]
 set code_driver [driver $header_applies]
 touch $header_applies
+lose $code_driver
 $code_driver disconnect
 $code_driver connect $code_term
 set applies_inverted [new_net eco_header_applies_inverted]
@@ -212,16 +250,20 @@ attach $inv_applies Y $header_applies
 # Mode register on a spare flop. Its gate opens for a mode header and for the
 # core reset, like every gate of the design, and its D is bit 16 unless in
 # reset. The other spare flops on that gate load their tied D with it.
-set mode_flop [take flop $loader_at]
-set clock_net [[$mode_flop findITerm CLK] getNet]
-set mode_gate ""
-for {set depth 0} {$depth < 16 && $mode_gate eq ""} {incr depth} {
-  set inst [[driver $clock_net] getInst]
-  if {[string match spare_gate* [$inst getName]]} {
-    set mode_gate $inst
-  } else {
+proc gate_of {flop} {
+  set clock_net [[$flop findITerm CLK] getNet]
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set inst [[driver $clock_net] getInst]
+    if {[string match spare_gate* [$inst getName]]} { return $inst }
     set clock_net [[$inst findITerm A] getNet]
   }
+  return ""
+}
+set mode_flop [take flop $loader_at]
+set mode_gate [gate_of $mode_flop]
+while {$mode_gate ne "" && [avoided [$mode_gate getName]]} {
+  set mode_flop [take flop $loader_at]
+  set mode_gate [gate_of $mode_flop]
 }
 if {$mode_gate eq "" || ![is_free $mode_gate]} { error "eco: the gate of [$mode_flop getName] is not a free spare gate" }
 puts $report "gate [$mode_gate getName]"
@@ -252,6 +294,7 @@ touch $mode_inverted
 set stop_term [new_net eco_decode_stop_converged]
 set stop_driver [driver $decode_stop]
 touch $decode_stop
+lose $stop_driver
 $stop_driver disconnect
 $stop_driver connect $stop_term
 set stop_inverted [new_net eco_decode_stop_inverted]
@@ -264,30 +307,21 @@ set inv_stop [take inv $sequencer_at]
 attach $inv_stop A $stop_inverted
 attach $inv_stop Y $decode_stop
 
-# Routing of the changed nets alone
+# The changed nets and their pins, for the routing on M4 and below
+# (scripts/eco_scratch.py): every other net keeps its wires as they are.
+set nets_file [open $eco_dir/eco_nets.txt w]
 dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  puts $nets_file "net $name"
+  foreach iterm [$net getITerms] {
+    foreach line [pin_boxes pin $net $iterm] { puts $nets_file [join $line] }
+  }
+  foreach bterm [$net getBTerms] { error "eco: $name reaches the port [$bterm getName]" }
 }
-global_route -end_incremental
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $eco_dir/eco_drc.rpt
-check_antennas -report_file $eco_dir/eco_antenna.rpt
-global_connect
-check_supplies
-check_placement
+foreach line $lost { puts $nets_file [join $line] }
+close $nets_file
+set output [open $eco_dir/lef_files.txt w]
+puts $output [join $lef_files]
+close $output
 puts $report "nets_touched [dict size $touched]"
-
-write_db $eco_dir/eco.odb
-write_def $eco_dir/eco.def
-write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $eco_dir/eco.v
-
-# Timing on extracted wires, in ps
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
-foreach scene {slow fast shift_slow shift_fast} {
-  puts $report "setup_wns_${scene}_ps [format %.1f [sta::worst_slack -max -corner $scene]]"
-  puts $report "hold_wns_${scene}_ps [format %.1f [sta::worst_slack -min -corner $scene]]"
-}
-report_checks -path_delay max -through $decode_stop -digits 1 > $eco_dir/eco_paths.rpt
-report_checks -path_delay max -through $header_applies -digits 1 >> $eco_dir/eco_paths.rpt
-report_checks -path_delay max -through $enable -digits 1 >> $eco_dir/eco_paths.rpt
 close $report
+write_def $eco_dir/eco_edit.def

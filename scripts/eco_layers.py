@@ -8,11 +8,12 @@ is in one DEF and not in the other changes its layers. Special nets (the
 supply grid) are compared whole. The report gives, for each layer, the shapes
 changed and the nets that hold them.
 
-Usage: eco_layers.py BASE_DEF ECO_DEF [--report FILE] [--expect LAYERS]
+Usage: eco_layers.py BASE_DEF ECO_DEF [--report FILE] [--expect LAYERS] [--lengths]
 With --expect (comma-separated, such as M1,V1,M2,V2,M3,V3,M4), the script
 fails when a layer outside that list changes. It fails too on a DEF without a
 NETS section, on a line of routing that it cannot read, and on two equal DEFs
-(no ECO).
+(no ECO). With --lengths, it also gives each changed net's wire length on
+each metal, in the base and after the ECO, in microns.
 """
 import argparse
 import collections
@@ -120,12 +121,33 @@ def shapes(net, lines, vias):
     return result
 
 
+def def_units(path):
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                return int(line.split()[3])
+    sys.exit(f"eco_layers: {path} gives no units")
+
+
+def wire_lengths(net_shapes):
+    """Length of the wires on each layer, in DEF units, from the shapes."""
+    result = collections.Counter()
+    for (layer, shape), count in net_shapes.items():
+        if not shape.startswith("wire "):
+            continue
+        points = re.findall(r"\('(-?\d+)', '(-?\d+)'\)", shape)
+        (x1, y1), (x2, y2) = [(int(x), int(y)) for x, y in points[:2]]
+        result[layer] += count * (abs(x2 - x1) + abs(y2 - y1))
+    return result
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
     parser.add_argument("base")
     parser.add_argument("eco")
     parser.add_argument("--report")
     parser.add_argument("--expect")
+    parser.add_argument("--lengths", action="store_true")
     args = parser.parse_args()
 
     base_vias, base_nets, base_special = read_def(args.base)
@@ -163,6 +185,20 @@ def main():
     lines.append("layers changed " + (",".join(order) if order else "none"))
     for net in changed_nets:
         lines.append(f"net {net}")
+    if args.lengths:
+        units = def_units(args.eco)
+        metals = [f"M{number}" for number in range(1, 8)]
+        lines.append("wire length of the changed nets in um, base / ECO: net " + " ".join(metals))
+        totals = {"base": collections.Counter(), "eco": collections.Counter()}
+        for net in changed_nets:
+            old = wire_lengths(shapes(net, base_nets.get(net, []), vias))
+            new = wire_lengths(shapes(net, eco_nets.get(net, []), vias))
+            totals["base"].update(old)
+            totals["eco"].update(new)
+            cells = [f"{old[m] / units:.1f}/{new[m] / units:.1f}" for m in metals]
+            lines.append(f"length {net} " + " ".join(cells))
+        cells = [f"{totals['base'][m] / units:.1f}/{totals['eco'][m] / units:.1f}" for m in metals]
+        lines.append("length all " + " ".join(cells))
 
     status = 0
     if not changed_nets:

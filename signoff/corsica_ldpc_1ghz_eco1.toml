@@ -1,4 +1,5 @@
-# Release 1.2.1 of the 1 GHz grade: the metal-only ECO that adds the run-to-limit mode
+# The 1 GHz grade's metal-only ECO that adds the run-to-limit mode (release 1.2.1), on the
+# lower seven masks alone from release 1.2.2: the locked limits hold V4 to M7 under [frozen].
 include = "signoff/corsica_ldpc_1ghz_eco1.limits.toml"
 design = "designs/corsica_ldpc_1ghz_eco1.json"
 # The mutant check gives each survivor's equivalence proof about a minute
