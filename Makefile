@@ -395,6 +395,27 @@ eco-boxed-spares: $(FLOW)/6_final.odb
 	python3 scripts/eco_layers.py $(FLOW)/6_final.def $(ECO_BOXED)/eco/flow/eco.def --expect $(ECO_LAYERS) | tail -1
 	@echo "eco-boxed-spares: the stage took spares of other groups and kept to M4, as it must"
 
+# Setup and hold through every changed net at SS, TT and FF in both modes,
+# each corner in a session of its own; with ECO_REFERENCE (another ECO'd
+# database of the grade, such as release 1.2.1's), beside its figures.
+ECO_REFERENCE ?=
+.PHONY: eco-net-timing
+eco_net_timing = for corner in SS TT FF; do \
+		CORNER=$$corner DATABASE=$(1) NETS_FILE=$(ECO_FLOW)/eco_nets.txt REPORT=$(2)/net_timing_$$corner.txt \
+			$(LAYOUT_RUN) scripts/eco_net_timing.tcl > $(2)/net_timing_$$corner.log 2>&1 \
+			|| { tail -5 $(2)/net_timing_$$corner.log; exit 1; }; \
+	done
+eco-net-timing: $(ECO_FLOW)/eco.odb
+	@mkdir -p $(ECO_BUILD)/checks/net_timing $(ECO_BUILD)/checks/net_timing_reference
+	@$(call eco_net_timing,$(ECO_FLOW)/eco.odb,$(ECO_BUILD)/checks/net_timing)
+	@if [ -n "$(ECO_REFERENCE)" ]; then \
+		$(call eco_net_timing,$(ECO_REFERENCE),$(ECO_BUILD)/checks/net_timing_reference); \
+		python3 scripts/eco_net_timing.py $(ECO_BUILD)/checks/net_timing --reference $(ECO_BUILD)/checks/net_timing_reference \
+			--report $(ECO_BUILD)/checks/net_timing.rpt; \
+	else \
+		python3 scripts/eco_net_timing.py $(ECO_BUILD)/checks/net_timing --report $(ECO_BUILD)/checks/net_timing.rpt; \
+	fi
+
 eco-clocks: $(ECO_FLOW)/eco.def
 	@mkdir -p $(ECO_BUILD)/checks
 	@for corner in $(CLOCK_CORNERS); do \
@@ -451,7 +472,7 @@ eco-compare-views-bad: $(VIEWS)/MANIFEST.txt
 # Sign-off of the grade's ECO level, after the base: the ECO stage on the
 # rebuilt base, the sign-off command, the ECO's own checks and its views
 ECO_CHECKS := eco-cases eco-cases-bad eco-model-tests eco-regression eco-regression-bad hooks \
-	eco-spares eco-spares-bad eco-layers eco-layers-bad eco-stage-bad eco-boxed-spares eco-clocks eco-idle-power eco-scan-shift \
+	eco-spares eco-spares-bad eco-layers eco-layers-bad eco-stage-bad eco-boxed-spares eco-net-timing eco-clocks eco-idle-power eco-scan-shift \
 	eco-reset-x eco-mode-reset-bad
 signoff-eco: $(ECO_FLOW)/eco.gds $(ECO_BUILD)/synth/corsica_ldpc.v
 	@status=0; \
