@@ -620,6 +620,83 @@ that outline is fixed.
      - 51,875
      - 8,055
      - :doc:`012-release-1.2.1`
+   * - 55
+     - scratch-design ECO stage of the working tree before ``3449010`` in five variants, then as released, on copies of both grades' release 1.2 databases
+     - ECO stage trials
+     - +112.4 (flow, 850 MHz)
+     - 0
+     - +5.9 (flow)
+     - 
+     - 0
+     - 50,428 and 51,875
+     - 
+     - :doc:`013-release-1.2.2`
+   * - 56
+     - ``59eda88``, clean checkout, 850 MHz
+     - ``make signoff``, base and ECO levels
+     - +133.4
+     - 0
+     - +5.7
+     - 1,493
+     - 0
+     - 50,428
+     - 7,930
+     - :doc:`013-release-1.2.2`
+   * - 57
+     - ``59eda88``, the same checkout, 1 GHz
+     - ``make signoff GRADE=1ghz``, base and ECO levels
+     - +83.9
+     - 0
+     - +7.4
+     - 1,189
+     - 0
+     - 51,875
+     - 8,055
+     - :doc:`013-release-1.2.2`
+   * - 58
+     - ``59eda88``, the same checkout, ``corsica_ldpc``
+     - ``signoff run --release``
+     - +133.4
+     - 0
+     - +5.7
+     - 1,493
+     - 0
+     - 50,428
+     - 7,930
+     - :doc:`013-release-1.2.2`
+   * - 59
+     - ``59eda88``, the same checkout, ``corsica_ldpc_eco1``
+     - ``signoff run --release``
+     - +133.4
+     - 0
+     - +5.7
+     - 
+     - 0
+     - 50,428
+     - 7,930
+     - :doc:`013-release-1.2.2`
+   * - 60
+     - ``59eda88``, the same checkout, ``corsica_ldpc_1ghz``
+     - ``signoff run --release``
+     - +83.9
+     - 0
+     - +7.4
+     - 1,189
+     - 0
+     - 51,875
+     - 8,055
+     - :doc:`013-release-1.2.2`
+   * - 61
+     - ``59eda88``, the same checkout, ``corsica_ldpc_1ghz_eco1``
+     - ``signoff run --release``
+     - +83.9
+     - 0
+     - +7.4
+     - 
+     - 0
+     - 51,875
+     - 8,055
+     - :doc:`013-release-1.2.2`
 
 Runs 11, 13 and 16 give the same layout and figures, since the flow repeats exactly and nothing that it reads
 changed between them, and so do runs 28, 29 and 31 (850 MHz) and runs 27, 30 and 32 (1 GHz).
@@ -630,7 +707,9 @@ FF hold); the overflow is that left on the global routes, which detailed routing
 
 Runs 39 to 46 give the same layouts and figures, since their final DEFs are equal byte for byte, and so do the
 base levels of runs 49 to 54 (release 1.2.1 rebuilds release 1.2's DEFs byte for byte). The ECO levels' rows (52,
-54) give sign-off's figures of the ECO'd layout, which has no global route of its own. Run 48's figures are the
+54) give sign-off's figures of the ECO'd layout, which has no global route of its own. The same holds for runs 56 to 61 of release
+1.2.2 (ECO levels 59 and 61). Run 55's figures are the flow's, on the trials' ECO'd databases, and its DRC count
+is the write-back's on the stage as released. Run 48's figures are the
 flow's, on the trials' ECO'd databases, and trial B was stopped in detailed routing. Runs 33 to 35
 and 38 give the flow's own slack after its ECO stage, since sign-off was not run on them. Run 47's figures are
 those of its base layouts, which the ECO left as they were in the flow's timing.
@@ -694,3 +773,12 @@ this table is the record.
      - every metal and via mask changes (DR-50); the 1 GHz one-iteration probes of the irregular codes under 6.5
        edges per cycle
      - :doc:`012-release-1.2.1`
+   * - 1.2.2
+     - ``59eda88``
+     - 56, 57, 58, 59, 60 and 61, on one clean checkout of the release commit, for the base and ECO levels of
+       both grades
+     - ``make signoff`` SIGNOFF PASS for all four levels, release SIGNOFF PASS for all four
+     - the stage's fallback drops a whole spare group and chooses by straight distance (DR-56); setup through the
+       changed nets up to 35.1 ps lower than release 1.2.1's (DR-57); the 1 GHz one-iteration probes of the
+       irregular codes under 6.5 edges per cycle
+     - :doc:`013-release-1.2.2`

@@ -55,7 +55,7 @@ corsica_ldpc_1ghz_eco1,power_mw,160.468
 corsica_ldpc_1ghz_eco1,setup_slack_ns,0.083856
 corsica_ldpc_1ghz_eco1,synth_cells,42409
 corsica_ldpc_1ghz_eco1,timed_endpoints,47094
-corsica_ldpc_1ghz_eco1,wire_length_um,645495
+corsica_ldpc_1ghz_eco1,wire_length_um,645499
 corsica_ldpc_eco1,bench_edges_per_cycle,7.209
 corsica_ldpc_eco1,bench_idle_end_ns,77664.8
 corsica_ldpc_eco1,bench_idle_start_ns,75664.8
@@ -70,8 +70,8 @@ corsica_ldpc_eco1,exceptions,16
 corsica_ldpc_eco1,hold_slack_ns,0.005688
 corsica_ldpc_eco1,max_delays_ns,1.176
 corsica_ldpc_eco1,period_ns,1.176
-corsica_ldpc_eco1,power_mw,136.459
+corsica_ldpc_eco1,power_mw,136.46
 corsica_ldpc_eco1,setup_slack_ns,0.133352
 corsica_ldpc_eco1,synth_cells,42018
 corsica_ldpc_eco1,timed_endpoints,47094
-corsica_ldpc_eco1,wire_length_um,616544
+corsica_ldpc_eco1,wire_length_um,616573
