@@ -744,11 +744,16 @@ Continuous integration
 ==============================  ===============================================
 Command                         What it holds
 ==============================  ===============================================
-``make ci``                     the model's tests, ``table-check`` and its bad
-                                case, then for each grade sign-off's function
-                                checks (the mutant draw and coverage on the
-                                850 MHz level), ``ci-flow``, ``equivalence``
-                                and ``early``
+``make ci``                     the model's tests and the tests of the ECO's
+                                scratch design and splice
+                                (``tests/test_eco_scratch.py``), ``table-check``
+                                and its bad case, then for each grade sign-off's
+                                function checks (the mutant draw and coverage on
+                                the 850 MHz level), ``ci-flow``, ``equivalence``
+                                and ``early``, and for each ECO level
+                                ``eco-source``, ``eco-cases`` and its bad case,
+                                ``eco-regression``, sign-off's function checks
+                                and ``eco-early``
 ``make ci-flow``                synthesis through placement, then
                                 ``check-floorplan`` and ``check-floorplan-bad``
 ``make equivalence``            placed netlist equal to the RTL, scan held off
@@ -770,3 +775,29 @@ same for the 1 GHz grade, on ``signoff/corsica_ldpc_1ghz.toml`` into
 every check gives its figure, and fails if any of them failed. The power check
 of the sign-off run uses the workload's full-load window (``load_start_ns`` to
 ``load_end_ns``), which the idle check compares against.
+
+Targets
+-------
+
+Every target builds the 850 MHz grade, and with ``GRADE=1ghz`` the 1 GHz grade, from the same scripts. Each grade
+keeps its patched copy and ECO runs in its own folder (``build/eco/``, ``build/1ghz/eco/``), so the two grades can
+run side by side.
+
+- Stages: ``make synth``, ``floorplan``, ``pdn``, ``place``, ``cts``, ``route``, ``eco`` (the timing ECO of the
+  base), ``final`` (the merged GDS), and for the ECO level ``eco-source`` (the patched copy), ``eco-synth`` (the
+  patched RTL for the grade's period), ``eco-layout`` (the metal-only ECO stage on the grade's final database) and
+  ``eco-final`` (with the GDS).
+- Sign-off: ``make signoff`` (base level, its checks and views, then ``signoff-eco``), ``signoff-eco``, ``early``,
+  ``eco-early``, ``equivalence``.
+- The base's checks (``make checks``): ``check-floorplan``, ``check-layout``, ``check-clocks``, ``check-spares``,
+  ``check-spares-final``, ``hooks``, ``scan-shift``, ``reset-x``, ``idle-power``, ``table-check``, each with its
+  bad case, and with the 850 MHz grade ``mutant-proofs`` and ``rate-probes``, with the 1 GHz grade
+  ``compare-abstracts``.
+- The ECO level's checks (``ECO_CHECKS`` in the Makefile): ``eco-cases``, ``eco-model-tests``,
+  ``eco-regression``, ``eco-spares``, ``eco-layers``, ``eco-stage-bad``, ``eco-boxed-spares``, ``eco-net-timing``
+  (with ``ECO_REFERENCE=`` another ECO database to compare with), ``eco-clocks``, ``eco-idle-power``,
+  ``eco-scan-shift``, ``eco-reset-x``, ``eco-mode-reset-bad`` and, after its views, ``eco-compare-views``, each
+  with its bad case where it compares; ``eco-mutant-proofs`` runs by hand, since the proofs take far more than
+  five minutes.
+- Views and pictures: ``make views`` (both levels), ``base-views``, ``eco-views``, ``picture``, ``eco-picture``,
+  ``stage-report``.

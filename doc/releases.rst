@@ -1,0 +1,235 @@
+Releases and their figures
+==========================
+
+The README gives the levels, the releases and one targets table per grade for the newest release. This page
+keeps what it leaves out: the figures of the earlier releases, the comparisons from release to release, the
+spare-cell figures of the bases, the rate probes and the notes on how the tables' figures are read. Each figure
+names the run that made it; ``runs/runs.rst`` lists the runs and their records.
+
+How the figures are read
+------------------------
+
+The setup and hold figures are the worst of each clock's path group in sign-off's reports
+(``scripts/clock_slack.py``). In shift the resets keep their one-period bound, which is the worst shift path.
+``core_clk`` skew at SS by the project's clock check, over every register and SRAM clock pin, is 40.7 ps
+(850 MHz) and 36.3 ps (1 GHz). The earliest sinks at 850 MHz are spare flops on short branches behind their gates,
+346.6 to 350.4 ps against 354.5 to 385.3 ps for the design's registers. The block is flat, with no hardened
+partition, so flat timing across a hierarchy does not apply.
+
+Release 1.2.2 (commit ``59eda88``)
+----------------------------------
+
+Release 1.2.2 is release 1.2.1's metal-only ECO made on the lower seven masks alone: the same patch, spares and
+logic, with the changed nets routed on M4 and below in a scratch design where every other net is held, and spliced
+back (``doc/flow.rst``, *Metal-only ECO*). On one clean checkout of ``59eda88``, ``make signoff`` rebuilt each
+grade's release 1.2 layout (final DEF SHA-256 ``6325a8af...`` at 850 MHz and ``0e96c0f7...`` at 1 GHz, as release
+1.2; GDS equal to release 1.2's but for date stamps, by ``scripts/gds_digest.py``), and gave SIGNOFF PASS for all
+four levels with every project check passing (runs 56 and 57); ``signoff run --release`` then gave SIGNOFF PASS for
+all four (runs 58 to 61). The README's tables hold the figures of runs 56 and 57.
+
+Sign-off's ``frozen`` check, with V4, M5, V5, M6, V6 and M7 held by the locked limits, passed 9 of 9 items in both
+ECO levels, in runs 56 to 61: no cell added, removed, resized or moved, 25 nets rerouted in each grade, and no
+change on any held layer. ``make eco-layers`` against the rebuilt base:
+
+=========  =====================  =====================
+layer      850 MHz shapes (nets)  1 GHz shapes (nets)
+=========  =====================  =====================
+V1         57 (25)                59 (25)
+M1         57 (25)                59 (25)
+V2         56 (23)                75 (25)
+M2         166 (25)               233 (25)
+V3         164 (21)               184 (20)
+M3         346 (23)               417 (25)
+M4         258 (21)               280 (20)
+V4 to M7   0                      0
+=========  =====================  =====================
+
+Wire length of the 25 changed nets by metal, base against ECO, in µm (``make eco-layers``, runs 56 and 57):
+
+=========  =====================  =====================
+metal      850 MHz                1 GHz
+=========  =====================  =====================
+M2         35.0 / 36.0            32.9 / 34.5
+M3         45.0 / 161.7           41.3 / 216.4
+M4         129.1 / 310.1          49.6 / 185.9
+M5         21.6 / 21.6            21.6 / 21.6
+M6         36.7 / 36.7            49.6 / 49.6
+M7         30.1 / 30.1            0.0 / 0.0
+=========  =====================  =====================
+
+The spares are release 1.2.1's: at 850 MHz the flop and five gates of group 28, four gates of group 29, two of
+group 47 and spare clock gate 1; at 1 GHz the flop and six gates of group 28, three of group 25, two of group 54
+and spare clock gate 2 (``make eco-spares``). The stage took them at the first try in both grades, and repeats
+its ECO'd DEF byte for byte (850 MHz ``2c80c1b6d68f5ecd...``, 1 GHz ``cdf283ecd8276e14...``, as in run 55).
+
+Timing through the changed nets (``make eco-net-timing`` with ``ECO_REFERENCE`` set to release 1.2.1's ECO
+database, rebuilt by its own stage on a checkout of ``defe5d2`` from the same base), worst over the changed nets
+in mode ``func``, in ps; the largest loss on any one net is beside it:
+
+=============  ===================================  ===================================
+check          850 MHz: 1.2.2 / 1.2.1, worst loss   1 GHz: 1.2.2 / 1.2.1, worst loss
+=============  ===================================  ===================================
+setup SS       171.4 / 169.9, -28.1 (``_02737_``)   110.9 / 146.0, -35.1 (``_02737_``)
+setup TT       490.7 / 489.8, -17.4 (``_02737_``)   399.3 / 422.9, -23.9 (``_02734_``)
+setup FF       665.2 / 664.7, -12.5                 559.3 / 569.4, -16.9 (``_02734_``)
+hold SS        78.1 / 76.2, -16.4                   40.1 / 39.6, -4.3
+hold TT        48.5 / 47.4, -12.2                   26.2 / 25.8, -2.8
+hold FF        29.3 / 28.4, -9.0                    15.1 / 14.8, -2.1
+=============  ===================================  ===================================
+
+In mode ``shift`` the same nets keep at least 8,995 ps of setup and the same hold. No repair was needed, and the ECO
+levels' worst setup and hold equal their bases' (README). The views of each ECO level were rebuilt; its abstract equals the base's (outline, 261 pins, 291
+shapes), and its timing models differ from the base's by at most 1.24 ps at SS, 0.82 at TT and 0.57 at FF at
+850 MHz, and 0.42, 0.27 and 0.17 ps at 1 GHz (``make eco-compare-views``). The comparison's own figure at 850 MHz
+SS is 16.91 ps, on the delay to ``status_cycles[1]``: the writer gave that table a load index of 11.52 fF in place
+of 5.76 fF, and the comparison, which reads tables place by place, set values at different loads against each
+other (DR-58).
+
+Pictures
+--------
+
+``doc/images/layout_1ghz.png`` (in the README) and ``layout_850mhz.png`` are the routed bases of release 1.2
+(runs 43 and 44), which releases 1.2.1 and 1.2.2 rebuild byte for byte, drawn by ``make picture``. The units
+stand by the data flow: the row sequencer along the map macros' pin edge in the north-west, and the in-flight
+table, crossbars, check-node unit, q buffer, variable-node unit and output unit in the channel between the two
+bank columns, above the message macros. The loader and input FIFO lie along the west edge below the map macros.
+Each black mark is a group of spare cells (small) or a spare clock gate (large). Fill, taps and power straps are
+not drawn. ``layout_eco_850mhz.png`` and ``layout_eco_1ghz.png`` are the ECO levels of release 1.2.2 (runs 56 and
+57), drawn by ``make eco-picture``, with the spares in use ringed.
+
+Release 1.2.1 (commit ``defe5d2``)
+----------------------------------
+
+Release 1.2.1 adds the run-to-limit mode (``doc/interface.rst``, *Mode packet*) as a metal-only change made from
+spare cells: a spare flop holds the mode, eleven spare gates from three groups decode the mode packet and change
+the stop decision, and a spare clock gate loads the mode (``doc/flow.rst``, *Metal-only ECO*). Sign-off's
+``frozen`` check found no cell added, removed, moved or resized and no change on the base layers, pins or
+outline; the router changed shapes on every metal from M1 to M7, so its stepping needs all seven metal masks and
+the six via masks (``doc/integration.rst``, *Metal stepping 1.2.1*; ``runs/012-release-1.2.1.rst``).
+
+The tables give each grade's targets against the measured figures of both its levels, from ``make signoff`` on the
+clean checkout of ``defe5d2`` (runs 49 and 50) and the project's checks of the same runs.
+
+850 MHz grade, ``corsica_ldpc`` and ``corsica_ldpc_eco1``:
+
+=======================================  =====================  ==========================  ==========================
+target                                   limit                  base (run 49)               ECO (run 49)
+=======================================  =====================  ==========================  ==========================
+``core_clk`` setup, SS with OCV          1.176 ns               +133.4 ps                   +133.4 ps
+``det_clk`` setup, SS with OCV           1.6 ns                 +347.1 ps                   +347.1 ps
+clock crossings, resets, scan ports      bounded to 1.176 ns    +541.9 ps                   +541.8 ps
+hold, both modes, ``core_clk`` (FF)      0                      +5.7 ps                     +5.7 ps
+hold, ``det_clk`` (FF)                   0                      +10.2 ps                    +10.2 ps
+scan shift at 100 MHz                    10 ns                  +4,604 ps                   +4,604 ps
+port-register skew, func and shift       5% of period or 30 ps  6.4 and 23.6 ps             6.4 and 23.6 ps
+``core_clk`` skew at SS (own check)      none set               40.7 ps                     40.7 ps
+sustained rate, full-size code           at least 6.5 edges     7.21 edges per cycle        7.21 edges per cycle
+                                         per cycle
+row latency                              at most 13 cycles      10 cycles                   10 cycles
+placed cells                             about 48,000           50,428                      50,428
+spare cells                              within about 20 µm     1,352, farthest cell        13 in use, 1,339 free;
+                                         of a spare flop        17.87 µm from a spare flop  19.04 µm from a free one
+cells added, removed, moved, resized     none (ECO)             -                           0, 0, 0, 0; 26 nets
+                                                                                            rerouted
+outline                                  die as released        202.446 µm × 251.910 µm     unchanged
+signals on M2 to M7, nothing above M7    none above M7          none in the DEF or GDS      none in the DEF or GDS
+M6 and M7 straps                         at most 25% of tracks  10.9% and 11.6%             unchanged
+static IR drop, VDD and VSS              3%                     1.26% and 1.28%             1.26% and 1.28%
+power at TT, full load                   none set               136.5 mW                    136.5 mW
+SLVT share                               at most 28% of cells   4.3%                        4.3%
+idle standard-cell power                 at most 15% of load    7.3%                        7.3%
+scan                                     12 chains              12 chains, shift passes     12 chains, shift passes
+mutant draw                              85%, control 70%       26 of 30, 19 of 20          26 of 30, 19 of 20
+DRC, LVS, routing                        clean                  pass, pass, 0 violations    pass, pass, 0 violations
+=======================================  =====================  ==========================  ==========================
+
+1 GHz grade, ``corsica_ldpc_1ghz`` and ``corsica_ldpc_1ghz_eco1``:
+
+=======================================  =====================  ==========================  ==========================
+target                                   limit                  base (run 50)               ECO (run 50)
+=======================================  =====================  ==========================  ==========================
+``core_clk`` setup, SS with OCV          1.000 ns               +83.9 ps                    +83.9 ps
+``det_clk`` setup, SS with OCV           1.6 ns                 +301.1 ps                   +301.1 ps
+clock crossings, resets, scan ports      bounded to 1.0 ns      +434.5 ps                   +434.5 ps
+hold, both modes, ``core_clk`` (FF)      0                      +7.4 ps                     +7.4 ps
+hold, ``det_clk`` (FF)                   0                      +10.2 ps                    +10.2 ps
+scan shift at 100 MHz                    10 ns                  +4,665 ps                   +4,665 ps
+port-register skew, func and shift       5% of period or 30 ps  10.8 and 16.5 ps            10.8 and 16.4 ps
+``core_clk`` skew at SS (own check)      none set               36.3 ps                     36.2 ps
+sustained rate, full-size code           at least 6.5 edges     7.12 edges per cycle; one-  7.12 edges per cycle
+                                         per cycle              iteration probes below
+row latency                              at most 13 cycles      10 cycles                   10 cycles
+placed cells                             about 48,000           51,875                      51,875
+spare cells                              within about 20 µm     1,352, farthest cell        13 in use, 1,339 free;
+                                         of a spare flop        18.98 µm from a spare flop  19.74 µm from a free one
+cells added, removed, moved, resized     none (ECO)             -                           0, 0, 0, 0; 31 nets
+                                                                                            rerouted
+outline                                  as released            the 850 MHz grade's, pin    unchanged
+                                                                for pin
+signals on M2 to M7, nothing above M7    none above M7          none in the DEF or GDS      none in the DEF or GDS
+M6 and M7 straps                         at most 25% of tracks  10.9% and 11.6%             unchanged
+static IR drop, VDD and VSS              3%                     1.48% and 1.50%             1.48% and 1.50%
+power at TT, full load                   none set               160.5 mW                    160.5 mW
+SLVT share                               at most 28% of cells   9.1%                        9.1%
+idle standard-cell power                 at most 15% of load    7.8%                        7.8%
+scan                                     12 chains              12 chains, shift passes     12 chains, shift passes
+mutant draw                              85%, control 70%       26 of 30, 19 of 20          26 of 30, 19 of 20
+DRC, LVS, routing                        clean                  pass, pass, 0 violations    pass, pass, 0 violations
+=======================================  =====================  ==========================  ==========================
+
+Release 1.2.1's ECO levels match their bases within 0.1 ps of setup at SS and hold at FF (at 1 GHz, setup at TT
+and FF moved by 0.9 and 0.8 ps), 0.01 mW of power and 0.1 ps of skew; the farthest cell from a free spare flop moved from 17.87 to
+19.04 µm (850 MHz) and from 18.98 to 19.74 µm (1 GHz), since the mode flop is no longer free, and the wire grew by
+270 and 308 µm. Release 1.2 against release 1.1 got worse in these figures (``runs/011-release-1.2.rst`` has the
+full comparison):
+
+- placed cells, by 2,191 at 850 MHz and 3,019 at 1 GHz: the 1,352 spare cells, and at 1 GHz about 1,250 more repair
+  buffers after the tree, kept because the clock stage's repairs now see the extraction estimates (run 38 shows
+  the trade: back on layer values it saved 1,290 cells but lost 5.9 ps of skew and 2.0 ps of hold);
+- ``core_clk`` setup at 1 GHz, +83.9 against +116.8 ps, with the same cause, and the ``det_clk`` and bounded paths
+  by 20 to 100 ps in both grades, all far inside their limits;
+- wire length, 616,274 µm against 556,297 at 850 MHz and 645,186 against 548,692 at 1 GHz: the scan chains and
+  the tree reach the spare flops, many in the empty south-west, and the ties reach 28 pins a group;
+- ``core_clk`` hold at FF at 850 MHz, +5.7 against +8.1 ps;
+- port-register skew in shift at 850 MHz, 23.6 against 9.7 ps: a register of bank 8, whose write registers the
+  legalizer scatters from the 13 µm strip beside it, ends a chain 23 ps after the mean;
+- sign-off's register-only clock skew, 39.9 against 24.8 ps at 850 MHz and 32.4 against 30.0 ps at 1 GHz, since it
+  now counts the spare flops, which come early.
+
+Drop, power and the rate are as in release 1.1.
+
+Release 1.2 (commit ``d9c49c9``)
+--------------------------------
+
+Release 1.2 added to release 1.1 the spare cells (96 groups of 14 cells and eight spare clock gates, 1,352 cells,
+every standard cell within 20 µm of a spare flop; ``doc/flow.rst``, *Spare cells*), four nets kept through
+synthesis for the stepping (``make hooks``), and a clock tree built on estimates from the extraction rules, which
+took ``core_clk`` skew at SS from 52.3 to 40.7 ps (850 MHz) and from 51.7 to 36.3 ps (1 GHz).
+
+Spare cells of the base levels (``make check-spares-final`` on each grade's final DEF; the ECO levels' figures,
+with the spares in use, are in the tables above):
+
+==============================  ================================  ================================
+figure                          850 MHz                           1 GHz
+==============================  ================================  ================================
+groups, cells                   96 groups, 1,352 cells            96 groups, 1,352 cells
+share of placed cells           2.68%                             2.61%
+area                            158 µm², 2.0% of the cell area    158 µm²
+farthest cell to a spare flop   17.87 µm (mean 7.16 µm)           18.98 µm (mean 7.52 µm)
+==============================  ================================  ================================
+
+Rate probes
+-----------
+
+Rate beside the workload's, for codes whose every codeword ends after one iteration (``make rate-probes``, the
+same bench and RTL at both periods):
+
+============================  ==============================  ====================================
+probe                         850 MHz                         1 GHz
+============================  ==============================  ====================================
+workload, three iterations    7.21 per cycle, 6.13 per ns     7.12 per cycle, 7.12 per ns
+regular                       6.741 per cycle, 5.73 per ns    6.579 per cycle, 6.58 per ns
+irregular, 17 to 47 ones      6.630 per cycle, 5.64 per ns    6.471 per cycle, 6.47 per ns (open)
+33 and 25 ones                6.638 per cycle, 5.64 per ns    6.481 per cycle, 6.48 per ns (open)
+============================  ==============================  ====================================
+
