@@ -10,7 +10,8 @@ DR-21 from fresh reviews of the changes made for them. DR-22 to DR-27 were found
 sign-off and hand-off, from the layout reports and the views, and DR-28 while settling the mutant draw. DR-29 to
 DR-33 come from a review of the 1 GHz speed grade's plan by a reviewer who had no part in it, and DR-34 to DR-38
 were found while building that grade. DR-39 to DR-43 come from a review of the plan for spare cells and the
-metal-only ECO (releases 1.2 and 1.2.1), and DR-44 to DR-51 were found while building them.
+metal-only ECO (releases 1.2 and 1.2.1), and DR-44 to DR-51 were found while building them. DR-52 to DR-58 were
+found while building release 1.2.2, the same stepping on the lower seven masks.
 
 .. list-table::
    :header-rows: 1
@@ -465,9 +466,13 @@ metal-only ECO (releases 1.2 and 1.2.1), and DR-44 to DR-51 were found while bui
        only the nets whose pins change, but the router takes any layer from M2 to M7 for them, so the stepping
        changes all seven metal masks and the six via masks. Guides limited to M2 to M4 did not hold the router
        there, and a lower top layer on the routed block made it tear up every net above that layer.
-     - None in release 1.2.1, which needs the full metal and via mask set. A stepping that keeps the upper masks
-       would route the changed nets in a session of their own with every other wire fixed, and splice them in.
-     - ``make eco-layers`` (runs 49 and 50: V1 to M7 changed in both grades); run 48
+     - Release 1.2.1 needs the full metal and via mask set. Release 1.2.2 routes the changed nets in a scratch
+       design of their own, with every other net's wires held as special wiring and the router's top layer at
+       M4, and splices the routes back (``doc/flow.rst``, *Metal-only ECO*); V4 to M7 are held under
+       ``[frozen]`` in both ECO levels' locked limits.
+     - sign-off's ``frozen`` check with V4, M5, V5, M6, V6 and M7 held, in both ECO levels (runs 56 to 61: no
+       change on the six layers); ``make eco-layers``, which now fails on a change from V4 up (runs 56 and 57:
+       V1 to M4 changed, 25 nets in each grade); run 48 for release 1.2.1
    * - DR-51
      - low
      - Found by reading the ECO level's mutant draw (runs 49 and 50). It leaves the same survivors as the base,
@@ -475,3 +480,67 @@ metal-only ECO (releases 1.2 and 1.2.1), and DR-44 to DR-51 were found while bui
        proofs of survivors 24 and 109 read. Those proofs would not speak for the patched RTL.
      - ``make eco-mutant-proofs`` runs every proof and bad case on a copy whose RTL is the patched one.
      - ``make eco-mutant-proofs``, 59 of 59 tasks as wanted on the release 1.2.1 checkout
+   * - DR-52
+     - medium
+     - Found in run 55, trial 1. On the routed block, the router's per-net layer range (M2 to M4) and
+       ``dont_touch`` on every other net do not hold a stepping to the lower masks: the router took the range
+       as binding for the whole net, tore up the kept wires of the changed nets on M5 to M7, and moved four
+       neighbours, two of them up to M7 (V4 to M7 changed on 29 nets).
+     - The changed nets are routed in a scratch design read from the DEF, where every other net is special
+       wiring that the router cannot move, and only the new routes are spliced into the ECO'd DEF.
+     - sign-off's ``frozen`` check in runs 56 to 61; ``make eco-layers``
+   * - DR-53
+     - medium
+     - Found in run 55, trial 2. Where a changed net's kept route above M4 joins pieces that lie apart below
+       it, the router saw two pieces of one net and joined them on M4 across bank 3's macro, a short
+       (``_02737_``).
+     - The router gets only the piece nearest each new pin; the other pieces stay held with the route above
+       M4 that joins them.
+     - the write-back's DRC and wiring checks in every run of the stage (runs 56 and 57: 0 violations);
+       sign-off's ``drc`` and ``lvs`` on both ECO levels
+   * - DR-54
+     - low
+     - Found in run 55, trial 3. A landing pad under a kept V4 via was only wire to the router, which took it
+       away as a dead end and left the route above M4 open.
+     - Each landing pad is a pin of its piece in the scratch design, and the splice refuses a result that
+       leaves a pad without wire on M4.
+     - ``make eco-stage-bad`` (an open refused at the write-back) and ``tests/test_eco_scratch.py`` (a pad left
+       open refused), in CI
+   * - DR-55
+     - low
+     - Found in run 55, trials 4 and 5. The router met four pads away from their centres (a wire ending 11 nm
+       beside the via's point), and once folded a 3 nm wire into a patch at a pad of the reset net, which left
+       dead ends and a joint fault after the splice.
+     - The splice joins each pad's centre to the new wiring inside the pad's own metal: it splits a wire that
+       crosses the centre, takes back an end beyond it, or adds a wire from the nearest point.
+     - the write-back's wiring check (``tools/wiring_check.tcl``) in every run of the stage;
+       ``tests/test_eco_scratch.py``, a pad met off its centre, in CI
+   * - DR-56
+     - low
+     - Found by reading the fallback, ``make eco-boxed-spares``. Where the router cannot finish a net on M2 to
+       M4, the stage drops the whole group of spares that the net reaches and chooses again by distance as the
+       crow flies, not by routed distance, so it may give up usable spares of that group and try up to three
+       times (three at 850 MHz with group 28 boxed in).
+     - None in release 1.2.2: its own spares route at the first try in both grades, so the fallback is not
+       used. A choice by routed distance would need a global route for each candidate.
+     - ``make eco-boxed-spares`` shows the fallback ending on M4 and below in both grades; the choice itself is
+       listed as open in the README
+   * - DR-57
+     - low
+     - Found by ``make eco-net-timing``. On M2 to M4, the changed nets are longer and slower than release
+       1.2.1's: setup through them at SS loses up to 28.1 ps at 850 MHz and 35.1 ps at 1 GHz (``_02737_``).
+     - None needed: the worst path through a changed net keeps 171.4 ps (850 MHz) and 110.9 ps (1 GHz) of setup at SS, and hold at FF
+       is no worse than the block's worst.
+     - ``make eco-net-timing`` with ``ECO_REFERENCE`` set to release 1.2.1's ECO database (record of runs 56
+       and 57); sign-off's ``timing`` on both ECO levels
+   * - DR-58
+     - low
+     - Found by reading the views' comparison of run 56. ``scripts/compare_models.py`` compares table values
+       place by place and does not check that the two tables have the same indices. In the 850 MHz SS models
+       the writer gave the delay to ``status_cycles[1]`` a load index of 11.52 fF in the ECO and 5.76 fF in the
+       base, so the comparison reported 16.91 ps where the delay at equal loads moved by 1.24 ps, and a real
+       change could equally be hidden by an index change.
+     - None in release 1.2.2, whose commit is frozen; the figures in the integration notes give the change at
+       equal indices for that arc. The comparison should compare values only where the indices are equal, or
+       interpolate, and report index changes.
+     - the run 56 report ``build/eco/checks/models_SS.rpt`` read by hand; open

@@ -373,6 +373,9 @@ Release 1.2.1 is that stepping: the mode packet (:doc:`interface`, *Mode packet*
 ``eco/run_to_limit.tcl`` on each grade's release 1.2 layout (:doc:`flow`, *Metal-only ECO*). The mode register
 is a spare flop in the loader; the type-5 decode joins ``header_applies``; and the stop decision becomes
 ``(converged AND NOT run_to_limit) OR last_iteration``, made from ``decode_stop`` and ``last_iteration``.
+Release 1.2.2 is the same stepping on the lower seven masks: the same patch, spares and logic, with the changed
+nets routed on M4 and below by ``eco/stage.sh`` while V4 to M7 stay as release 1.2 drew them (:doc:`flow`,
+*Metal-only ECO*).
 
 Floorplan
 ---------

@@ -627,6 +627,14 @@ the first after a core reset that comes with the mode at 1, with 10 iterations a
 scan shift, reset, mode-reset and view comparisons joined ``make signoff-eco`` after the release runs, which ran
 without them; they were run on the same checkout after those runs (:doc:`../runs/012-release-1.2.1`).
 
+Release 1.2.2 has the same patch and RTL as release 1.2.1 and changes only the layout stage. In ``make signoff``
+of release 1.2.2 (runs 56 and 57) every check above passed again at both periods, with the ECO levels' own
+checks, and three more on the stage: ``make eco-stage-bad`` (the splice refuses a changed net with a wire on M5,
+and the write-back refuses an open), ``make eco-boxed-spares`` (with M2 to M4 barred over a spare group, the stage
+takes other groups and keeps to M4) and ``make eco-net-timing`` (setup and hold through every changed net at SS,
+TT and FF in both modes). ``tests/test_eco_scratch.py`` tests the scratch design and the splice on a small case
+in CI (6 tests). ``make eco-mutant-proofs`` was not run again for release 1.2.2, since its RTL is release 1.2.1's.
+
 What is not checked
 -------------------
 
