@@ -22,11 +22,11 @@ EQ_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 EQ_LIBS = $(foreach flavour,R L SL,$(wildcard $(EQ_LIB_DIR)/asap7sc7p5t_*_$(flavour)VT_SS_nldm_2*.lib*)) \
 	$(foreach macro,fakeram7_2048x39 fakeregfile_64x64 fakeram_256x128,$(EQ_LIB_DIR)/$(macro).lib)
 
-equivalence: $(FLOW)/4_place.v $(BUILD)/synth/corsica_ldpc.v $(RTL_FILES) tools/tools.mk tools/strip_scan_outputs.py
+equivalence: $(FLOW)/4_place.v $(BUILD)/synth/corsica_ldpc.v $(DESIGN_RTL) tools/tools.mk tools/strip_scan_outputs.py
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	$(SYNTHESIS) ref --top corsica_ldpc $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
-		--findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/ref.v $(RTL_FILES)
+		--findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/ref.v $(DESIGN_RTL)
 	python3 tools/strip_scan_outputs.py $(FLOW)/4_place.v $(EQ_DIR)/in/net.v
 	cp -r $(BUILD)/synth/stages $(EQ_DIR)/in/stages
 	printf '%s\n' \
