@@ -527,7 +527,7 @@ compare-abstracts-bad:
 # grades share (the probes run at both periods), so they run with the 850 MHz
 # grade's checks alone. Their build folders are shared too, so the two grades'
 # checks can run side by side.
-GRADE_CHECKS_850mhz := mutant-proofs rate-probes rate-probes-bad
+GRADE_CHECKS_850mhz := mutant-proofs rate-probes rate-probes-bad compare-models-bad
 GRADE_CHECKS_1ghz := compare-abstracts compare-abstracts-bad
 
 checks: check-floorplan check-layout check-clocks check-floorplan-bad check-layout-bad check-clocks-bad \
@@ -608,6 +608,20 @@ reset-x-bad: $(RTL_FILES) tests/cases/reset_x_bad.patch
 	else \
 		echo "reset-x-bad: the simulation failed without finding an unknown output"; exit 1; \
 	fi
+
+# The comparison of models must find a delay 20 ps later at an equal load
+# behind a load index that doubles, and list the index change (DR-58).
+.PHONY: compare-models-bad
+compare-models-bad:
+	@mkdir -p $(BUILD)/checks
+	@if python3 scripts/compare_models.py tests/cases/compare_models_bad/base.lib tests/cases/compare_models_bad/eco.lib \
+		--limit 5 --report $(BUILD)/checks/compare_models_bad.rpt > /dev/null; then \
+		echo "compare-models-bad: the comparison passed a delay 20 ps later behind a load index change"; exit 1; \
+	fi; grep -qF "20.00  status_cycles[1] from core_clk (rising_edge, -) cell_rise at index_1 11.52" $(BUILD)/checks/compare_models_bad.rpt \
+		&& grep -qF "index_1 (total_output_net_capacitance) 1.44 2.88 5.76 11.52 -> 2.88 5.76 11.52 23.04" $(BUILD)/checks/compare_models_bad.rpt \
+		&& grep -qF "FAIL a value changed by 20.00, over the limit of 5.0" $(BUILD)/checks/compare_models_bad.rpt \
+		|| { cat $(BUILD)/checks/compare_models_bad.rpt; exit 1; }; \
+	echo "compare-models-bad: the comparison refused the delay 20 ps later at 11.52 fF and listed the index change, as it must"
 
 # Table mutants 6, 31 and 16 of the sign-off draw change no corrected
 # magnitude, shown over every input

@@ -18,7 +18,7 @@ step() {
   fi
 }
 
-step model python3 -m pytest -q tests/test_model.py tests/test_eco_scratch.py
+step model python3 -m pytest -q tests/test_model.py tests/test_eco_scratch.py tests/test_compare_models.py
 step tables make table-check table-check-bad
 
 # 850 MHz grade
