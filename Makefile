@@ -10,8 +10,14 @@ SHIFT_SDC := constraints/corsica_ldpc.shift.sdc
 
 # Speed grade: GRADE=850mhz (the default) or GRADE=1ghz. A grade sets the
 # functional core_clk period that the constraints read, its build folder and
-# its sign-off level; every script is shared.
+# its sign-off level; every script is shared. GRADE=compact is the compact
+# derivative of release 1.3 (corsica_ldpc_compact): 850 MHz, the patched RTL
+# with the run-to-limit mode, and its own floorplan and pin map.
 GRADE ?= 850mhz
+FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/pins.tcl
+FLOORPLAN_OUTLINE := released
+FLOORPLAN_BAD := tests/cases/floorplan_bad
+FLOORPLAN_FAULTS :=
 ifeq ($(GRADE),850mhz)
 CORE_PERIOD_PS := 1176
 BUILD := build
@@ -20,17 +26,33 @@ else ifeq ($(GRADE),1ghz)
 CORE_PERIOD_PS := 1000
 BUILD := build/1ghz
 LEVEL := corsica_ldpc_1ghz
+else ifeq ($(GRADE),compact)
+CORE_PERIOD_PS := 1176
+BUILD := build/compact
+LEVEL := corsica_ldpc_compact
+FLOORPLAN_SCRIPTS := flow/floorplan_compact.tcl flow/pins_compact.tcl
+FLOORPLAN_OUTLINE := compact
+FLOORPLAN_BAD := tests/cases/floorplan_compact_bad
+FLOORPLAN_FAULTS := "die area" "has no rows" "channel density" "no M7 supply pair"
+ECO_DESIGN := designs/corsica_ldpc_compact.json
 else
-$(error GRADE must be 850mhz or 1ghz, not $(GRADE))
+$(error GRADE must be 850mhz, 1ghz or compact, not $(GRADE))
 endif
 export CORE_PERIOD_PS
 export BUILD_DIR := $(BUILD)
 SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 FLOW := $(BUILD)/flow
 
+include eco/eco.mk
+# The RTL that the grade synthesizes and simulates: rtl/ as released, or for
+# the compact derivative the patched copy that eco/eco.mk makes (DR-62)
+ifeq ($(GRADE),compact)
+DESIGN_RTL = $(ECO_RTL)
+else
+DESIGN_RTL = $(RTL_FILES)
+endif
 include tools/tools.mk
 include tools/sim.mk
-include eco/eco.mk
 
 PLATFORM := $(FLOW)/platform/asap7_tech_7m.lef
 LAYOUT_SCRIPTS := flow/setup.tcl $(FUNC_SDC) $(SHIFT_SDC)
@@ -59,23 +81,24 @@ $(PLATFORM): $(FLOW)/platform.inputs
 
 # Synthesis
 synth: $(BUILD)/synth/corsica_ldpc.v
-$(BUILD)/synth/synth.inputs: tools/synth.tcl $(FUNC_SDC) $(RTL_FILES) FORCE
-	@test -n "$(RTL_FILES)" || { echo "no RTL: design.json lists no files"; exit 1; }
+$(BUILD)/synth/synth.inputs: tools/synth.tcl $(FUNC_SDC) $(DESIGN_RTL) FORCE
+	@test -n "$(DESIGN_RTL)" || { echo "no RTL: the design description lists no files"; exit 1; }
 	$(record_inputs)
 $(BUILD)/synth/corsica_ldpc.v: $(BUILD)/synth/synth.inputs
 	rm -f $@
-	$(SYNTH_RUN) $(BUILD)/synth $(FUNC_SDC) $(RTL_FILES) > $(BUILD)/synth/synth.log 2>&1 || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
+	$(SYNTH_RUN) $(BUILD)/synth $(FUNC_SDC) $(DESIGN_RTL) > $(BUILD)/synth/synth.log 2>&1 || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
 
 # Layout stages, each one script and one database
 floorplan: $(FLOW)/2_floorplan.odb
-$(FLOW)/floorplan.inputs: flow/floorplan.tcl flow/scan.tcl $(LAYOUT_SCRIPTS) $(BUILD)/synth/corsica_ldpc.v $(PLATFORM) FORCE
+$(FLOW)/floorplan.inputs: $(FLOORPLAN_SCRIPTS) flow/scan.tcl $(LAYOUT_SCRIPTS) $(BUILD)/synth/corsica_ldpc.v $(PLATFORM) FORCE
 	$(record_inputs)
 $(FLOW)/2_floorplan.odb: $(FLOW)/floorplan.inputs
 	rm -f $@
-	$(LAYOUT_RUN) flow/floorplan.tcl > $(FLOW)/2_floorplan.log 2>&1 || { tail -20 $(FLOW)/2_floorplan.log; exit 1; }
+	$(LAYOUT_RUN) $(firstword $(FLOORPLAN_SCRIPTS)) > $(FLOW)/2_floorplan.log 2>&1 || { tail -20 $(FLOW)/2_floorplan.log; exit 1; }
+$(FLOW)/2_floorplan.rpt: $(FLOW)/2_floorplan.odb
 
 pdn: $(FLOW)/3_pdn.odb
-$(FLOW)/pdn.inputs: flow/pdn.tcl $(LAYOUT_SCRIPTS) $(FLOW)/2_floorplan.odb FORCE
+$(FLOW)/pdn.inputs: flow/pdn.tcl $(LAYOUT_SCRIPTS) $(FLOW)/2_floorplan.odb $(FLOW)/2_floorplan.rpt FORCE
 	$(record_inputs)
 $(FLOW)/3_pdn.odb: $(FLOW)/pdn.inputs
 	rm -f $@
@@ -202,18 +225,26 @@ hooks-bad:
 	fi
 
 # Checks on the placed design
-CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --tech-lef $(PLATFORM) --setup flow/setup.tcl --lef $(KIT_LEFS)
+CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --outline $(FLOORPLAN_OUTLINE) --tech-lef $(PLATFORM) \
+	--setup flow/setup.tcl --lef $(KIT_LEFS)
 
 check-floorplan: $(FLOW)/4_place.def
 	$(CHECK_FLOORPLAN) --def $(FLOW)/4_place.def --report $(FLOW)/2_floorplan.rpt
 
-# The check must refuse a floorplan that breaks the plan.
+# The check must refuse a floorplan that breaks the plan, and for the compact
+# derivative name each of the bad case's four faults.
 check-floorplan-bad: $(PLATFORM)
-	@if $(CHECK_FLOORPLAN) --def tests/cases/floorplan_bad/placed.def --report tests/cases/floorplan_bad/floorplan.rpt; then \
-		echo "check-floorplan-bad: the check passed a bad floorplan"; exit 1; \
-	else \
-		echo "check-floorplan-bad: the check refused the bad floorplan, as it must"; \
-	fi
+	@mkdir -p $(BUILD)/checks
+	@if $(CHECK_FLOORPLAN) --def $(FLOORPLAN_BAD)/placed.def --report $(FLOORPLAN_BAD)/floorplan.rpt \
+		> $(BUILD)/checks/floorplan_bad.log; then \
+		cat $(BUILD)/checks/floorplan_bad.log; echo "check-floorplan-bad: the check passed a bad floorplan"; exit 1; \
+	fi; \
+	grep FAIL $(BUILD)/checks/floorplan_bad.log; \
+	for fault in $(FLOORPLAN_FAULTS); do \
+		grep -q "FAIL.*$$fault" $(BUILD)/checks/floorplan_bad.log \
+			|| { echo "check-floorplan-bad: '$$fault' not found"; exit 1; }; \
+	done; \
+	echo "check-floorplan-bad: the check refused the bad floorplan, as it must"
 
 # Spare cells: their groups, ties and gates, and the reach of every cell to a
 # spare flop. The same check runs on the routed design.
@@ -237,7 +268,7 @@ check-spares-bad: $(PLATFORM)
 	fi
 
 # Checks on the routed design
-CHECK_LAYOUT = python3 scripts/check_layout.py --tech-lef $(PLATFORM) --lyt $(FLOW)/platform/asap7_7m.lyt --lef $(KIT_LEFS)
+CHECK_LAYOUT = python3 scripts/check_layout.py --outline $(FLOORPLAN_OUTLINE) --tech-lef $(PLATFORM) --lyt $(FLOW)/platform/asap7_7m.lyt --lef $(KIT_LEFS)
 CLOCK_CORNERS := SS TT FF
 
 check-layout: $(FLOW)/6_final.gds
@@ -279,6 +310,9 @@ check-clocks-bad: $(PLATFORM)
 # session of its own for its SPEF and timing model, and the SS session also
 # writes the abstract, both netlists, the SDC of each mode and the manifest.
 VIEWS := $(BUILD)/views
+# The compact derivative's manifest names its level, since its views keep the
+# block's name, corsica_ldpc, with another outline and strap map.
+VIEW_LEVEL := $(if $(filter compact,$(GRADE)),VIEW_LEVEL=$(LEVEL))
 VIEW_CORNERS := SS TT FF
 $(FLOW)/6_final.odb: $(FLOW)/6_final.def
 
@@ -296,7 +330,7 @@ $(VIEWS)/MANIFEST.txt: $(VIEWS)/views.inputs
 		--floorplan-report $(FLOW)/2_floorplan.rpt > $(VIEWS)/layout_check.txt \
 		|| { cat $(VIEWS)/layout_check.txt; exit 1; }
 	@for corner in $(VIEW_CORNERS); do \
-		VIEW_CORNER=$$corner $(LAYOUT_RUN) flow/views.tcl > $(VIEWS)/views_$$corner.log 2>&1 \
+		VIEW_CORNER=$$corner $(VIEW_LEVEL) $(LAYOUT_RUN) flow/views.tcl > $(VIEWS)/views_$$corner.log 2>&1 \
 			|| { tail -20 $(VIEWS)/views_$$corner.log; rm -f $@; exit 1; }; \
 	done
 	printf '\nLayout check of corsica_ldpc.gds (scripts/check_layout.py):\n' >> $@
@@ -527,11 +561,16 @@ compare-abstracts-bad:
 # grades share (the probes run at both periods), so they run with the 850 MHz
 # grade's checks alone. Their build folders are shared too, so the two grades'
 # checks can run side by side.
-GRADE_CHECKS_850mhz := mutant-proofs rate-probes rate-probes-bad compare-models-bad
-GRADE_CHECKS_1ghz := compare-abstracts compare-abstracts-bad
+# The compact derivative has no ECO, so it keeps no hook nets. Its RTL is the
+# patched copy, so it runs the patched RTL's mutant proofs, the regression with
+# the run that its bench list leaves out, and the reset simulation that sees
+# the mode register.
+GRADE_CHECKS_850mhz := hooks hooks-bad mutant-proofs rate-probes rate-probes-bad compare-models-bad
+GRADE_CHECKS_1ghz := hooks hooks-bad compare-abstracts compare-abstracts-bad
+GRADE_CHECKS_compact := eco-regression eco-regression-bad eco-mutant-proofs reset-mode-x reset-mode-x-bad
 
 checks: check-floorplan check-layout check-clocks check-floorplan-bad check-layout-bad check-clocks-bad \
-	check-spares check-spares-final check-spares-bad hooks hooks-bad \
+	check-spares check-spares-final check-spares-bad \
 	scan-shift scan-shift-bad reset-x reset-x-bad idle-power idle-power-bad table-check table-check-bad \
 	$(GRADE_CHECKS_$(GRADE))
 
@@ -543,10 +582,21 @@ signoff: $(FLOW)/6_final.gds
 	signoff run $(SIGNOFF_CONFIG) -j 8 --record --out $(BUILD)/signoff/full || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
 	$(MAKE) --no-print-directory base-views || status=1; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	$(if $(filter compact,$(GRADE)),,$(MAKE) --no-print-directory signoff-eco || status=1;) \
 	exit $$status
 
 ci-flow: place check-floorplan check-floorplan-bad check-spares check-spares-bad
+
+# The compact derivative's pin map, derived from the released one for its die
+# (flow/floorplan_compact.tcl: 175.932 x 233.010 um), with the west pins below
+# the map macros' halo (at 60.2 um), the south pins west of the west bank
+# column's halo (at 89.4 um), and every pin on its released edge in its
+# released order. flow/pins_compact.tcl is committed; regenerate, never edit it.
+.PHONY: pins-compact
+pins-compact:
+	python3 scripts/pin_table.py --remap flow/pins.tcl --source "flow/pins.tcl (release 1.0.1's map)" \
+		--old-die 202.446 251.910 --die 175.932 233.010 --west-top 56.0 --south-right 87.0 \
+		--out flow/pins_compact.tcl
 
 # Scan shift through every chain of the final netlist, with the kit's cell
 # models and the macros' models
@@ -587,10 +637,10 @@ RESET_MODELS := $(KIT_VERILOG)/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
 	$(KIT_VERILOG)/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v $(MACRO_MODELS)
 reset_x = $(call sim_rtl,reset_x_tb,tests/reset/reset_x_tb.v $(1) $(RESET_MODELS)) > $(2) 2>&1
 
-reset-x: $(RTL_FILES)
-	@test -n "$(RTL_FILES)" || { echo "no RTL: design.json lists no files"; exit 1; }
+reset-x: $(DESIGN_RTL)
+	@test -n "$(DESIGN_RTL)" || { echo "no RTL: the design description lists no files"; exit 1; }
 	@mkdir -p $(DFT)
-	@$(call reset_x,$(RTL_FILES),$(DFT)/reset_x.log); status=$$?; \
+	@$(call reset_x,$(DESIGN_RTL),$(DFT)/reset_x.log); status=$$?; \
 	grep -E '^unknown|RESET X' $(DFT)/reset_x.log || tail -20 $(DFT)/reset_x.log; \
 	[ $$status -eq 0 ] && grep -q 'RESET X PASS' $(DFT)/reset_x.log
 
@@ -607,6 +657,40 @@ reset-x-bad: $(RTL_FILES) tests/cases/reset_x_bad.patch
 		echo "reset-x-bad: the simulation found the unknown output, as it must"; \
 	else \
 		echo "reset-x-bad: the simulation failed without finding an unknown output"; exit 1; \
+	fi
+
+# Four-state reset simulation through the first decode of a small code, whose
+# stop decision must stay known: an unknown mode register (patched RTL) shows
+# only there, since an unknown "if" in the simulator runs as false. It uses the
+# plain-writing RAM copies of eco/eco.mk, because the kit's models OR a new
+# word into the unknown one and the map words would come back unknown.
+reset_mode_x = $(call sim_rtl,reset_mode_x_tb,tests/reset/reset_mode_x_tb.v $(1) $(ECO_MODELS)) > $(2) 2>&1
+
+.PHONY: reset-mode-x reset-mode-x-bad
+reset-mode-x: $(DESIGN_RTL) $(ECO_MODELS)
+	@test -n "$(DESIGN_RTL)" || { echo "no RTL: the design description lists no files"; exit 1; }
+	@mkdir -p $(DFT)
+	@$(call reset_mode_x,$(DESIGN_RTL),$(DFT)/reset_mode_x.log); status=$$?; \
+	grep -E '^unknown|^wrong|RESET MODE X' $(DFT)/reset_mode_x.log || tail -20 $(DFT)/reset_mode_x.log; \
+	[ $$status -eq 0 ] && grep -q 'RESET MODE X PASS' $(DFT)/reset_mode_x.log
+
+# With the mode register's reset taken out of the patched copy, the stop
+# decision must be the first unknown that the simulation reports.
+reset-mode-x-bad: $(ECO)/source.sha256 $(ECO_MODELS) tests/cases/eco_mode_reset_bad.patch
+	rm -rf $(DFT)/reset_mode_x_bad
+	mkdir -p $(DFT)/reset_mode_x_bad
+	cp -r $(ECO_SRC)/rtl $(DFT)/reset_mode_x_bad/rtl
+	patch -s -p1 -F0 --no-backup-if-mismatch -d $(DFT)/reset_mode_x_bad < tests/cases/eco_mode_reset_bad.patch
+	@log=$(DFT)/reset_mode_x_bad.log; \
+	if $(call reset_mode_x,$(addprefix $(DFT)/reset_mode_x_bad/,$(RTL_FILES)),$$log); then \
+		echo "reset-mode-x-bad: the simulation passed an RTL with the mode register left out of reset"; exit 1; \
+	fi; \
+	grep -m 1 '^unknown' $$log; \
+	grep -E '^wrong|RESET MODE X' $$log; \
+	if grep -q 'RESET MODE X FAIL' $$log && grep -m 1 '^unknown' $$log | grep -q '^unknown: decode_stop = x '; then \
+		echo "reset-mode-x-bad: the simulation found the unknown stop decision, as it must"; \
+	else \
+		echo "reset-mode-x-bad: the simulation failed without finding the unknown stop decision"; exit 1; \
 	fi
 
 # The comparison of models must find a delay 20 ps later at an equal load

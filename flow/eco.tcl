@@ -41,10 +41,28 @@ proc cell_states {} {
   return $states
 }
 
+# Inputs whose net meets a cell other than a buffer or delay cell, clocks and scan inputs aside, since the
+# tree builder and the chains own those
+proc bare_inputs {} {
+  set bare {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [regexp {^(core_clk|det_clk|scan_in)} [$bterm getName]]} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || ![llength [$net getITerms]]} continue
+    foreach load [$net getITerms] {
+      if {![regexp {^(BUF|HB)} [[[$load getInst] getMaster] getName]]} {
+        lappend bare $net
+        break
+      }
+    }
+  }
+  return $bare
+}
+
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 set before [eco_figures before]
 
-if {![needs_repair $before]} {
+if {![needs_repair $before] && ![llength [bare_inputs]]} {
   puts $report "changes none"
   puts "eco: nothing to repair"
   close $report
@@ -63,6 +81,16 @@ global_route -start_incremental
 repair_design
 repair_timing -setup
 repair_hold -hold_margin $hold_margin
+
+# Bare inputs
+# Sign-off wants a buffer behind every input, and repair may take out a buffer
+# that the placer put at a port: in the compact derivative the clock stage's
+# setup repair left det_rst_n on the reset synchronizers' pins. Such an input
+# gets a buffer of its own after the repairs, which no later step removes.
+foreach net [bare_inputs] {
+  insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name input
+  puts "eco: buffered the bare input [$net getName]"
+}
 detailed_placement
 set new_states [cell_states]
 

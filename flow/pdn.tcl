@@ -20,7 +20,16 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 # cut a supply stripe and dropped 3% there.
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 8.64 -offset 1.08
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 12.96 -offset 2.16
+# The M7 pairs start 2.16 um into the core, unless the floorplan report gives
+# another offset: the compact derivative moves them so that a pair runs over
+# each bank column (flow/floorplan_compact.tcl).
+set m7_offset 2.16
+set floorplan_report [open $flow_dir/2_floorplan.rpt]
+foreach line [split [read $floorplan_report] \n] {
+  if {[lindex $line 0] eq "m7_offset_um"} { set m7_offset [lindex $line 1] }
+}
+close $floorplan_report
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 12.96 -offset $m7_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

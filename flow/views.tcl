@@ -129,6 +129,9 @@ if {$corner eq "SS"} {
 
   # Manifest
   set manifest [open $view_dir/MANIFEST.txt w]
+  if {[info exists ::env(VIEW_LEVEL)]} {
+    puts $manifest "Corsica-LDPC hand-off views of $::env(VIEW_LEVEL), core_clk at $::env(CORE_PERIOD_PS) ps"
+  }
   puts $manifest "Corsica-LDPC hand-off views, speed grade with core_clk at $::env(CORE_PERIOD_PS) ps
 
 Written by make views: flow/views.tcl, one session for each of SS, TT and FF, from

@@ -23,6 +23,19 @@ WIDE_SPACING = 0.072
 TRACK = {"M6": (0.064, 0.032), "M7": (0.064, 0.032)}
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
 
+# Compact outline
+COMPACT_DIE_AREA = 41000.0
+COMPACT_DIE_UM = (176.0, 240.0)
+# With the sequencer in its own strip the row-loop channel holds its cells at
+# about 0.68 of its rows. Placement adds repair buffers and upsizes cells, so
+# the placed design may take two points more.
+CHANNEL_DENSITY = 0.70
+# The placer spreads cells to a density of 0.6, and the flow's placed
+# utilization ceiling is 60%. That ceiling counts the macros, which take 43% of
+# this core, so here it holds the space outside the macros and their halos.
+OPEN_DENSITY = 60.0
+PHYSICAL_ONLY = re.compile(r"(TAPCELL|FILLER|DECAP)")
+
 
 def statements(text, section):
     match = re.search(r"^%s\b.*?;(.*?)^END %s" % (section, section), text, re.S | re.M)
@@ -53,6 +66,33 @@ def read_lef_pins(paths):
                 elif words[0] == "END" and len(words) > 1 and words[1] == macro:
                     macro = None
     return directions, sizes
+
+
+def read_sites(paths):
+    sites, site = {}, None
+    for path in paths:
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "SITE" and not line.startswith(" "):
+                    site = words[1]
+                elif words and words[0] == "SIZE" and site:
+                    sites[site] = (float(words[1]), float(words[3]))
+                elif words and words[0] == "END" and site and words[1:] == [site]:
+                    site = None
+    return sites
+
+
+def read_regions(path):
+    """Region boxes of the floorplan report, in their order. A unit may have several."""
+    regions = []
+    with open(path) as report:
+        for line in report:
+            words = line.split()
+            match = re.fullmatch(r"region_(\w+)_um", words[0]) if words else None
+            if match and len(words) == 5:
+                regions.append((match.group(1), tuple(float(w) for w in words[1:])))
+    return regions
 
 
 def read_report(path):
@@ -116,15 +156,26 @@ def check(args):
 
     # Utilization and outline
     start = report["start_utilization_pct"][0]
-    if abs(start - START_UTILIZATION) > 0.5:
-        faults.append("starting utilization %.2f%%, not %.0f%%" % (start, START_UTILIZATION))
     core = report["core_box_um"]
-    aspect = (core[3] - core[1]) / (core[2] - core[0])
-    if abs(aspect - ASPECT) > 0.01:
-        faults.append("core aspect %.3f, not %.2f" % (aspect, ASPECT))
     die = (design.die[2] - design.die[0], design.die[3] - design.die[1])
-    if design.die[:2] != [0.0, 0.0] or any(abs(a - b) > 0.0005 for a, b in zip(die, DIE_UM)):
-        faults.append("die %.3f x %.3f um, not the outline's %.3f x %.3f um" % (die + DIE_UM))
+    if args.outline == "released":
+        if abs(start - START_UTILIZATION) > 0.5:
+            faults.append("starting utilization %.2f%%, not %.0f%%" % (start, START_UTILIZATION))
+        aspect = (core[3] - core[1]) / (core[2] - core[0])
+        if abs(aspect - ASPECT) > 0.01:
+            faults.append("core aspect %.3f, not %.2f" % (aspect, ASPECT))
+        if design.die[:2] != [0.0, 0.0] or any(abs(a - b) > 0.0005 for a, b in zip(die, DIE_UM)):
+            faults.append("die %.3f x %.3f um, not the outline's %.3f x %.3f um" % (die + DIE_UM))
+    else:
+        die_area = die[0] * die[1]
+        notes.append("die %.3f x %.3f um, %.1f um2 (at most %.0f x %.0f um, %.0f um2)"
+                     % (die + (die_area,) + COMPACT_DIE_UM + (COMPACT_DIE_AREA,)))
+        if die_area > COMPACT_DIE_AREA:
+            faults.append("die area %.1f um2, over %.0f um2" % (die_area, COMPACT_DIE_AREA))
+        if die[0] > COMPACT_DIE_UM[0] + 0.0005:
+            faults.append("die width %.3f um, over %.0f um" % (die[0], COMPACT_DIE_UM[0]))
+        if die[1] > COMPACT_DIE_UM[1] + 0.0005:
+            faults.append("die height %.3f um, over %.0f um" % (die[1], COMPACT_DIE_UM[1]))
     if not inside(core, design.die):
         faults.append("core box lies outside the die")
     notes.append("start utilization %.2f%%, core %.1f x %.1f um" % (start, core[2] - core[0], core[3] - core[1]))
@@ -233,9 +284,145 @@ def check(args):
         if share > STRAP_SHARE:
             faults.append("%s straps take %.1f%% of its tracks" % (layer, share))
 
+    if args.outline == "compact":
+        check_compact(args, design, sizes, core, boxes, faults, notes)
+
     # Scan chains
     faults.extend(check_chains(design, directions, notes, args.unstitched))
     return faults, notes
+
+
+def clipped_area(box, outer):
+    width = min(box[2], outer[2]) - max(box[0], outer[0])
+    height = min(box[3], outer[3]) - max(box[1], outer[1])
+    return width * height if width > 0 and height > 0 else 0.0
+
+
+def union_area(boxes):
+    """Area covered by boxes that may overlap, on the grid of their edges."""
+    xs = sorted({b[0] for b in boxes} | {b[2] for b in boxes})
+    ys = sorted({b[1] for b in boxes} | {b[3] for b in boxes})
+    area = 0.0
+    for x0, x1 in zip(xs, xs[1:]):
+        for y0, y1 in zip(ys, ys[1:]):
+            centre = ((x0 + x1) / 2, (y0 + y1) / 2)
+            if any(b[0] <= centre[0] <= b[2] and b[1] <= centre[1] <= b[3] for b in boxes):
+                area += (x1 - x0) * (y1 - y0)
+    return area
+
+
+def read_rows(design, sites):
+    rows = []
+    pattern = r"^ROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+)(?: STEP (-?\d+) (-?\d+))?"
+    for site, x, y, across, up, step_x, step_y in re.findall(pattern, design.text, re.M):
+        width, height = sites[site]
+        x, y = int(x) / design.dbu, int(y) / design.dbu
+        step_x = int(step_x) / design.dbu if step_x else width
+        step_y = int(step_y) / design.dbu if step_y else height
+        for index in range(int(up)):
+            top = y + index * step_y
+            rows.append((x, top, x + (int(across) - 1) * step_x + width, top + height))
+    return rows
+
+
+def check_compact(args, design, sizes, core, macros, faults, notes):
+    sites = read_sites([args.tech_lef] + args.lef)
+    rows = read_rows(design, sites)
+
+    # Standard cells, as the placer places them
+    # Taps, end caps and fill are left out: the placer does not move them.
+    cells = []
+    for master, location in design.components.values():
+        if master in MACROS or location is None or PHYSICAL_ONLY.match(master):
+            continue
+        width, height = sizes[master]
+        if location[2] in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        cells.append((location[0], location[1], location[0] + width, location[1] + height))
+
+    # Rows in every region
+    # Only a row piece of full height inside a box can take the region's cells.
+    # The input FIFO and loader have no region of their own. They stand below
+    # the map macros, west of the sequencer strip, so that box is taken from
+    # the map macros' halos.
+    maps = [outer for _, master, _, _, outer in macros if master == "fakeram7_2048x39"]
+    regions = read_regions(args.report)
+    if maps:
+        below_maps = (core[0], core[1], max(box[2] for box in maps), min(box[1] for box in maps))
+        regions.append(("below_map_macros", below_maps))
+    counted = {}
+    for unit, box in regions:
+        pieces = [clipped_area(row, box) for row in rows
+                  if row[1] >= box[1] - 0.001 and row[3] <= box[3] + 0.001]
+        pieces = [area for area in pieces if area > 0]
+        counted.setdefault(unit, []).append((box, sum(pieces)))
+        notes.append("region %s (%.3f %.3f %.3f %.3f um): %d row%s, %.1f um2"
+                     % ((unit,) + box + (len(pieces), "" if len(pieces) == 1 else "s", sum(pieces))))
+        if not pieces:
+            faults.append("region %s box (%.3f %.3f %.3f %.3f um) has no rows" % ((unit,) + box))
+
+    # Row-loop channel density
+    if "row_loop" not in counted:
+        faults.append("the floorplan report has no row_loop region")
+    else:
+        channel = counted["row_loop"]
+        row_area = sum(area for _, area in channel)
+        cell_area = sum(clipped_area(cell, box) for cell in cells for box, _ in channel)
+        density = cell_area / row_area if row_area else float("inf")
+        notes.append("row-loop channel density %.3f: %.1f um2 of cells on %.1f um2 of rows (at most %.2f)"
+                     % (density, cell_area, row_area, CHANNEL_DENSITY))
+        if density > CHANNEL_DENSITY:
+            faults.append("row-loop channel density %.3f, over %.2f" % (density, CHANNEL_DENSITY))
+
+    # Density outside the macros and their halos
+    blocked = union_area([(max(b[0], core[0]), max(b[1], core[1]), min(b[2], core[2]), min(b[3], core[3]))
+                          for _, _, _, _, b in macros])
+    open_area = (core[2] - core[0]) * (core[3] - core[1]) - blocked
+    cell_area = sum((c[2] - c[0]) * (c[3] - c[1]) for c in cells)
+    share = 100.0 * cell_area / open_area
+    notes.append("standard cells outside the macros and halos %.1f%%: %.1f um2 on %.1f um2 (at most %.0f%%)"
+                 % (share, cell_area, open_area, OPEN_DENSITY))
+    if share > OPEN_DENSITY:
+        faults.append("standard cells outside the macros and halos take %.1f%%, over %.0f%%" % (share, OPEN_DENSITY))
+
+    # M7 supply pair over each bank column
+    # Any VSS and VDD strap that lie wholly within the banks' x range and run
+    # their full height will do.
+    stripes = {}
+    for statement in design.special:
+        net = statement.split()[1]
+        pattern = r"(?:ROUTED|NEW) M7 (\d+) \+ SHAPE STRIPE \( (-?\d+) (-?\d+) \) \( (\S+) (\S+) \)"
+        for width, x, y, x2, y2 in re.findall(pattern, statement):
+            if int(width) == 0 or (x2 != "*" and x2 != x):
+                continue
+            y2 = y if y2 == "*" else y2
+            low, high = sorted((int(y) / design.dbu, int(y2) / design.dbu))
+            stripes.setdefault((net, int(x) / design.dbu, int(width) / design.dbu), []).append((low, high))
+    banks = sorted((body for _, master, _, body, _ in macros if master == "fakeregfile_64x64"), key=lambda b: b[0])
+    columns = {}
+    for body in banks:
+        columns.setdefault(round(body[0], 3), []).append(body)
+    for index, left in enumerate(sorted(columns)):
+        bodies = columns[left]
+        span = (max(b[0] for b in bodies), min(b[1] for b in bodies), min(b[2] for b in bodies), max(b[3] for b in bodies))
+        over = {"VSS": [], "VDD": []}
+        for (net, centre, width), pieces in stripes.items():
+            if net not in over or centre - width / 2 < span[0] - 1e-6 or centre + width / 2 > span[2] + 1e-6:
+                continue
+            reach = span[1]
+            for low, high in sorted(pieces):
+                if low <= reach + 1e-6:
+                    reach = max(reach, high)
+            if reach >= span[3] - 1e-6:
+                over[net].append(centre)
+        side = "west" if index == 0 else "east" if index == len(columns) - 1 else "middle"
+        column = "%s bank column (x %.3f to %.3f um)" % (side, span[0], span[2])
+        if over["VSS"] and over["VDD"]:
+            ground = min(over["VSS"])
+            power = min(over["VDD"], key=lambda centre: abs(centre - ground))
+            notes.append("M7 pair over the %s: VSS at %.3f um, VDD at %.3f um" % (column, ground, power))
+        else:
+            faults.append("no M7 supply pair over the %s" % column)
 
 
 def check_chains(design, directions, notes, unstitched):
@@ -377,6 +564,8 @@ def main():
     parser.add_argument("--setup", required=True, help="the flow's setup script")
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEFs")
     parser.add_argument("--unstitched", action="store_true", help="accept a design before scan stitching")
+    parser.add_argument("--outline", choices=("released", "compact"), default="released",
+                        help="the outline's targets: the released one, or the compact derivative's")
     args = parser.parse_args()
     for path in [args.def_file, args.report, args.tech_lef, args.setup] + args.lef:
         if not os.path.exists(path):

@@ -11,6 +11,10 @@ import klayout.db as kdb
 REMOVED_LAYERS = ["V7", "M8", "V8", "M9", "V9", "Pad"]
 SLVT_SHARE = 28.0
 PLACED_UTILIZATION = 60.0
+# The compact derivative's macros take 43% of its core, so the ceiling counts
+# the standard cells and taps over the core outside the macros and their halos.
+OPEN_UTILIZATION = 60.0
+HALOS = {"fakeram7_2048x39": (2.0, 2.0), "fakeregfile_64x64": (2.0, 0.0), "fakeram_256x128": (2.0, 2.0)}
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 FLAVOUR = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 
@@ -147,6 +151,42 @@ def check_utilization(cells, sizes, classes, core, faults, notes):
         faults.append("placed utilization %.1f%%, over %.0f%%" % (share, PLACED_UTILIZATION))
 
 
+def macro_halo_area(text, sizes, core):
+    """Area of the core under the macros and their halos (x, y), counted once where they meet."""
+    dbu = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    region = kdb.Region()
+    for statement in statements(text, "COMPONENTS"):
+        words = statement.split()
+        if words[2] not in HALOS:
+            continue
+        place = re.search(r"\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)", statement)
+        if not place:
+            raise ValueError("macro %s is not placed" % words[1])
+        width, height = sizes[words[2]]
+        if place.group(3) not in ("N", "FN", "S", "FS"):
+            width, height = height, width
+        x, y = int(place.group(1)), int(place.group(2))
+        halo_x, halo_y = (round(value * dbu) for value in HALOS[words[2]])
+        region.insert(kdb.Box(x - halo_x, y - halo_y, x + round(width * dbu) + halo_x, y + round(height * dbu) + halo_y))
+    core_box = kdb.Region(kdb.Box(*(round(value * dbu) for value in core)))
+    return (region.merged() & core_box).area() / dbu / dbu
+
+
+def check_open_utilization(text, cells, sizes, core, faults, notes):
+    area = 0.0
+    for name, master in cells.items():
+        if master in HALOS or (PHYSICAL_ONLY.match(master) and not master.startswith("TAPCELL")):
+            continue
+        width, height = sizes[master]
+        area += width * height
+    open_area = (core[2] - core[0]) * (core[3] - core[1]) - macro_halo_area(text, sizes, core)
+    share = 100.0 * area / open_area
+    notes.append("placed utilization outside the macros and halos %.1f%% (cells and taps, %.1f of %.1f um2)"
+                 % (share, area, open_area))
+    if share > OPEN_UTILIZATION:
+        faults.append("placed utilization outside the macros and halos %.1f%%, over %.0f%%" % (share, OPEN_UTILIZATION))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="the routed DEF")
@@ -156,6 +196,8 @@ def main():
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--lyt", required=True, help="the KLayout technology of the merge, for the GDS layer map")
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEFs")
+    parser.add_argument("--outline", choices=("released", "compact"), default="released",
+                        help="the compact derivative's utilization counts the core outside the macros and halos")
     args = parser.parse_args()
     for path in [args.def_file, args.gds, args.floorplan_report, args.tech_lef, args.lyt] + args.lef:
         if not os.path.exists(path):
@@ -173,7 +215,10 @@ def main():
         check_def_layers(text, lef_via_layers(args.tech_lef), faults, notes)
         check_gds(args.gds, args.top, removed_gds_layers(args.lyt), faults, notes)
         check_flavours(cells, faults, notes)
-        check_utilization(cells, sizes, classes, core, faults, notes)
+        if args.outline == "compact":
+            check_open_utilization(text, cells, sizes, core, faults, notes)
+        else:
+            check_utilization(cells, sizes, classes, core, faults, notes)
     except (OSError, KeyError, ValueError, AttributeError, IndexError, RuntimeError) as error:
         print("check_layout: cannot read the layout: %s" % error)
         return 2

@@ -48,6 +48,18 @@ step signoff-function-eco-1ghz signoff run signoff/corsica_ldpc_1ghz_eco1.toml -
   --out build/1ghz/eco/signoff/ci-function
 step early-eco-1ghz make GRADE=1ghz eco-synth eco-early
 
+# Release 1.3, the compact derivative: its own patched copy, its function
+# checks, the flow through placement with the derivative's floorplan check,
+# equivalence, the early checks and the reset simulation that sees the mode
+# register
+step eco-source-compact make GRADE=compact eco-source
+step signoff-function-compact signoff run signoff/corsica_ldpc_compact.toml --only lock,design,bench -j 8 \
+  --out build/compact/signoff/ci-function
+step flow-compact make GRADE=compact ci-flow
+step equivalence-compact make GRADE=compact equivalence
+step early-compact make GRADE=compact early
+step reset-mode-compact make GRADE=compact reset-mode-x reset-mode-x-bad
+
 for name in "${failures[@]}"; do
   echo "failed: $name"
 done
