@@ -33,7 +33,7 @@ LEVEL := corsica_ldpc_compact
 FLOORPLAN_SCRIPTS := flow/floorplan_compact.tcl flow/pins_compact.tcl
 FLOORPLAN_OUTLINE := compact
 FLOORPLAN_BAD := tests/cases/floorplan_compact_bad
-FLOORPLAN_FAULTS := "die area" "has no rows" "channel density" "no M7 supply pair"
+FLOORPLAN_FAULTS := "die area" "has no rows" "channel density" "no M7 supply pair" "released order" "beside a macro"
 ECO_DESIGN := designs/corsica_ldpc_compact.json
 else
 $(error GRADE must be 850mhz, 1ghz or compact, not $(GRADE))
@@ -232,7 +232,7 @@ check-floorplan: $(FLOW)/4_place.def
 	$(CHECK_FLOORPLAN) --def $(FLOW)/4_place.def --report $(FLOW)/2_floorplan.rpt
 
 # The check must refuse a floorplan that breaks the plan, and for the compact
-# derivative name each of the bad case's four faults.
+# derivative name each of the bad case's six faults.
 check-floorplan-bad: $(PLATFORM)
 	@mkdir -p $(BUILD)/checks
 	@if $(CHECK_FLOORPLAN) --def $(FLOORPLAN_BAD)/placed.def --report $(FLOORPLAN_BAD)/floorplan.rpt \

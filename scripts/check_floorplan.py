@@ -30,10 +30,10 @@ COMPACT_DIE_UM = (176.0, 240.0)
 # about 0.68 of its rows. Placement adds repair buffers and upsizes cells, so
 # the placed design may take two points more.
 CHANNEL_DENSITY = 0.70
-# The placer spreads cells to a density of 0.6, and the flow's placed
-# utilization ceiling is 60%. That ceiling counts the macros, which take 43% of
-# this core, so here it holds the space outside the macros and their halos.
-OPEN_DENSITY = 60.0
+# The flow's placed-utilization ceiling of 60% counts the macros, which take
+# 43% of this core. In the released outline it leaves the standard cells 46%
+# of the core outside the macros and their halos, and the derivative keeps that.
+OPEN_DENSITY = 46.0
 PHYSICAL_ONLY = re.compile(r"(TAPCELL|FILLER|DECAP)")
 
 
@@ -286,6 +286,7 @@ def check(args):
 
     if args.outline == "compact":
         check_compact(args, design, sizes, core, boxes, faults, notes)
+        check_compact_pins(args, design, core, boxes, faults, notes)
 
     # Scan chains
     faults.extend(check_chains(design, directions, notes, args.unstitched))
@@ -423,6 +424,67 @@ def check_compact(args, design, sizes, core, macros, faults, notes):
             notes.append("M7 pair over the %s: VSS at %.3f um, VDD at %.3f um" % (column, ground, power))
         else:
             faults.append("no M7 supply pair over the %s" % column)
+
+
+def check_compact_pins(args, design, core, macros, faults, notes):
+    """Every pin on its released edge in its released order, and no west or south pin beside a macro that stands
+    at that edge, whose halo the pin's wires would have to go round."""
+    released = {}
+    pattern = re.compile(r"^place_pin -pin_name \{(\S+)\} -layer \S+ -location \{(\S+) (\S+)\}")
+    with open(args.released_pins) as table:
+        for line in table:
+            match = pattern.match(line)
+            if match:
+                released[match.group(1)] = (float(match.group(2)), float(match.group(3)))
+    x0, y0, x1, y1 = design.die
+    old_x1 = max(x for x, _ in released.values())
+
+    def edge(x, y, right):
+        if abs(x - x0) < 1.0:
+            return "west", y
+        if abs(x - right) < 1.0:
+            return "east", y
+        if abs(y - y0) < 1.0:
+            return "south", x
+        return "north", x
+
+    orders = {}
+    for name, (location, _) in design.pins.items():
+        if name in ("VDD", "VSS") or location is None:
+            continue
+        plain = name.replace("\\", "")
+        if plain not in released:
+            faults.append("pin %s is not in the released map" % plain)
+            continue
+        side, along = edge(location[0], location[1], x1)
+        old_side, old_along = edge(released[plain][0], released[plain][1], old_x1)
+        if side != old_side:
+            faults.append("pin %s is on the %s edge, released on the %s edge" % (plain, side, old_side))
+            continue
+        orders.setdefault(side, []).append((old_along, along, plain))
+    for side, pins in sorted(orders.items()):
+        new_order = [name for _, _, name in sorted(pins, key=lambda pin: (pin[1], pin[0]))]
+        old_order = [name for _, _, name in sorted(pins, key=lambda pin: (pin[0], pin[1]))]
+        if new_order != old_order:
+            moved = next(a for a, b in zip(new_order, old_order) if a != b)
+            faults.append("pins of the %s edge are not in their released order, from %s on" % (side, moved))
+        notes.append("%d pins on the %s edge in their released order" % (len(pins), side)
+                     if new_order == old_order else "%d pins on the %s edge" % (len(pins), side))
+
+    # Macros standing at the west or south edge, with their halos
+    near = 5.0
+    beside = []
+    for name, (location, _) in design.pins.items():
+        if name in ("VDD", "VSS") or location is None:
+            continue
+        x, y = location
+        for macro, _, _, _, outer in macros:
+            if abs(x - x0) < 1.0 and outer[0] < core[0] + near and outer[1] - 1e-6 <= y <= outer[3] + 1e-6:
+                beside.append("%s beside %s" % (name.replace("\\", ""), macro))
+            elif abs(y - y0) < 1.0 and outer[1] < core[1] + near and outer[0] - 1e-6 <= x <= outer[2] + 1e-6:
+                beside.append("%s below %s" % (name.replace("\\", ""), macro))
+    if beside:
+        faults.append("%d west or south pins stand beside a macro at their edge, such as %s" % (len(beside), beside[0]))
 
 
 def check_chains(design, directions, notes, unstitched):
@@ -564,6 +626,8 @@ def main():
     parser.add_argument("--setup", required=True, help="the flow's setup script")
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEFs")
     parser.add_argument("--unstitched", action="store_true", help="accept a design before scan stitching")
+    parser.add_argument("--released-pins", default="flow/pins.tcl",
+                        help="the released pin map, whose edges and order the compact derivative keeps")
     parser.add_argument("--outline", choices=("released", "compact"), default="released",
                         help="the outline's targets: the released one, or the compact derivative's")
     args = parser.parse_args()

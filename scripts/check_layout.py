@@ -11,9 +11,10 @@ import klayout.db as kdb
 REMOVED_LAYERS = ["V7", "M8", "V8", "M9", "V9", "Pad"]
 SLVT_SHARE = 28.0
 PLACED_UTILIZATION = 60.0
-# The compact derivative's macros take 43% of its core, so the ceiling counts
-# the standard cells and taps over the core outside the macros and their halos.
-OPEN_UTILIZATION = 60.0
+# The compact derivative's macros take 43% of its core, so its ceiling counts
+# the standard cells and taps over the core outside the macros and their halos:
+# 46%, what the released ceiling of 60% leaves there in the released outline.
+OPEN_UTILIZATION = 46.0
 HALOS = {"fakeram7_2048x39": (2.0, 2.0), "fakeregfile_64x64": (2.0, 0.0), "fakeram_256x128": (2.0, 2.0)}
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 FLAVOUR = re.compile(r"_ASAP7_75t_(R|L|SL)$")

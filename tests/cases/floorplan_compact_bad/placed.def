@@ -2,7 +2,9 @@
 # floorplan check. The die is 176 um wide, within its width goal, but 41,010 um2.
 # The M7 pairs keep the released offset, so none runs over the east bank
 # column. The sequencer box has no rows, and the channel has one row in each of
-# its boxes, which 36 buffers fill past the channel's density ceiling. Rows are
+# its boxes, which 36 buffers fill past the channel's density ceiling. scan_in[2]
+# and scan_in[3] trade places against the released order, and core_clk keeps its
+# released x, below the even message macro. Rows are
 # written only where the check needs them.
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
@@ -100,11 +102,11 @@ PINS 25 ;
     - scan_in[2] + NET scan_in[2] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 4620 42 ) N ;
+        + FIXED ( 4716 42 ) N ;
     - scan_in[3] + NET scan_in[3] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 4716 42 ) N ;
+        + FIXED ( 4620 42 ) N ;
     - scan_in[4] + NET scan_in[4] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
