@@ -11,7 +11,9 @@ sign-off and hand-off, from the layout reports and the views, and DR-28 while se
 DR-33 come from a review of the 1 GHz speed grade's plan by a reviewer who had no part in it, and DR-34 to DR-38
 were found while building that grade. DR-39 to DR-43 come from a review of the plan for spare cells and the
 metal-only ECO (releases 1.2 and 1.2.1), and DR-44 to DR-51 were found while building them. DR-52 to DR-58 were
-found while building release 1.2.2, the same stepping on the lower seven masks.
+found while building release 1.2.2, the same stepping on the lower seven masks. DR-59 to DR-62 come from a review
+of the plan for the compact derivative (release 1.3), and DR-63 to DR-70 from a review of its floorplan and first
+trials (runs 62 and 63) by a reviewer who had no part in them.
 
 .. list-table::
    :header-rows: 1
@@ -540,7 +542,108 @@ found while building release 1.2.2, the same stepping on the lower seven masks.
        the writer gave the delay to ``status_cycles[1]`` a load index of 11.52 fF in the ECO and 5.76 fF in the
        base, so the comparison reported 16.91 ps where the delay at equal loads moved by 1.24 ps, and a real
        change could equally be hidden by an index change.
-     - None in release 1.2.2, whose commit is frozen; the figures in the integration notes give the change at
-       equal indices for that arc. The comparison should compare values only where the indices are equal, or
-       interpolate, and report index changes.
-     - the run 56 report ``build/eco/checks/models_SS.rpt`` read by hand; open
+     - From release 1.3, ``scripts/compare_models.py`` interpolates the other model's table at the base's index
+       points and lists every index change.
+     - ``make compare-models-bad`` (a delay 20 ps later behind a doubled load index) and
+       ``tests/test_compare_models.py`` (an index change alone reads 0 ps), in CI; release 1.2.2's figure
+       again in :doc:`releases`
+
+   * - DR-59
+     - high
+     - The first plan's widths (map macros with halos 72.99 µm, sequencer strip 10, west bank column 12.36,
+       channel 58, east bank column 12.36) add up to a core of 165.7 µm and a die 170.0 µm wide, 39,620 µm² at
+       233 µm, and narrowing the channel to fit would take about 17% of the row loop's rows on top of the 19 µm
+       that the lower die takes.
+     - The area goal is 41,000 µm² and the width 176 µm. The die is the widest that they allow (175.932 µm),
+       the east column's halo reaches the core's edge, the output unit stands in the channel, and the channel
+       is 59.67 µm wide with rows east of the message macros too: 9,602 µm² of rows against 9,316, at a placed
+       density of 0.639.
+     - ``make GRADE=compact check-floorplan`` (the channel's density, at most 0.70); runs 62 to 64 at placement
+       and global route; sign-off's goals on die area, width and height
+   * - DR-60
+     - high
+     - The flow drops row pieces under 14 µm, so a sequencer strip of 10 µm between the halos would have no rows
+       and the sequencer and the spare groups along the map macros' pin edge could not be legalized. The
+       released 13 µm strip beside banks 8 to 10 has no rows for the same reason.
+     - The width left over is shared between the sequencer strip and the channel's strip east of the message
+       macros, 14.231 µm each, so that both keep rows after the site grid.
+     - ``make GRADE=compact check-floorplan`` (rows in every region that the floorplan assigns, and below the
+       map macros) with its bad case; sign-off's ``placement`` in the early checks
+   * - DR-61
+     - medium
+     - The released rule sets the east bank column 0.77 µm west of a VSS strap. In the derivative it would cost
+       the channel width that the message macros need with their pin channel.
+     - The east column stands at the core's edge, and the floorplan moves the M7 grid's offset (12.24 µm, not
+       its pitch) so that a supply pair lies over each bank column (DR-63).
+     - ``make GRADE=compact check-floorplan`` (an M7 pair over each column, with a bad case); the floorplan's
+       macro check; sign-off's ``ir`` on the east column's banks
+   * - DR-62
+     - high
+     - A run-to-limit parameter in ``rtl/`` would edit the lines that the ECO patch changes, so neither ECO level
+       would rebuild, and the released levels' mutant draw would pick mutants in logic that is constant with the
+       parameter off (one survivor makes the draw 25 of 30, under the bar).
+     - The derivative builds from the patched copy that ``eco/eco.mk`` makes (``make GRADE=compact
+       eco-source``, in its own build folder), and ``rtl/`` stays as released.
+     - the four released levels rebuilt on the release checkout, final DEFs equal by SHA-256 (record of release
+       1.3); their mutant draws unchanged
+   * - DR-63
+     - high
+     - Moving the M7 offset puts the straps 10.08 µm out of phase with the released ones, and each of the 13
+       straps of a net carries about 15 mA instead of 12 mA over a shorter length. An SoC feed pattern sized
+       for the released outline would leave the derivative short of its 3%.
+     - The integration notes give the derivative's strap positions, the current per strap and per pair, and the
+       SoC's share from the derivative's own drop.
+     - :doc:`integration`, *Compact derivative*; sign-off's ``ir`` on the derivative
+   * - DR-64
+     - medium
+     - The first pin map kept the south pins' released x, which put 17 of the 27 under the west bank column and
+       the even message macro: ``core_clk`` stood below the macro, and the clock's root buffer 40 µm from its
+       pin (run 62).
+     - The south pins close up the gap between their clusters, in their released order and pitch, and end at
+       86.94 µm, west of the west bank column.
+     - ``make GRADE=compact check-floorplan`` (no west or south pin beside a macro at its edge, every pin in its
+       released order; the bad case has both faults)
+   * - DR-65
+     - medium
+     - The first remap of the west pins scaled every gap, so 81 of 132 gaps became a single M4 track although
+       the released pins stand in two clusters at 0.096 µm.
+     - ``scripts/pin_table.py --remap`` keeps every gap of up to 1 µm and shortens only the wide ones.
+     - ``flow/pins_compact.tcl`` (every west gap 0.096 µm but the one between the clusters); the floorplan
+       check's order test
+   * - DR-66
+     - medium
+     - The step that buffers bare inputs runs in the ECO stage of every level, and it was shown inert on the
+       released levels only in a working build, with an SLVT buffer on a reset input.
+     - The buffer is an RVT ``BUFx2``. Every released level is rebuilt on the release checkout.
+     - the released levels' final DEFs rebuilt equal by SHA-256 (record of release 1.3); sign-off's
+       ``electrical`` (``port_buffers``) on the derivative
+   * - DR-67
+     - medium
+     - CI ran no check of the derivative.
+     - CI builds its patched copy and runs its function checks, flow to placement with the floorplan check and
+       bad case, equivalence, early checks and the reset simulation that sees the mode register.
+     - ``.ci/run`` on the release commit
+   * - DR-68
+     - low
+     - Global routing ends with overflow on M6 along the west bank column's west edge (1,035 tracks in run 62,
+       tightest gcell 109%), where the banks block M1 to M4 and only M6 runs east to west, as in run 24. The
+       overflow is counted against capacity that the flow's layer adjustment lowers by a quarter, and detailed
+       routing cleared it. 1,790 nets cross the column against 2,043 as released.
+     - None to the floorplan. The M6 usage (27.4% against 22.2%) is listed as a worse figure with its cause.
+     - the overflow and router violations (0) of every route in runs 62 to 64 and the release
+   * - DR-69
+     - low
+     - The plan gave the loader's region as 79 µm tall (77 µm as released), did not name the run that the
+       bench list gives up or the reset simulation that sees the mode register, and listed no worse figures;
+       the spare scheme gave 69 groups (974 cells, 1.9%) against the 80 to 100 of release 1.2's plan; the new
+       utilization ceiling of 60% outside the macros was looser than the released one.
+     - The plan's text is corrected; 69 groups keep the 2% and the 20 µm reach in the smaller core; the
+       ceiling outside the macros and halos is 46%, what the released 60% leaves there.
+     - :doc:`plan`, *Derivative: the compact outline*; ``make GRADE=compact check-spares``,
+       ``check-layout``
+   * - DR-70
+     - low
+     - The derivative's views keep the block's name, ``corsica_ldpc``, with another size and strap map, so a
+       view could be taken for a released grade's.
+     - The manifest names the level, and the integration notes list what differs.
+     - ``build/compact/views/MANIFEST.txt``; :doc:`integration`, *Compact derivative*

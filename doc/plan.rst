@@ -416,6 +416,119 @@ sequencer it sent 3,437 nets across the west bank column, where only M6 crosses,
 there (run 24). Until run 17 the placer placed freely and filled the channel with the sequencer and the in-flight
 table, with the check-node unit in the south-west corner, up to about 200 µm from banks 8 to 15 (DR-25).
 
+Derivative: the compact outline
+-------------------------------
+
+``corsica_ldpc_compact`` is the same decoder at 850 MHz in a smaller slot, for the next SoC, which carries six
+copies in less area. It is a new full-mask design, so it takes the run-to-limit mode (release 1.2.1) into its RTL,
+and it is a sign-off level of its own with the outline goals of die area at most 41,000 µm², width at most 176 µm
+and height at most 240 µm. Every other target is the 850 MHz grade's. Its RTL is the patched copy that make builds
+for the ECO levels (``eco/run_to_limit.patch`` on ``rtl/``), and ``rtl/`` stays as released, so the four released
+levels rebuild byte for byte (DR-62). The floorplan is ``flow/floorplan_compact.tcl`` and the pin map
+``flow/pins_compact.tcl``; the released levels keep ``flow/floorplan.tcl`` and ``flow/pins.tcl``.
+
+Release 1.0's outline came from 47% starting utilization, and much of its core holds no logic: the south-west
+corner below the map macros, and the strip of about 37 µm between the map macros and the west bank column, where
+the row sequencer's 660 µm² of cells were spread over 6,233 µm² of rows. The derivative keeps the data-flow
+floorplan and takes that space out.
+
+Height. The bank columns set it. Eight banks at the pitch of 28.080 µm stand 224.56 µm tall, and with a halo above
+and below that is 228.56 µm, so the core is 847 rows (228.690 µm) and the die 233.010 µm tall.
+
+Width. At that height 41,000 µm² allows a die 175.96 µm wide, so the core is 3,178 sites (171.612 µm) and the die
+175.932 µm × 233.010 µm, 40,993.9 µm². From west to east the core holds:
+
+=====================================================  ===========  ===================================
+part                                                   width (µm)   x in the core (µm)
+=====================================================  ===========  ===================================
+map macros, three of 20.33 µm, each with its halos     72.990       2.160 to 75.150
+sequencer strip, between the halos                     14.231       75.150 to 89.381
+west bank column with its halos                        12.360       89.381 to 101.741
+row-loop channel, between the bank columns' halos      59.671       101.741 to 161.412
+east bank column with its halos                        12.360       161.412 to 173.772
+=====================================================  ===========  ===================================
+
+The flow drops row pieces under 14 µm, which would leave a narrower sequencer strip without rows (DR-60), and the
+same holds for the strip of the channel east of the message macros. The message macros with their pin channel
+take 45.44 µm of the channel, so the script shares what the map macros, the columns and the message macros leave
+(28.46 µm) equally between those two strips. Each is 14.231 µm wide, and after the site grid each keeps rows of at
+least 14.15 µm. The east column's halo reaches the core's east edge, and the output unit stands in the channel.
+
+::
+
+     north
+  +---------------------------------------------+
+  | MAP0 MAP1 MAP2 |se|B| hazard table, CNU, |B| |
+  | (3 x 20x167)   |qu|A| q buffer, xbars,   |A| | east:
+  | pins east      |en|N| VNU, out          |N| | m_axis,
+  |                |ce|K|                   |K| | status
+  |----------------+r |S| MSG0  MSG1  bank  |S| |
+  | FIFO, loader      | | (facing)    logic | | |
+  +---------------------------------------------+
+  west: s_axis, det_clk   south: core_clk, resets, scan
+
+Starting utilization is 58.77% (6,350.2 µm² of cells and 16,715.2 µm² of macros over 39,245.9 µm² of core), up
+from 47.04%. Counted outside the macros and their halos (17,781 µm² here, 27,589 µm² as released), the standard
+cells take 35.7% of the core at the floorplan and 43.5% once placed (run 62), against 23.0% and 28.1% in release
+1.2. The flow's placed-utilization ceiling of 60% counts the
+macros, which take 43% of this core, so for the derivative the layout check applies it to the core outside the
+macros and halos. The floorplan check reports the channel's density and the density outside the macros on their
+own (``make GRADE=compact check-floorplan``).
+
+Channel. As released, the row loop stands on 9,316 µm² of rows above the message macros (58.44 µm × 159.57 µm),
+and the 13 µm east of the message macros has no rows. The derivative's channel is 19 µm shorter above the message
+macros but 1.2 µm wider, and its east strip has rows:
+
+======================================  =====================  =====================
+row-loop channel                        release 1.2 (850 MHz)  derivative (run 62)
+======================================  =====================  =====================
+above the message macros, rows         9,316 µm²              8,386 µm²
+east of the message macros, rows       none (13.0 µm wide)    1,216 µm² (14.2 µm)
+total rows                              9,316 µm²              9,602 µm²
+placed cells in the channel             6,142 µm²              6,145 µm²
+placed density                          0.659                  0.640
+======================================  =====================  =====================
+
+The plan had feared about 8,200 µm² and a density near 0.68, for a channel of 58 µm without the east strip. The
+floorplan check holds the channel's placed density to 0.70.
+
+Units. As released, the unit regions hold each unit's registers, clock gates and the logic in their fan-in for
+the first placement. The row sequencer stands in its strip along the map macros' pin edge (566 µm² of cells on
+2,393 µm² of rows). The row loop (crossbars, check-node unit, q buffer, variable-node unit, the in-flight table,
+the banks' and message memory's logic and the output unit) stands in the channel and its east strip, the in-flight
+table among it, since beside the sequencer it sent 3,437 nets across the west bank column (run 24). The input FIFO
+and loader stand below the map macros beside the ``s_axis`` pins, in a region 58 µm tall instead of 77 µm.
+
+Supply straps. The grid keeps its layers, widths and pitches. A bank draws its supply through the M5 straps over
+it, and each column needs a pair of M7 straps over its banks (run 26, DR-61). The released grid starts its M7
+pairs 2.16 µm into the core, which would leave the east column, now at the core's edge, without a pair, so the
+floorplan script moves the M7 offset, never the pitch, to the first that puts a pair over each column with 0.5 µm
+to spare (12.24 µm). The block then has 13 M7 pairs instead of 16, with VSS at x = 14.40 µm + k × 12.96 µm; the
+pairs at 92.16 µm and 169.92 µm lie over the west and east columns. The M6 and M7 straps take 11.0% and 10.9% of
+their tracks.
+
+Pins. Every pin stays on its released edge in its released order. ``scripts/pin_table.py --remap`` derives the
+map from the released one (``make pins-compact``). The east pins move with the east edge to x = 175.890 µm at
+their released heights (96.78 µm to 157.64 µm). The west and south pins keep the spacing inside each of their
+clusters (0.096 µm) and close up the gaps between them, so that the west pins end at 55.98 µm, below the map
+macros' halo, and the south pins at 86.94 µm, west of the west bank column's halo. As first derived (run 62) the
+south pins kept their released x, which put ``core_clk``, ``scan_en`` and the scan outputs below the even message
+macro and the clock's root buffer 40 µm from its pin (DR-64). The floorplan check holds every pin to its released
+edge and order.
+
+Budgets. The row loop keeps the bank columns, so its paths should stay near those of release 1.2. The same
+136.5 mW in 80% of the area raises the power density by a quarter, which raises the block's own static drop:
+sign-off feeds every M7 strap along its length, so the number of straps does not enter that figure (1.35% in run
+63, against 1.26% as released). The SoC feeds 13 pairs instead of 16, about 23% more current a pair (15.0 mA
+against 12.2 mA), over a length of 228.7 µm instead of 247.6 µm, so its grid above the block takes the larger
+share of the change. The integration notes give the strap map, the currents and the SoC's share for this outline
+(:doc:`integration`, *Compact derivative*).
+
+Function. The bench list keeps twelve runs: it gives the second seed of ``reset_detector`` to ``run_to_limit``,
+as the ECO levels do, and ``make GRADE=compact eco-regression`` still runs that seed on the patched RTL. The
+four-state reset simulation runs no codeword, so it cannot see the mode register, and ``make GRADE=compact
+reset-mode-x`` adds one that decodes a small code after each reset and checks the stop decision for unknowns.
+
 Power grid
 ----------
 
