@@ -637,7 +637,8 @@ trials (runs 62 and 63) by a reviewer who had no part in them.
        bench list gives up or the reset simulation that sees the mode register, and listed no worse figures;
        the spare scheme gave 69 groups (974 cells, 1.9%) against the 80 to 100 of release 1.2's plan; the new
        utilization ceiling of 60% outside the macros was looser than the released one.
-     - The plan's text is corrected; 69 groups keep the 2% and the 20 µm reach in the smaller core; the
+     - The plan's text is corrected. The scheme is kept: in the smaller core fewer groups give the 2% and the
+       20 µm reach (73 groups, 1,030 cells, 2.05%, every cell within 17.71 µm of a spare flop in run 64). The
        ceiling outside the macros and halos is 46%, what the released 60% leaves there.
      - :doc:`plan`, *Derivative: the compact outline*; ``make GRADE=compact check-spares``,
        ``check-layout``

@@ -779,9 +779,13 @@ of the sign-off run uses the workload's full-load window (``load_start_ns`` to
 Targets
 -------
 
-Every target builds the 850 MHz grade, and with ``GRADE=1ghz`` the 1 GHz grade, from the same scripts. Each grade
-keeps its patched copy and ECO runs in its own folder (``build/eco/``, ``build/1ghz/eco/``), so the two grades can
-run side by side.
+Every target builds the 850 MHz grade, with ``GRADE=1ghz`` the 1 GHz grade, and with ``GRADE=compact`` the
+compact derivative of release 1.3, from the same scripts. Each grade keeps its patched copy and ECO runs in its own
+folder (``build/eco/``, ``build/1ghz/eco/``, ``build/compact/eco/``), so the grades can run side by side. The
+derivative synthesizes its own patched copy, takes ``flow/floorplan_compact.tcl`` and ``flow/pins_compact.tcl``
+(made by ``make pins-compact``) in place of the released floorplan and pin map, and has no ECO level: its
+``make signoff`` stops after the base level's checks and views. Its checks add ``eco-regression``,
+``eco-mutant-proofs`` and ``reset-mode-x`` to the base's, and leave out the hooks.
 
 - Stages: ``make synth``, ``floorplan``, ``pdn``, ``place``, ``cts``, ``route``, ``eco`` (the timing ECO of the
   base), ``final`` (the merged GDS), and for the ECO level ``eco-source`` (the patched copy), ``eco-synth`` (the

@@ -469,7 +469,7 @@ least 14.15 µm. The east column's halo reaches the core's east edge, and the ou
 
 Starting utilization is 58.77% (6,350.2 µm² of cells and 16,715.2 µm² of macros over 39,245.9 µm² of core), up
 from 47.04%. Counted outside the macros and their halos (17,781 µm² here, 27,589 µm² as released), the standard
-cells take 35.7% of the core at the floorplan and 43.5% once placed (run 62), against 23.0% and 28.1% in release
+cells take 35.7% of the core at the floorplan and 43.6% once placed (run 64), against 23.0% and 28.1% in release
 1.2. The flow's placed-utilization ceiling of 60% counts the
 macros, which take 43% of this core, so for the derivative the layout check applies it to the core outside the
 macros and halos. The floorplan check reports the channel's density and the density outside the macros on their
@@ -479,15 +479,15 @@ Channel. As released, the row loop stands on 9,316 µm² of rows above the messa
 and the 13 µm east of the message macros has no rows. The derivative's channel is 19 µm shorter above the message
 macros but 1.2 µm wider, and its east strip has rows:
 
-======================================  =====================  =====================
-row-loop channel                        release 1.2 (850 MHz)  derivative (run 62)
-======================================  =====================  =====================
-above the message macros, rows         9,316 µm²              8,386 µm²
-east of the message macros, rows       none (13.0 µm wide)    1,216 µm² (14.2 µm)
-total rows                              9,316 µm²              9,602 µm²
-placed cells in the channel             6,142 µm²              6,145 µm²
-placed density                          0.659                  0.640
-======================================  =====================  =====================
+==================================  =======================  =====================
+row-loop channel                    release 1.2 (850 MHz)    derivative (run 64)
+==================================  =======================  =====================
+above the message macros, rows      9,316 µm²                8,386 µm²
+east of the message macros, rows    none (13.0 µm wide)      1,216 µm² (14.2 µm)
+total rows                          9,316 µm²                9,602 µm²
+placed cells in the channel         6,142 µm²                6,139 µm²
+placed density                      0.659                    0.639
+==================================  =======================  =====================
 
 The plan had feared about 8,200 µm² and a density near 0.68, for a channel of 58 µm without the east strip. The
 floorplan check holds the channel's placed density to 0.70.
@@ -498,6 +498,11 @@ the first placement. The row sequencer stands in its strip along the map macros'
 the banks' and message memory's logic and the output unit) stands in the channel and its east strip, the in-flight
 table among it, since beside the sequencer it sent 3,437 nets across the west bank column (run 24). The input FIFO
 and loader stand below the map macros beside the ``s_axis`` pins, in a region 58 µm tall instead of 77 µm.
+
+Spare cells follow release 1.2's scheme (section *Spare cells and the metal stepping*), spread by logic density
+and for reach. In the smaller core fewer groups give the same share and reach: 73 groups and 8 gates, 1,030 cells
+or 2.05% of the placed cells, with every cell within 17.71 µm of a spare flop (run 64), against 96 groups and
+1,352 cells as released.
 
 Supply straps. The grid keeps its layers, widths and pitches. A bank draws its supply through the M5 straps over
 it, and each column needs a pair of M7 straps over its banks (run 26, DR-61). The released grid starts its M7
@@ -519,7 +524,7 @@ edge and order.
 Budgets. The row loop keeps the bank columns, so its paths should stay near those of release 1.2. The same
 136.5 mW in 80% of the area raises the power density by a quarter, which raises the block's own static drop:
 sign-off feeds every M7 strap along its length, so the number of straps does not enter that figure (1.35% in run
-63, against 1.26% as released). The SoC feeds 13 pairs instead of 16, about 23% more current a pair (15.0 mA
+64, against 1.26% as released). The SoC feeds 13 pairs instead of 16, about 23% more current a pair (15.0 mA
 against 12.2 mA), over a length of 228.7 µm instead of 247.6 µm, so its grid above the block takes the larger
 share of the change. The integration notes give the strap map, the currents and the SoC's share for this outline
 (:doc:`integration`, *Compact derivative*).

@@ -635,6 +635,27 @@ takes other groups and keeps to M4) and ``make eco-net-timing`` (setup and hold 
 TT and FF in both modes). ``tests/test_eco_scratch.py`` tests the scratch design and the splice on a small case
 in CI (6 tests). ``make eco-mutant-proofs`` was not run again for release 1.2.2, since its RTL is release 1.2.1's.
 
+Compact derivative (release 1.3)
+--------------------------------
+
+``corsica_ldpc_compact`` runs the patched RTL in its own build folder (``build/compact/eco/src``), and its
+design description takes the ECO levels' bench list: twelve runs, with ``run_to_limit`` in place of
+``reset_detector +seed=2``. ``make GRADE=compact eco-regression`` runs all thirteen on the derivative's copy (13 of
+13 passed in run 64), and ``eco-regression-bad`` shows the new case failing on the frozen RTL. Sign-off's mutant
+draw on the derivative leaves the ECO levels' survivors (6, 14, 16, 24 and 109, 26 of 30 over all modules), and
+``make GRADE=compact eco-mutant-proofs`` gave 59 of 59 tasks as wanted (run 64).
+
+The derivative's reset simulation sees the mode register. ``make reset-mode-x`` (``tests/reset/reset_mode_x_tb.v``)
+releases both resets, decodes a small code (one row of 17 columns that converges in its first iteration), resets
+the core alone and decodes it again, all in four states. It checks every control output and ``m_axis`` for
+unknowns on each falling edge, the decisions, iteration count and error of each codeword, and the stop decision
+``decode_stop`` while a codeword decodes. The last is needed because an unknown mode register reaches no port: the
+sequencer reads the stop decision only in an ``if``, which the simulator takes as false on an unknown, so decoding
+runs to the limit and every output stays known. ``make reset-mode-x-bad`` applies
+``tests/cases/eco_mode_reset_bad.patch`` to the patched copy, and the simulation must report the stop decision
+unknown (it reported 294 unknown values and two codewords with 10 iterations against 1). On the frozen RTL the
+same bench passes, since the stop decision there has no mode term. Both run in CI for the derivative.
+
 What is not checked
 -------------------
 
