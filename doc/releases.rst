@@ -1,7 +1,7 @@
 Releases and their figures
 ==========================
 
-The README gives the levels, the releases and one targets table per grade for the newest release. This page
+The README gives the levels, the releases and one targets table per level for the newest release. This page
 keeps what it leaves out: the figures of the earlier releases, the comparisons from release to release, the
 spare-cell figures of the bases, the rate probes and the notes on how the tables' figures are read. Each figure
 names the run that made it; ``runs/runs.rst`` lists the runs and their records.
@@ -15,6 +15,102 @@ The setup and hold figures are the worst of each clock's path group in sign-off'
 (850 MHz) and 36.3 ps (1 GHz). The earliest sinks at 850 MHz are spare flops on short branches behind their gates,
 346.6 to 350.4 ps against 354.5 to 385.3 ps for the design's registers. The block is flat, with no hardened
 partition, so flat timing across a hierarchy does not apply.
+
+Release 1.3 (commit ``ef78246``)
+--------------------------------
+
+Release 1.3 adds the compact derivative ``corsica_ldpc_compact`` (:doc:`plan`, *Derivative: the compact outline*;
+:doc:`integration`, *Compact derivative*) and rebuilds the four levels of release 1.2.2 unchanged. On one clean
+checkout of ``ef78246``, ``make signoff`` rebuilt the released bases with final DEF SHA-256 ``6325a8af...``
+(850 MHz) and ``0e96c0f7...`` (1 GHz), as release 1.2.2, and their ECO DEFs ``2c80c1b6...`` and ``cdf283ec...``, as release 1.2.2 (runs 65 and 66); it built
+the derivative (run 67, final DEF ``7605eb4e...``, as run 64 in the working build). Every level gave SIGNOFF PASS with every project check passing, and ``signoff run --release`` then gave
+SIGNOFF PASS for all five (runs 68 to 72, :doc:`../runs/014-release-1.3`).
+
+.. image:: images/layout_compact.png
+   :width: 480
+   :alt: routed corsica_ldpc_compact, standard cells coloured by unit, spare groups marked
+
+``layout_compact.png`` is the derivative's routed block (run 67), drawn by ``make picture GRADE=compact``. The units
+stand as in the released grades, with the empty space taken out: the sequencer in its 14.2 µm strip along the map
+macros' pin edge (its late stages and the in-flight table in the channel, drawn in the same colour), the row loop
+in the 59.7 µm channel between the bank columns, the banks' and message memory's logic and part of the check-node
+unit in the channel's strip east of the message macros, and the input FIFO and loader in the band below the map
+macros, beside the ``s_axis`` pins. The area below that band holds spare groups only.
+
+Every figure of the derivative beside the 850 MHz base of release 1.2.2 (rebuilt as run 65), from sign-off's
+report and the project's checks:
+
+=========================================  ================================  ================================
+figure                                     compact (run 67)                  850 MHz base (run 65)
+=========================================  ================================  ================================
+die                                        175.932 µm × 233.010 µm           202.446 µm × 251.910 µm
+die area                                   40,993.9 µm²                      50,998.2 µm²
+core                                       171.612 µm × 228.690 µm           198.126 µm × 247.590 µm
+starting utilization (cells and macros)    58.8%                             47.0%
+cells outside macros and halos, routed     45.0%                             29.2%
+row-loop channel, rows and placed density  9,602 µm², 0.639                  9,316 µm², 0.659
+``core_clk`` setup, SS                     +127.3 ps                         +133.4 ps
+``det_clk`` setup, SS                      +431.4 ps                         +347.1 ps
+crossings, resets, scan ports, SS          +553.2 ps                         +541.9 ps
+hold, ``core_clk`` and ``det_clk``, FF     +7.0 ps and +10.6 ps              +5.7 ps and +10.2 ps
+``core_clk`` insertion at SS               422 ps (403 to 436)               365 ps (347 to 387)
+``core_clk`` skew at SS                    33.0 ps                           40.7 ps
+``det_clk`` skew at SS                     16.4 ps                           10.7 ps
+placed cells                               50,199                            50,428
+cell area                                  7,885 µm²                         7,930 µm²
+SLVT share                                 2.0%                              4.3%
+spare cells                                73 groups, 1,030, reach 17.71 µm  96 groups, 1,352, reach 17.87 µm
+wire length                                577,790 µm                        616,274 µm
+wire capacitance                           92.4 pF                           97.9 pF
+global route overflow, M6 use              1,131 tracks, 27.6%               1,493 tracks, 22.2%
+router violations, DRC, LVS                0, pass, pass                     0, pass, pass
+power at TT, full load                     136.6 mW                          136.5 mW
+clock power                                3.56 mW                           3.32 mW
+leakage                                    2.73 mW                           2.75 mW
+idle standard-cell power                   7.8% of load                      7.3% of load
+static drop, VDD and VSS                   1.35% and 1.29%                   1.26% and 1.28%
+M7 strap pairs                             13                                16
+M6 and M7 straps, share of tracks          11.0% and 10.9%                   10.9% and 11.6%
+sustained rate, row latency                7.21 edges per cycle, 10 cycles   7.21 edges per cycle, 10 cycles
+mutant draw                                26 of 30, 19 of 20                26 of 30, 19 of 20
+=========================================  ================================  ================================
+
+Figures that are worse than the base's, and why:
+
+- Setup at SS, 127.3 ps against 133.4 ps. The worst path is inside the check-node unit's final stage
+  (``rest_magnitude[0]`` to ``message_mag_other[4]``), about 1 ns of logic, with 55 ps of clock skew against it:
+  the launching flop's clock arrives at 419.5 ps and the capturing flop's at 364.0 ps in the flow's report. Run
+  62's tree, rooted at the released ``core_clk`` position, had left the same logic 187.6 ps; the tree, not the
+  denser channel, decides this path.
+- ``core_clk`` insertion at SS, 422 ps (403 to 436) against 365 ps, and clock power 3.56 mW against 3.32 mW. The
+  clock enters at the south edge at x = 86.8 µm and must reach the map macros in the north-west and both bank
+  columns' tops; the skew is lower, 33.0 ps against 40.7 ps.
+- Idle standard-cell power, 7.8% of full load against 7.3%, from the larger clock tree, which runs in idle.
+- Static drop, 1.35% (VDD) and 1.29% (VSS) against 1.26% and 1.28%: the same 136.6 mW in 80% of the area. The worst
+  point is LLR bank 5 in the west column.
+- M6 at global route, 27.6% used against 22.2%, with 1,131 tracks of overflow along the west bank column against
+  1,493: the same crossings of the bank columns over a smaller die. Detailed routing leaves no violation (DR-68).
+
+Release 1.2.2's views compared again (DR-58)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.3, ``scripts/compare_models.py`` interpolates the other model's table at the base's index points
+and lists every index change (DR-58). On release 1.2.2's views, rebuilt byte for byte in runs 65 and 66, ``make
+eco-compare-views`` now gives:
+
+======  ===========================================  =========================================
+corner  850 MHz, largest change (tables re-indexed)  1 GHz, largest change (tables re-indexed)
+======  ===========================================  =========================================
+SS      1.28 ps, ``status_cycles[1]`` (1)            0.42 ps (0)
+TT      0.82 ps (0)                                  0.27 ps (0)
+FF      0.57 ps, ``status_cycles[1]`` (1)            0.17 ps (0)
+======  ===========================================  =========================================
+
+The 16.91 ps reported for release 1.2.2 at 850 MHz SS is 1.28 ps: the writer moved the load index of the
+``cell_rise`` table of ``status_cycles[1]`` from 5.76 fF to 11.52 fF, and the old comparison set values at
+different loads against each other. The hand reading at equal indices had given 1.24 ps; the 0.04 ps between them is
+the interpolation between the ECO table's points. At FF one table of ``status_cycles[6]`` lost its 5.76 fF and
+23.04 fF points, which hid no change. The abstracts are equal in both grades, as before.
 
 Release 1.2.2 (commit ``59eda88``)
 ----------------------------------
@@ -83,7 +179,7 @@ shapes), and its timing models differ from the base's by at most 1.24 ps at SS, 
 850 MHz, and 0.42, 0.27 and 0.17 ps at 1 GHz (``make eco-compare-views``). The comparison's own figure at 850 MHz
 SS is 16.91 ps, on the delay to ``status_cycles[1]``: the writer gave that table a load index of 11.52 fF in place
 of 5.76 fF, and the comparison, which reads tables place by place, set values at different loads against each
-other (DR-58).
+other (DR-58). Release 1.3's comparison gives 1.28 ps there (*Release 1.3* above).
 
 Pictures
 --------

@@ -94,3 +94,69 @@ The worst setup path is inside the check-node unit's final stage (``rest_magnitu
 ``message_mag_other[4]``), with 55 ps of clock skew against it: the launching flop's clock arrives at 419.5 ps and
 the capturing flop's at 364.0 ps. Run 62's tree, built from the root at the released pin, had left the same logic
 187.6 ps.
+
+Runs 65 to 67: ``make signoff`` on the release candidate
+--------------------------------------------------------
+
+The candidate for release 1.3 is commit ``ef78246``. ``make signoff`` ran for the 850 MHz grade (run 65), the
+1 GHz grade (run 66) and the derivative (run 67) side by side on one clean clone of it, with ``build/`` a link to an
+empty folder, from 18:06 to 19:46, 18:08 to 19:41 and 18:29 to 19:18 on 2026-12-22; all three exited 0.
+
+The released levels rebuild release 1.2.2's layouts::
+
+    build/flow/6_final.def        6325a8af9f9e2a68191ba79e8ffe089cea787497b48b13c5b1832434c7177793  as release 1.2.2
+    build/1ghz/flow/6_final.def   0e96c0f7ea2e85a81b7d41371e6c9b6adb5c31396ccf207e3ad45328bff96cb2  as release 1.2.2
+    build/eco/flow/eco.def        2c80c1b6d68f5ecdc399b6ed72ff750242a5c85061d66c4c71ef8b5330c64d4c  as release 1.2.2
+    build/1ghz/eco/flow/eco.def   cdf283ecd8276e148df5ee52682e1da04ff0aa1ad3e38317fd8d1e93ac668ef1  as release 1.2.2
+    build/compact/flow/6_final.def 7605eb4e37f5cc4741efe880e909896adabe70f926fc40e8fb8965c877aacb54  as run 64
+
+======================================  ===============================  ===============================  ===============================
+check                                   850 MHz (run 65)                 1 GHz (run 66)                   compact (run 67)
+======================================  ===============================  ===============================  ===============================
+base level                              SIGNOFF PASS, 27 passed          SIGNOFF PASS, 27 passed          SIGNOFF PASS, 27 passed
+ECO level                               SIGNOFF PASS, 28 passed          SIGNOFF PASS, 28 passed          none
+``frozen`` (ECO level)                  9 of 9, 25 nets rerouted         9 of 9, 25 nets rerouted         -
+ECO stage; ``eco-boxed-spares``         1 try; 3 tries, on M4 and below  1 try; 2 tries, on M4 and below  -
+spares                                  1,352, 17.87 µm; 13 in use       1,352, 18.98 µm; 13 in use       1,030 (2.05%), 17.71 µm
+``core_clk`` skew at SS                 40.7 ps                          36.3 ps                          33.0 ps
+idle power                              7.3%                             7.8%                             7.8%
+scan shift, reset                       12 chains, 1,273 shifts; PASS    the same                         the same; ``reset-mode-x`` PASS
+mutant proofs                           59 of 59 (frozen RTL)            -                                59 of 59 (patched RTL)
+regression                              -                                -                                13 of 13
+views                                   ECO abstract equal; models       ECO abstract equal; models       built
+                                        within 1.28, 0.82, 0.57 ps       within 0.42, 0.27, 0.17 ps
+every project check and its bad case    pass, refused                    pass, refused                    pass, refused
+======================================  ===============================  ===============================  ===============================
+
+The model comparison of run 65 lists one re-indexed table at SS and one at FF (DR-58, :doc:`../doc/releases`,
+*Release 1.3*). ``make picture GRADE=compact`` drew ``doc/images/layout_compact.png`` from run 64's DEF, which run
+67 rebuilt byte for byte.
+
+Runs 68 to 72: release runs
+---------------------------
+
+On the same checkout, after each grade's ``make signoff``, ``signoff run signoff/LEVEL.toml --release -j 8`` ran
+for each level with its own ``--out``, one level of each grade at a time::
+
+    run  level                     verdict        checks passed   minutes
+    68   corsica_ldpc              SIGNOFF PASS   28              21
+    69   corsica_ldpc_eco1         SIGNOFF PASS   29              22
+    70   corsica_ldpc_1ghz         SIGNOFF PASS   28              22
+    71   corsica_ldpc_1ghz_eco1    SIGNOFF PASS   29              20
+    72   corsica_ldpc_compact      SIGNOFF PASS   28              23
+
+``record`` passed 21 of 21 in each: every figure recorded by runs 65 to 67 was measured again within its
+tolerance, the derivative's for the first time. The ECO levels' ``frozen`` check passed again, 9 of 9, and their
+goals 11 of 11; the derivative's goals (rate, row latency, die area, width and height) passed 5 of 5. Excerpt of
+run 72's summary::
+
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    figures: ... synth_cells=42018 die_area_um2=40994 core_area_um2=36418 cell_area_um2=7885.4 wire_length_um=5.7779e+05 power_mw=136.6 period_ns=1.176
+    SIGNOFF PASS corsica_ldpc_compact: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Release 1.3 is therefore commit ``ef78246``, signed off in all five levels. After it, only documents, the picture
+``doc/images/layout_compact.png`` and ``runs/signoff.csv`` (the rows that run 67 recorded for the derivative)
+changed. Not run on this checkout: ``make eco-mutant-proofs`` for the ECO levels (the patched RTL is release
+1.2.1's, where it gave 59 of 59, and run 67 gave 59 of 59 on the same RTL for the derivative), and ``make
+eco-net-timing`` against release 1.2.1's ECO database (the ECO databases are release 1.2.2's byte for byte).

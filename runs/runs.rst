@@ -697,6 +697,127 @@ that outline is fixed.
      - 51,875
      - 8,055
      - :doc:`013-release-1.2.2`
+   * - 62
+     - working tree before ``496688b``, ``corsica_ldpc_compact``
+     - sign-off, SIGNOFF FAIL (``port_buffers``)
+     - +187.6
+     - 0
+     - +5.6
+     - 1,035
+     - 0
+     - 49,852 (flow)
+     - 7,916
+     - :doc:`014-release-1.3`
+   * - 63
+     - the same, with the ECO stage's input buffer
+     - sign-off, SIGNOFF FAIL (``record`` only)
+     - +187.6
+     - 0
+     - +5.6
+     - 1,035
+     - 0
+     - 49,852 (flow)
+     - 7,916
+     - :doc:`014-release-1.3`
+   * - 64
+     - working tree of ``ef78246``, ``corsica_ldpc_compact``
+     - ``make GRADE=compact signoff``, SIGNOFF PASS
+     - +127.3
+     - 0
+     - +7.0
+     - 1,131
+     - 0
+     - 50,199
+     - 7,885
+     - :doc:`014-release-1.3`
+   * - 65
+     - ``ef78246``, clean checkout, ``corsica_ldpc`` and ``_eco1``
+     - ``make signoff``, base and ECO
+     - +133.4
+     - 0
+     - +5.7
+     - 1,493
+     - 0
+     - 50,428
+     - 7,930
+     - :doc:`014-release-1.3`
+   * - 66
+     - ``ef78246``, the same checkout, ``corsica_ldpc_1ghz`` and ``_eco1``
+     - ``make signoff GRADE=1ghz``, base and ECO
+     - +83.9
+     - 0
+     - +7.4
+     - 1,189
+     - 0
+     - 51,875
+     - 8,055
+     - :doc:`014-release-1.3`
+   * - 67
+     - ``ef78246``, the same checkout, ``corsica_ldpc_compact``
+     - ``make signoff GRADE=compact``
+     - +127.3
+     - 0
+     - +7.0
+     - 1,131
+     - 0
+     - 50,199
+     - 7,885
+     - :doc:`014-release-1.3`
+   * - 68
+     - ``ef78246``, the same checkout, ``corsica_ldpc``
+     - ``signoff run --release``
+     - +133.4
+     - 0
+     - +5.7
+     - 1,493
+     - 0
+     - 50,428
+     - 7,930
+     - :doc:`014-release-1.3`
+   * - 69
+     - ``ef78246``, the same checkout, ``corsica_ldpc_eco1``
+     - ``signoff run --release``
+     - +133.4
+     - 0
+     - +5.7
+     - 
+     - 0
+     - 50,428
+     - 7,930
+     - :doc:`014-release-1.3`
+   * - 70
+     - ``ef78246``, the same checkout, ``corsica_ldpc_1ghz``
+     - ``signoff run --release``
+     - +83.9
+     - 0
+     - +7.4
+     - 1,189
+     - 0
+     - 51,875
+     - 8,055
+     - :doc:`014-release-1.3`
+   * - 71
+     - ``ef78246``, the same checkout, ``corsica_ldpc_1ghz_eco1``
+     - ``signoff run --release``
+     - +83.9
+     - 0
+     - +7.4
+     - 
+     - 0
+     - 51,875
+     - 8,055
+     - :doc:`014-release-1.3`
+   * - 72
+     - ``ef78246``, the same checkout, ``corsica_ldpc_compact``
+     - ``signoff run --release``
+     - +127.3
+     - 0
+     - +7.0
+     - 1,131
+     - 0
+     - 50,199
+     - 7,885
+     - :doc:`014-release-1.3`
 
 Runs 11, 13 and 16 give the same layout and figures, since the flow repeats exactly and nothing that it reads
 changed between them, and so do runs 28, 29 and 31 (850 MHz) and runs 27, 30 and 32 (1 GHz).
@@ -708,7 +829,9 @@ FF hold); the overflow is that left on the global routes, which detailed routing
 Runs 39 to 46 give the same layouts and figures, since their final DEFs are equal byte for byte, and so do the
 base levels of runs 49 to 54 (release 1.2.1 rebuilds release 1.2's DEFs byte for byte). The ECO levels' rows (52,
 54) give sign-off's figures of the ECO'd layout, which has no global route of its own. The same holds for runs 56 to 61 of release
-1.2.2 (ECO levels 59 and 61). Run 55's figures are the flow's, on the trials' ECO'd databases, and its DRC count
+1.2.2 (ECO levels 59 and 61), and for runs 65 to 71 of release 1.3, which rebuild release 1.2.2's DEFs byte for byte.
+Runs 62 to 64 are trials of the compact derivative in a working build; run 62's cells are the flow's after
+routing, since its sign-off failed before they were recorded. Run 55's figures are the flow's, on the trials' ECO'd databases, and its DRC count
 is the write-back's on the stage as released. Run 48's figures are the
 flow's, on the trials' ECO'd databases, and trial B was stopped in detailed routing. Runs 33 to 35
 and 38 give the flow's own slack after its ECO stage, since sign-off was not run on them. Run 47's figures are
@@ -782,3 +905,10 @@ this table is the record.
        changed nets up to 35.1 ps lower than release 1.2.1's (DR-57); the 1 GHz one-iteration probes of the
        irregular codes under 6.5 edges per cycle
      - :doc:`013-release-1.2.2`
+   * - 1.3
+     - ``ef78246``
+     - 65 to 72, on one clean checkout of the release commit, for all five levels
+     - ``make signoff`` SIGNOFF PASS for all five levels, release SIGNOFF PASS for all five
+     - the derivative's SoC grid must be checked for its 13 strap pairs (DR-63); M6 overflow at global route
+       cleared by detailed routing (DR-68); DR-56, DR-57 and the 1 GHz one-iteration probes, as in release 1.2.2
+     - :doc:`014-release-1.3`

@@ -56,6 +56,25 @@ corsica_ldpc_1ghz_eco1,setup_slack_ns,0.083856
 corsica_ldpc_1ghz_eco1,synth_cells,42409
 corsica_ldpc_1ghz_eco1,timed_endpoints,47094
 corsica_ldpc_1ghz_eco1,wire_length_um,645499
+corsica_ldpc_compact,bench_edges_per_cycle,7.209
+corsica_ldpc_compact,bench_idle_end_ns,77664.8
+corsica_ldpc_compact,bench_idle_start_ns,75664.8
+corsica_ldpc_compact,bench_load_end_ns,37443.6
+corsica_ldpc_compact,bench_load_start_ns,3319.5
+corsica_ldpc_compact,bench_row_latency_cycles,10
+corsica_ldpc_compact,cell_area_um2,7885.36
+corsica_ldpc_compact,core_area_um2,36418
+corsica_ldpc_compact,die_area_um2,40993.9
+corsica_ldpc_compact,excepted_endpoints,484
+corsica_ldpc_compact,exceptions,16
+corsica_ldpc_compact,hold_slack_ns,0.006971
+corsica_ldpc_compact,max_delays_ns,1.176
+corsica_ldpc_compact,period_ns,1.176
+corsica_ldpc_compact,power_mw,136.601
+corsica_ldpc_compact,setup_slack_ns,0.127255
+corsica_ldpc_compact,synth_cells,42018
+corsica_ldpc_compact,timed_endpoints,47050
+corsica_ldpc_compact,wire_length_um,577790
 corsica_ldpc_eco1,bench_edges_per_cycle,7.209
 corsica_ldpc_eco1,bench_idle_end_ns,77664.8
 corsica_ldpc_eco1,bench_idle_start_ns,75664.8
