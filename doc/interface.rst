@@ -185,7 +185,8 @@ Each check fires on the first beat at which it is certain:
 - 4, 5 and 14 on the word itself.
 - 6 on the word at which the row passes 64 edges, or at which it ends with fewer than 17.
 - 7 on the row end past the code's row count, or at ``tlast`` when there are fewer.
-- 8 at ``tlast``. Valid lanes above the row-end lane of the last word count as a row that never ends.
+- 8 at ``tlast``, also for a map packet with no words. Valid lanes above the row-end lane of the last word count
+  as a row that never ends.
 - 9 on the word at which the row's span passes the limit. A row starts in the previous row's end word when that
   word has valid lanes above its row-end lane, and in the next word otherwise. Every word up to its end word
   counts, empty ones included.
@@ -252,7 +253,7 @@ The tables are indexed by the position of the leading one. For an unsigned x, le
 set bit and f the two bits just below it (missing bits read as 0). The index is 0 for x = 0 and 1 + 4p + f
 otherwise. Each table entry is the function taken at the middle of the range of x that shares the index, and
 the range of an index i > 0 is from lo = 2^p + f·2^p/4 to hi = lo + max(1, 2^p/4) - 1, with the middle
-(lo + hi) / 2. Index 0 takes x = 1/2.
+(lo + hi) / 2, a real number (8.5 for 8 to 9). Index 0 takes x = 1/2.
 
 - Φ(x), x of 8 bits: round(256 · φ(x_mid / 8)), limited to 1,023, where φ(y) = ln((e^y + 1) / (e^y - 1)).
 - Θ(x), x of 16 bits: round(8 · φ(x_mid / 256)), limited to 255. Θ(0) = 255.
@@ -290,15 +291,17 @@ cannot be decoded, or its decoding is abandoned, the result still comes, in its 
 LLR packet                      result
 ==============================  ==================================================================================
 tables valid low (error 12)     written to the LLR memory and read out as its channel hard decisions in
-                                max(1, ceil(n / 64)) beats, ``status_iterations`` = 0, ``status_cycles`` = 0. After
-                                a core reset n is 0, so this is a single beat of zeros.
+                                max(1, ceil(n / 64)) beats, ``status_converged`` = 0, ``status_iterations`` = 0,
+                                ``status_cycles`` = 0. After a core reset n is 0, so this is a single beat of
+                                zeros.
 wrong length (error 13)         one beat of zeros with ``m_axis_tlast``, ``status_converged`` = 0,
                                 ``status_iterations`` = 0 and ``status_cycles`` = 0, given once the packet's
                                 ``tlast`` has been taken. The LLR memory may hold some of its beats.
 repeated column (error 10)      decoding stops when the second occurrence reaches issue. The rows before the
                                 repeating row are written back, and nothing of the repeating row is. The codeword
-                                is read out as its posterior LLRs then stand, with ``status_converged`` = 0 and
-                                ``status_iterations`` counting the iteration in progress.
+                                is read out as its posterior LLRs then stand, with ``status_converged`` = 0,
+                                ``status_iterations`` counting the iteration in progress, and ``status_cycles``
+                                counting to the last LLR write of the rows before, 0 when none was written.
 ==============================  ==================================================================================
 
 An LLR packet of the wrong length that also arrives with tables valid low gives the wrong-length result, one beat
@@ -314,16 +317,19 @@ case                                        outcome
 a packet arrives during decoding            it waits in the input FIFO; ``s_axis_tready`` falls once the
                                             eight entries are full
 an LLR packet arrives during read-out       its beats are written only behind the read-out: LLR beat k
-                                            waits until read-out beat floor(k / 4) has been read, or the
-                                            read-out has ended
+                                            waits until read-out beat floor(k / 4) has been read from the
+                                            LLR memory, which the output unit reads up to three beats ahead
+                                            of ``m_axis``, or the read-out has ended
 a code or map packet arrives during         it waits until the last beat of the read-out has been taken
 read-out
 a mode packet arrives during decoding       it waits in the input FIFO like any packet, and applies from
                                             the next LLR packet on; the codeword being decoded keeps the
                                             mode it started with
 a mode packet arrives during read-out       it takes effect at once, since the read-out does not use it
-``m_axis_tready`` low                       the beat holds, the read-out and any load behind it wait, and
-                                            the next codeword does not start decoding
+``m_axis_tready`` low                       the beat holds and the read-out waits. A load behind it waits
+                                            once the output unit has read three beats ahead, so with the
+                                            sink stalled before the first beat the loader takes LLR beats 0
+                                            to 11. The next codeword does not start decoding.
 a row reads a column still being            the read waits until that column's new value is written, so
 updated by an earlier row                   the result is the sequential one
 a repeated column within one row            error 10, as above
