@@ -557,17 +557,17 @@ compare-abstracts-bad:
 	done; \
 	echo "compare-abstracts-bad: the comparison found all four faults, as it must"
 
-# The mutant proofs and the rate probes judge the RTL and the bench, which both
-# grades share (the probes run at both periods), so they run with the 850 MHz
-# grade's checks alone. Their build folders are shared too, so the two grades'
-# checks can run side by side.
+# The mutant proofs judge the RTL and the bench, which both grades share, so
+# they run with the 850 MHz grade's checks alone. Each grade runs the rate
+# probes at its own period.
 # The compact derivative has no ECO, so it keeps no hook nets. Its RTL is the
 # patched copy, so it runs the patched RTL's mutant proofs, the regression with
 # the run that its bench list leaves out, and the reset simulation that sees
 # the mode register.
 GRADE_CHECKS_850mhz := hooks hooks-bad mutant-proofs rate-probes rate-probes-bad compare-models-bad
-GRADE_CHECKS_1ghz := hooks hooks-bad compare-abstracts compare-abstracts-bad
-GRADE_CHECKS_compact := eco-regression eco-regression-bad eco-mutant-proofs reset-mode-x reset-mode-x-bad
+GRADE_CHECKS_1ghz := hooks hooks-bad compare-abstracts compare-abstracts-bad rate-probes rate-probes-bad
+GRADE_CHECKS_compact := eco-regression eco-regression-bad eco-mutant-proofs reset-mode-x reset-mode-x-bad \
+	rate-probes rate-probes-bad
 
 checks: check-floorplan check-layout check-clocks check-floorplan-bad check-layout-bad check-clocks-bad \
 	check-spares check-spares-final check-spares-bad \
@@ -730,14 +730,15 @@ table-check-bad: tests/cases/table_check_bad.patch
 	done; \
 	echo "table-check-bad: the check found mutants 6, 31 and 16 visible on the patched table, as it must"
 
-# One-iteration rate probes at 850 MHz and 1 GHz, on the testbench built once
-# with Verilator as the sign-off bench check builds it
-RATE_PROBES := build/rate_probes
+# One-iteration rate probes at the grade's period, on the testbench built with
+# Verilator as the sign-off bench check builds it, from the grade's RTL
+RATE_PROBES := $(BUILD)/rate_probes
 RATE_BENCH := $(RATE_PROBES)/obj/bench
 RATE_RAMS := $(RATE_PROBES)/models/fakeram7_2048x39.v $(RATE_PROBES)/models/fakeram_256x128.v
 RATE_MODELS := $(KIT_VERILOG)/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
 	$(KIT_VERILOG)/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v models/fakeregfile_64x64.v $(RATE_RAMS)
-RATE_PROBES_RUN = python3 scripts/rate_probes.py --bench $(RATE_BENCH)
+RATE_GRADE := $(if $(filter 1ghz,$(GRADE)),1ghz,850mhz)
+RATE_PROBES_RUN = python3 scripts/rate_probes.py --bench $(RATE_BENCH) --grade $(RATE_GRADE)
 .PHONY: rate-probes rate-probes-bad
 
 # The kit's RAM models OR the new word into the old one, so a second map or
@@ -748,35 +749,36 @@ $(RATE_PROBES)/models/%.v: $(KIT_VERILOG)/%.v
 	sed 's/(wd_in) | (mem\[addr_in\])/(wd_in)/' $< > $@
 	@grep -q 'mem\[addr_in\] <= (wd_in);' $@ || { echo "$<: write statement not found"; rm -f $@; exit 1; }
 
-$(RATE_PROBES)/bench.inputs: tb/corsica_ldpc_tb.sv $(RTL_FILES) $(RATE_MODELS) FORCE
-	@test -n "$(RTL_FILES)" || { echo "no RTL: design.json lists no files"; exit 1; }
+$(RATE_PROBES)/bench.inputs: tb/corsica_ldpc_tb.sv $(DESIGN_RTL) $(RATE_MODELS) FORCE
+	@test -n "$(DESIGN_RTL)" || { echo "no RTL: the design description lists no files"; exit 1; }
 	$(record_inputs)
 $(RATE_BENCH): $(RATE_PROBES)/bench.inputs
 	rm -rf $(RATE_PROBES)/obj
 	verilator --binary --timing --timescale 1ns/1ps --top-module corsica_ldpc_tb -o bench --Mdir $(RATE_PROBES)/obj -j 4 \
 		-Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-SPECIFYIGN \
 		-DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
-		$(RATE_MODELS) $(RTL_FILES) tb/corsica_ldpc_tb.sv > $(RATE_PROBES)/build.log 2>&1 \
+		$(RATE_MODELS) $(DESIGN_RTL) tb/corsica_ldpc_tb.sv > $(RATE_PROBES)/build.log 2>&1 \
 		|| { tail -20 $(RATE_PROBES)/build.log; exit 1; }
 
 rate-probes: $(RATE_BENCH)
 	$(RATE_PROBES_RUN) --logs $(RATE_PROBES)/logs tests/cases/probes/regular tests/cases/probes/irregular \
-		tests/cases/probes/code_33_25
+		tests/cases/probes/code_33_25 tests/cases/probes/long_rows
 
-# The script must refuse a run that fails after printing its figure, and a
-# passing run without a figure, at both grades.
+# The script must refuse a run that fails after printing its figure, a passing
+# run without a figure and a passing run under the rate.
 rate_probe_refused = if $(RATE_PROBES_RUN) --logs $(RATE_PROBES)/bad tests/cases/rate_probes_bad/$(1) \
 		> $(RATE_PROBES)/bad_$(1).log 2>&1; then \
 		cat $(RATE_PROBES)/bad_$(1).log; echo "rate-probes-bad: the script passed $(1)"; exit 1; \
 	fi; \
 	grep '^RATE PROBES FAIL' $(RATE_PROBES)/bad_$(1).log; \
-	[ $$(grep -c '^RATE PROBES FAIL: .*$(2)' $(RATE_PROBES)/bad_$(1).log) -eq 2 ] \
+	[ $$(grep -c '^RATE PROBES FAIL: .*$(2)' $(RATE_PROBES)/bad_$(1).log) -eq 1 ] \
 		|| { echo "rate-probes-bad: $(1) refused for another reason"; exit 1; }
 
 rate-probes-bad: $(RATE_BENCH)
 	@$(call rate_probe_refused,failing,BENCH FAIL: codeword 3: status_iterations)
 	@$(call rate_probe_refused,no_figure,no edges-per-cycle figure)
-	@echo "rate-probes-bad: the script refused both bad runs, as it must"
+	@$(call rate_probe_refused,slow,under 6.5)
+	@echo "rate-probes-bad: the script refused the three bad runs, as it must"
 
 # Formal proofs that the draw's surviving mutants change no output, each with a
 # bad case that must fail. MUTANT_PROOF_JOBS sets how many proofs run at once.

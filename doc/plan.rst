@@ -253,16 +253,30 @@ whose rows fill whole words.
 In-flight capacity
 ------------------
 
-The in-flight table and the q buffer hold N × 8 words, where N is ``ROWS_IN_FLIGHT`` (planned 3, accepted 2 to 4).
-A word stays in flight for 10 cycles plus the words that follow it in its row. On the full-size code (32 ones per
-row, four words), the first word of a row is in flight for 13 cycles, so 14 words are in flight at once. A row of
-64 ones in eight words keeps up to 18 words in flight, and the sequencer then waits for a free slot now and then.
-A row that needs more map words than the table holds can never issue its last word, so the loader rejects it
-(error 9).
+The in-flight table and the q buffer hold ``IN_FLIGHT_WORDS`` = 18 words, two and a quarter rows of eight words
+(planned 3 rows, accepted 2 to 4). A word stays in flight for 10 cycles plus the words that follow it in its row.
+On the full-size code (32 ones per row, four words), the first word of a row is in flight for 13 cycles, so 14
+words are in flight at once. Rows of 64 ones, packed edge after edge so that each spans nine words with its
+neighbours, keep 18 words in flight: the nine words of the row being issued and the nine of the row before, whose
+write-back starts 10 cycles after its last word. A row that needs more map words than the table holds can never
+issue its last word, so the loader rejects a row of more than ``ROW_WORDS_LIMIT`` = 16 map words (error 9). That
+limit is the one released with 16 words of table, so the firmware's rules and error 9 are unchanged.
 
-N moves the area most, so it was chosen after the first synthesis. At N = 3 the block placed 54,236 cells and at
-N = 2 46,481, so N = 2 (16 words) was taken as the nearer to the planned 48,000 (run 1 and 2 in ``runs/``). The full-
-size code still fits, with two slots to spare.
+The size moves the area most. At 16 words the sequencer waited for a slot on every row of 64 ones, about one
+cycle a row, and a full-size code of 192 rows of 17 ones, 160 of 18 and 160 of 64 ran at 6.32 edges per cycle
+with one iteration per codeword, under the required 6.5. One-iteration probes and synthesis at four sizes:
+
+========  ==================  ==========  ==============  ==========  =================
+words     synthesized cells   regular     17 to 47 ones   33 and 25   17, 18 and 64 ones
+========  ==================  ==========  ==============  ==========  =================
+16        42,318              6.741       6.630           6.638       6.319
+18        44,639              6.741       6.734           6.638       6.730
+20        45,981              6.741       6.734           6.638       6.730
+24        49,864              6.741       6.734           6.638       6.730
+========  ==================  ==========  ==============  ==========  =================
+
+Rates are edges per cycle at 850 MHz, six codewords back to back. From 18 words on nothing waits for a slot, so
+18 words were taken, for 2,321 cells (5.5%) more than 16 and 5,225 fewer than 24.
 
 Throughput
 ----------
@@ -290,27 +304,30 @@ share a column at least 12 words apart (above). Irregular codes then differ from
 their shared words, which cost nothing, by the one step down in row length at the end of each iteration, and by
 reads that still wait where the spacing falls short. The workload run therefore measures an irregular full-size
 code (rows of 17 to 47 ones, packed by the firmware's function in the reference model) as well as the regular
-one, and the rate reported is the lower of the two: 7.21 against 7.34 edges per cycle in run 8. Probe runs with
-codewords that all end after one iteration gave 6.74 for the regular code and 6.63 and 6.64 for two irregular
-ones (``runs/005-review-cases.rst``), 2% above the required 6.5. Rows in another order are decoded just the same,
-but each step down in length costs issue cycles, and a code whose rows alternate between 17 and 47 ones ran at
-about 6.0.
+one, and the rate reported is the lower of the two: 7.21 against 7.34 edges per cycle in run 8. Every full-size
+code that the firmware packs by its three rules is covered by the rate, codewords that end after one iteration
+included. Rows in another order are decoded just the same, but each step down in length costs issue cycles, and a
+code whose rows alternate between 17 and 47 ones ran at about 6.0.
 
 The load is paced by ``det_clk``, whatever the grade, so at 1 GHz the same 411 ns take 411 ``core_clk`` cycles
 and the rate in edges per cycle falls where the load is a large share of a codeword. The probes are kept in
-``tests/cases/probes/`` and run at both periods by ``make rate-probes``:
+``tests/cases/probes/``, and ``make rate-probes`` runs them at the grade's period and fails under 6.5 edges per
+cycle:
 
 ==========================================  ====================  ====================
 code, every codeword after one iteration    850 MHz               1 GHz
 ==========================================  ====================  ====================
 regular                                     6.741 (5.73 per ns)   6.579 (6.58 per ns)
-irregular, 17 to 47 ones                    6.630 (5.64 per ns)   6.471 (6.47 per ns)
-33 and 25 ones                              6.638 (5.64 per ns)   6.481 (6.48 per ns)
+irregular, 17 to 47 ones                    6.734 (5.73 per ns)   6.571 (6.57 per ns)
+33 and 25 ones                              6.639 (5.65 per ns)   6.481 (6.48 per ns)
+17, 18 and 64 ones, packed edge after edge  6.731 (5.72 per ns)   6.568 (6.57 per ns)
 ==========================================  ====================  ====================
 
-The workload, with three iterations, measures 7.12 edges per cycle at 1 GHz. The two irregular probes fall under
-6.5 edges per cycle at 1 GHz, although they decode more edges per nanosecond than at 850 MHz. Recovering them
-needs more of the next codeword's load hidden behind the last iteration, which is an architecture change.
+The 33/25 probe falls under 6.5 edges per cycle at 1 GHz, although it decodes more edges per nanosecond than at
+850 MHz, so the 1 GHz grade misses the rate with one iteration per codeword. The code takes 38 cycles a codeword
+more than the regular one at either period, and at 1 GHz that is 7 cycles a codeword more than 6.5 edges per
+cycle allows. Recovering it needs more of the next codeword's load hidden behind the last
+iteration, which is an architecture change.
 
 Clock gating and idle power
 ---------------------------

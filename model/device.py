@@ -96,8 +96,8 @@ class MapCheck:
 
 
 class Device:
-    def __init__(self, rows_in_flight=3):
-        self.row_word_limit = 8 * rows_in_flight
+    def __init__(self, row_word_limit=16):
+        self.row_word_limit = row_word_limit
         self.codewords = []
         self.pending = []
         self.detector_in_packet = False

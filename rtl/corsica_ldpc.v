@@ -1,6 +1,9 @@
 // Corsica-LDPC layered min-sum decoder, top level.
+// The in-flight table holds the 18 words that back-to-back rows of 64 ones keep in flight. The loader still
+// refuses a row of more than 16 map words (error 9), so the longest row accepted leaves two words free.
 module corsica_ldpc #(
-  parameter ROWS_IN_FLIGHT = 2
+  parameter IN_FLIGHT_WORDS = 18,
+  parameter ROW_WORDS_LIMIT = 16
 ) (
   input  wire         det_clk,
   input  wire         det_rst_n,
@@ -122,7 +125,7 @@ module corsica_ldpc #(
   );
 
   ldpc_loader #(
-    .ROWS_IN_FLIGHT (ROWS_IN_FLIGHT)
+    .ROW_WORDS_LIMIT (ROW_WORDS_LIMIT)
   ) u_loader (
     .clk                    (core_clk),
     .datapath_clk           (loader_clk),
@@ -163,7 +166,7 @@ module corsica_ldpc #(
 
   // Row loop
   ldpc_core #(
-    .ROWS_IN_FLIGHT (ROWS_IN_FLIGHT)
+    .IN_FLIGHT_WORDS (IN_FLIGHT_WORDS)
   ) u_core (
     .clk                    (core_clk),
     .rst                    (core_rst),

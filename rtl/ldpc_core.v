@@ -3,7 +3,7 @@
 // comes out, and the variable-node adders send the new LLRs back through the write crossbar as masked writes.
 // Between codewords the banks take the loader's channel LLRs and serve the read-out.
 module ldpc_core #(
-  parameter ROWS_IN_FLIGHT = 3
+  parameter IN_FLIGHT_WORDS = 18
 ) (
   input  wire         clk,
   input  wire         rst,
@@ -173,7 +173,7 @@ module ldpc_core #(
   wire [159:0] bank_write_data;
 
   ldpc_hazard #(
-    .ROWS_IN_FLIGHT (ROWS_IN_FLIGHT)
+    .IN_FLIGHT_WORDS (IN_FLIGHT_WORDS)
   ) u_hazard (
     .clk               (clk),
     .rst               (rst),
@@ -680,7 +680,7 @@ module ldpc_core #(
   wire        w0_consume_kept;
 
   ldpc_q_buffer #(
-    .ROWS_IN_FLIGHT (ROWS_IN_FLIGHT)
+    .IN_FLIGHT_WORDS (IN_FLIGHT_WORDS)
   ) u_q_buffer (
     .clk                (clk),
     .rst                (rst),

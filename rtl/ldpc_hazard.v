@@ -4,7 +4,7 @@
 // a slot's banks as it writes them. A match between the head's own row and a slot of that same row means a column
 // repeated within the row, which is reported instead of waiting for ever.
 module ldpc_hazard #(
-  parameter ROWS_IN_FLIGHT = 3
+  parameter IN_FLIGHT_WORDS = 18
 ) (
   input  wire         clk,
   input  wire         rst,
@@ -40,7 +40,7 @@ module ldpc_hazard #(
   output reg  [127:0] release_address
 );
 
-  localparam SLOTS = 8 * ROWS_IN_FLIGHT;
+  localparam SLOTS = IN_FLIGHT_WORDS;
   localparam [31:0] LAST_SLOT = SLOTS - 1;
   localparam [31:0] SLOT_COUNT = SLOTS;
 

@@ -5,7 +5,7 @@
 // hard decisions when the tables are not valid. An LLR packet of the wrong length still takes its turn and is read
 // out as one beat of zeros. The loader keeps the first error since the last status word.
 module ldpc_loader #(
-  parameter ROWS_IN_FLIGHT = 3
+  parameter [5:0] ROW_WORDS_LIMIT = 6'd16
 ) (
   input  wire         clk,
   input  wire         datapath_clk,
@@ -49,8 +49,6 @@ module ldpc_loader #(
   input  wire         readout_busy,
   input  wire [6:0]   readout_progress
 );
-
-  localparam [5:0] ROW_WORDS_LIMIT = ROWS_IN_FLIGHT * 8;
 
   localparam [3:0] TYPE_CODE = 4'd1;
   localparam [3:0] TYPE_MAP = 4'd2;

@@ -3,7 +3,7 @@
 // entries in order into the W0 register, one word per cycle. A word that ends one row and starts the next is read
 // once, as the next row's first word, and its lanes of the ending row are marked to take the ending row's message.
 module ldpc_q_buffer #(
-  parameter ROWS_IN_FLIGHT = 3
+  parameter IN_FLIGHT_WORDS = 18
 ) (
   input  wire         clk,
   input  wire         rst,
@@ -43,7 +43,7 @@ module ldpc_q_buffer #(
   input  wire         w0_consume_kept
 );
 
-  localparam SLOTS = 8 * ROWS_IN_FLIGHT;
+  localparam SLOTS = IN_FLIGHT_WORDS;
   localparam [31:0] LAST_SLOT = SLOTS - 1;
 
   wire        gated_clk;

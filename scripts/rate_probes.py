@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Runs the one-iteration rate probes at both speed grades and prints their rates."""
+"""Runs the one-iteration rate probes at the given speed grades and prints their rates."""
 
 import argparse
 import os
@@ -8,8 +8,7 @@ import subprocess
 import sys
 
 RUN = "one_iteration"
-GRADES = (("850 MHz", 1.176), ("1 GHz", 1.0))
-# A probe under the specification's rate is marked but passes, since the 1 GHz grade keeps it as an open item.
+GRADES = {"850mhz": ("850 MHz", 1.176), "1ghz": ("1 GHz", 1.0)}
 RATE_GOAL = 6.5
 RUN_SECONDS = 300
 
@@ -62,15 +61,18 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--bench", required=True, help="testbench executable")
     parser.add_argument("--logs", required=True, help="folder for the run logs")
+    parser.add_argument("--grade", action="append", choices=sorted(GRADES), required=True,
+                        help="speed grade to run the probes at (repeatable)")
     parser.add_argument("folders", nargs="+", help="probe case folders")
     arguments = parser.parse_args()
     os.makedirs(arguments.logs, exist_ok=True)
 
     print(f"{'probe':<12} {'grade':<8} {'period':>9} {'edges':>7} {'cycles':>7} {'edges/cycle':>12} {'edges/ns':>9}")
     failures = []
+    grades = [GRADES[name] for name in arguments.grade]
     for folder in arguments.folders:
         probe = os.path.basename(os.path.normpath(folder))
-        for grade, period_ns in GRADES:
+        for grade, period_ns in grades:
             log_path = os.path.join(arguments.logs, f"{probe}_{period_ns:g}ns.log")
             try:
                 edges, cycles = run_probe(arguments.bench, folder, period_ns, log_path)
@@ -80,7 +82,10 @@ def main():
                 continue
             per_cycle = edges / cycles
             per_ns = edges / (cycles * period_ns)
-            note = f"  under {RATE_GOAL}" if per_cycle < RATE_GOAL else ""
+            note = ""
+            if per_cycle < RATE_GOAL:
+                note = f"  under {RATE_GOAL}"
+                failures.append(f"{probe} at {grade}: {per_cycle:.3f} edges per cycle, under {RATE_GOAL}")
             print(f"{probe:<12} {grade:<8} {period_ns:>6.3f} ns {edges:>7} {cycles:>7} {per_cycle:>12.3f} "
                   f"{per_ns:>9.3f}{note}")
 
@@ -88,7 +93,8 @@ def main():
         print(f"RATE PROBES FAIL: {failure}")
     if failures:
         sys.exit(1)
-    print(f"RATE PROBES PASS: {len(arguments.folders)} probes at {len(GRADES)} grades")
+    names = " and ".join(grade for grade, _ in grades)
+    print(f"RATE PROBES PASS: {len(arguments.folders)} probes at {names}, each at least {RATE_GOAL} edges per cycle")
 
 
 if __name__ == "__main__":

@@ -40,8 +40,8 @@ MAP_LIMIT = 255
 CORE_NS = 1.176
 DET_NS = 1.6
 
-# the RTL's sizing parameter; a row may span 8 words for each row in flight
-ROWS_IN_FLIGHT = 2
+# the RTL's ROW_WORDS_LIMIT, the most map words a row may span
+ROW_WORDS_LIMIT = 16
 
 
 class Case:
@@ -52,7 +52,7 @@ class Case:
         self.title = title
         self.backpressure = backpressure
         self.gaps = gaps
-        self.device = Device(rows_in_flight=ROWS_IN_FLIGHT)
+        self.device = Device(row_word_limit=ROW_WORDS_LIMIT)
         self.stimulus = []
         self.expected = []
         self.seen_outputs = 0
@@ -623,7 +623,7 @@ def malformed():
 
     # row words: a row of 17 edges spread over as many words as the in-flight table holds decodes, and spread
     # over one word more it is rejected
-    span = 8 * ROWS_IN_FLIGHT
+    span = ROW_WORDS_LIMIT
     for words_used, error in ((span, 0), (span + 1, 9)):
         long_rows = [generator.sample(range(128), 17)] + rows[1:]
         spread = one_lane_row(long_rows[0])
@@ -972,7 +972,7 @@ def mixed():
 
 
 # dense: small codes, holes, stalls and live decodes
-def holey_words(rows, generator, span=8 * ROWS_IN_FLIGHT):
+def holey_words(rows, generator, span=ROW_WORDS_LIMIT):
     """Map words with holes. Each word takes a random set of lanes, a row may end on any lane, and the next
     row may start in some of the lanes above it. Invalid lanes carry random column fields."""
     words = []

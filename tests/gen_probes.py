@@ -4,6 +4,7 @@ reference model."""
 
 import argparse
 import os
+import random
 import sys
 
 TESTS = os.path.dirname(os.path.abspath(__file__))
@@ -50,6 +51,28 @@ def code_33_25():
                  "codeword ending after one iteration", rows, words, seed=620)
 
 
+def long_rows():
+    """Rows of 17, 18 and 64 ones packed edge after edge into full words, so that rows share words. Lane l of
+    word w lies in bank (2l + w mod 2) mod 16, at a column within the bank from a fixed permutation of
+    (w / 2) mod 256, so every word is in eight banks and a column comes back only 512 words later."""
+    lengths = [17] * 192 + [18] * 160 + [64] * 160
+    order = list(range(256))
+    random.Random(5).shuffle(order)
+    edges = [order[(word // 2) % 256] << 4 | (2 * lane + word % 2) % packing.BANKS
+             for word in range(codes.MAX_WORDS) for lane in range(packing.LANES)]
+    rows = []
+    ends = {}
+    start = 0
+    for length in lengths:
+        rows.append(edges[start:start + length])
+        start += length
+        ends[(start - 1) // packing.LANES] = (start - 1) % packing.LANES
+    words = [packing.encode_word(edges[packing.LANES * word:packing.LANES * (word + 1)], 0xFF, word in ends,
+                                 ends.get(word, 0)) for word in range(codes.MAX_WORDS)]
+    return probe("full-size code of 192 rows of 17 ones, 160 of 18 and 160 of 64, packed edge after edge into "
+                 "2,048 full words, every codeword ending after one iteration", rows, words, seed=650)
+
+
 # bad cases for the rate script
 def small_probe(title, count, measured):
     rows = codes.small_code(rows=4, row_length=17, columns=64, seed=7)
@@ -71,6 +94,13 @@ def failing():
     return case
 
 
+def slow():
+    case = small_probe("small code decoded in a workload window, which passes far under 6.5 edges per cycle, "
+                       "since each codeword's load outweighs its decoding", 3, measured=True)
+    case.idle(settle_ns=100, length_ns=100)
+    return case
+
+
 def no_figure():
     return small_probe("small code decoded outside any workload window, so that the bench passes without "
                        "printing a figure", 3, measured=False)
@@ -80,8 +110,10 @@ FOLDERS = {
     "regular": (PROBES, regular),
     "irregular": (PROBES, irregular),
     "code_33_25": (PROBES, code_33_25),
+    "long_rows": (PROBES, long_rows),
     "failing": (BAD, failing),
     "no_figure": (BAD, no_figure),
+    "slow": (BAD, slow),
 }
 
 

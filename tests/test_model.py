@@ -268,7 +268,7 @@ def small_llrs(flips=0, seed=1):
 
 
 def table_error(words, columns=64, rows=SMALL_ROWS, **options):
-    device = Device(options.pop("rows_in_flight", 3))
+    device = Device(options.pop("row_word_limit", 16))
     load(device, rows=rows, columns=columns, words=words, **options)
     valid = device.tables_valid
     send(device, packets.llr_packet(small_llrs() + [20] * (columns - 64)))
@@ -373,7 +373,7 @@ def test_error_row_words():
     crowded = [[16 * k for k in range(25)], list(range(1, 18)), list(range(17, 34))]
     words = pack_rows(crowded, 512)
     assert table_error(words, columns=512, rows=crowded) == 9
-    assert table_error(words, columns=512, rows=crowded, rows_in_flight=4) == 0
+    assert table_error(words, columns=512, rows=crowded, row_word_limit=32) == 0
 
 
 def test_error_repeated_column():
