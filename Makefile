@@ -569,8 +569,32 @@ GRADE_CHECKS_1ghz := hooks hooks-bad compare-abstracts compare-abstracts-bad rat
 GRADE_CHECKS_compact := eco-regression eco-regression-bad eco-mutant-proofs reset-mode-x reset-mode-x-bad \
 	rate-probes rate-probes-bad
 
+# Feed points of the static IR drop (the sign-off configuration's [power]
+# sources): the strap ends on the die's edges. The released outline's four
+# levels share one file; the derivative has its own. make feed-points writes
+# the file from the grade's routed DEF, and the check holds it to that DEF.
+FEED_POINTS := signoff/feed_$(if $(filter compact,$(GRADE)),compact,released).toml
+FEED_POINTS_RUN = python3 scripts/feed_points.py $(FLOW)/6_final.def --source "the routed DEF of $(LEVEL)"
+.PHONY: feed-points feed-points-check feed-points-bad
+feed-points: $(FLOW)/6_final.def
+	$(FEED_POINTS_RUN) --out $(FEED_POINTS)
+feed-points-check: $(FLOW)/6_final.def
+	$(FEED_POINTS_RUN) --check $(FEED_POINTS)
+
+# The check must refuse a file with one point moved by 10 nm.
+feed-points-bad: $(FLOW)/6_final.def
+	@mkdir -p $(BUILD)/checks
+	@sed '0,/^  \["M7", \([0-9.]*\)0, /s//  ["M7", \11, /' $(FEED_POINTS) > $(BUILD)/checks/feed_points_bad.toml
+	@if $(FEED_POINTS_RUN) --check $(BUILD)/checks/feed_points_bad.toml > $(BUILD)/checks/feed_points_bad.log; then \
+		cat $(BUILD)/checks/feed_points_bad.log; echo "feed-points-bad: the check passed a moved point"; exit 1; \
+	fi
+	@cat $(BUILD)/checks/feed_points_bad.log
+	@[ $$(grep -c 'not on the layout' $(BUILD)/checks/feed_points_bad.log) -eq 1 ] \
+		|| { echo "feed-points-bad: refused for another reason"; exit 1; }
+	@echo "feed-points-bad: the check refused the moved point, as it must"
+
 checks: check-floorplan check-layout check-clocks check-floorplan-bad check-layout-bad check-clocks-bad \
-	check-spares check-spares-final check-spares-bad \
+	check-spares check-spares-final check-spares-bad feed-points-check feed-points-bad \
 	scan-shift scan-shift-bad reset-x reset-x-bad idle-power idle-power-bad table-check table-check-bad \
 	$(GRADE_CHECKS_$(GRADE))
 

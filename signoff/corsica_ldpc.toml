@@ -1,5 +1,5 @@
 # 850 MHz speed grade, core_clk at 1176 ps
-include = "signoff/corsica_ldpc.limits.toml"
+include = ["signoff/corsica_ldpc.limits.toml", "signoff/feed_released.toml"]
 design = "design.json"
 # The mutant check gives each survivor's equivalence proof about a minute
 # times this factor; 15 gives each proof at least 15 minutes, since at 3 the

@@ -1,5 +1,5 @@
 # 1 GHz speed grade, core_clk at 1000 ps; everything else as in corsica_ldpc.toml
-include = "signoff/corsica_ldpc_1ghz.limits.toml"
+include = ["signoff/corsica_ldpc_1ghz.limits.toml", "signoff/feed_released.toml"]
 design = "designs/corsica_ldpc_1ghz.json"
 # The mutant check gives each survivor's equivalence proof about a minute
 # times this factor; 15 gives each proof at least 15 minutes, since at 3 the

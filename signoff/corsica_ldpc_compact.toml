@@ -1,6 +1,6 @@
 # The compact derivative of release 1.3: the 850 MHz decoder with the run-to-limit mode in its RTL,
 # in a die of at most 41,000 um2 (doc/plan.rst, "Derivative: the compact outline").
-include = "signoff/corsica_ldpc_compact.limits.toml"
+include = ["signoff/corsica_ldpc_compact.limits.toml", "signoff/feed_compact.toml"]
 design = "designs/corsica_ldpc_compact.json"
 # The mutant check gives each survivor's equivalence proof about a minute
 # times this factor; 15 gives each proof at least 15 minutes, since at 3 the

@@ -1,6 +1,6 @@
 # The 850 MHz grade's metal-only ECO that adds the run-to-limit mode (release 1.2.1), on the
 # lower seven masks alone from release 1.2.2: the locked limits hold V4 to M7 under [frozen].
-include = "signoff/corsica_ldpc_eco1.limits.toml"
+include = ["signoff/corsica_ldpc_eco1.limits.toml", "signoff/feed_released.toml"]
 design = "designs/corsica_ldpc_eco1.json"
 # The mutant check gives each survivor's equivalence proof about a minute
 # times this factor; 15 gives each proof at least 15 minutes, since at 3 the
