@@ -4,7 +4,9 @@ set ::clock_tree_built 1
 open_stage $flow_dir/5_clock.odb
 
 # Global route
-# The route must end without overflow, so the stage stops on congestion.
+# The stage goes on when global routing ends with overflow (on M6, along the
+# bank columns). Detailed routing then clears it, and the violations it leaves
+# are counted into 6_route.rpt.
 global_route -congestion_report_file $flow_dir/6_route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 write_stage_report 6_global_route
