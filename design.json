@@ -72,9 +72,9 @@
       "+test=malformed",
       "+test=reset_detector",
       "+test=reset_core",
+      "+test=reset_repeat",
       "+test=mixed",
       "+test=dense",
-      "+test=reset_detector +seed=2",
       "+test=reset_core +seed=2"
     ]
   },

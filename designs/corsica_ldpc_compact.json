@@ -72,10 +72,10 @@
       "+test=malformed",
       "+test=reset_detector",
       "+test=reset_core",
+      "+test=reset_repeat",
       "+test=mixed",
       "+test=dense",
-      "+test=run_to_limit",
-      "+test=reset_core +seed=2"
+      "+test=run_to_limit"
     ]
   },
   "spec": "doc/interface.rst",

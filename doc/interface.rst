@@ -165,8 +165,8 @@ code  name              cause
 6     row length        a row of fewer than 17 or more than 64 edges
 7     row count         the number of row ends differs from the code's row count
 8     last word         the last map word does not end a row
-9     row words         a row spans more map words than the in-flight table holds (8 × ``ROWS_IN_FLIGHT``,
-                        16 words as built)
+9     row words         a row spans more than 16 map words (``ROW_WORDS_LIMIT``, two fewer than the 18 words
+                        that the in-flight table holds)
 10    repeated column   one column appears twice in one row, found during decoding
 11    truncated         a packet cut off by a reset of the ``det_clk`` domain
 12    no tables         an LLR packet arrived while tables valid was 0
@@ -345,14 +345,14 @@ handshake outputs included, changes only at its own clock's rising edge. The inp
 - ``det_rst_n`` takes ``s_axis_tready`` low from its assertion. The loader sees the reset at a ``core_clk`` edge,
   two to three cycles later, and may take beats already in the FIFO until then.
 - ``core_rst_n`` reaches the ``det_clk`` side at the second or third ``det_clk`` edge after its assertion, and
-  ``s_axis_tready`` is low from that edge. A reset shorter than a ``det_clk`` cycle may be missed there, and the
-  side then stops a core cycle later on the FIFO's clear request. The beats accepted in between were accepted on
-  both sides of the handshake, and they are lost with the reset together with everything else the core holds.
+  ``s_axis_tready`` is low from that edge. The side sees the core half through one register, which is low from
+  the first ``core_clk`` edge of the reset until the FIFO's clear handshake has ended, so a reset shorter than a
+  ``det_clk`` cycle is seen too. The beats accepted before that edge are lost with the reset, together with
+  everything else the core holds.
 
 The ``det_clk`` side of the FIFO is not in reset during those few edges, which is why it may still accept beats
 then. ``s_axis_tready`` stays low until both sides of the FIFO have left reset and the clear handshake has ended,
-at most ten ``det_clk`` cycles after the later release. A second reset within ten ``det_clk`` cycles of the first
-one's release may also lose beats accepted after that release.
+at most ten ``det_clk`` cycles after the later release.
 
 ``core_rst_n`` alone
     clears the code registers (to the values above, run to limit included), the decode state and the output stream.

@@ -129,11 +129,13 @@ eco_run = name=$$(echo "$(3)" | sed 's/^+//; s/ +/,/g'); \
 	fi; \
 	printf '%-30s %-4s %6s s  %s\n' "$$name" $$verdict $$seconds "$$last"
 
-# The design description's twelve runs and the new case's run, on the patched RTL
+# The design description's twelve runs, the run that its bench list gives up for reset_repeat and the new
+# case's run, on the patched RTL
+ECO_GIVEN_UP := +test=reset_detector +seed=2
 eco-regression: $(ECO)/bench/obj/bench
 	@rm -rf $(ECO)/regression
 	@mkdir -p $(ECO)/regression
-	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"] + ["+test=$(ECO_CASE)"]))' \
+	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"] + ["$(ECO_GIVEN_UP)", "+test=$(ECO_CASE)"]))' \
 		> $(ECO)/regression/runs.txt
 	@echo "patched RTL of $(ECO_DESIGN), core_clk $(ECO_PERIOD_NS) ns"
 	@while IFS= read -r run; do \

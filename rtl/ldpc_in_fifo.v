@@ -1,9 +1,9 @@
 // Input FIFO from det_clk to core_clk, eight entries of 128 data bits and tlast, with Gray-coded pointers.
-// Each half is reset by its own domain's reset and sees the other domain's reset only through a two-flop
-// synchronizer. The core half leads a four-phase handshake: whenever it enters reset it requests a clear, the
-// detector half clears its pointers and acknowledges, the core half leaves reset, and the detector half accepts
-// beats again once the request has fallen. A packet still open on the detector side at the clear is dropped up
-// to its tlast.
+// Each half is reset by its own domain's reset and sees the other domain only through two-flop synchronizers.
+// The core half leads a four-phase handshake: whenever it enters reset it requests a clear, the detector half
+// clears its pointers and acknowledges, the core half leaves reset, and the detector half accepts beats again
+// once the request has fallen and the core half is open. A packet still open on the detector side at the clear
+// is dropped up to its tlast.
 module ldpc_in_fifo (
   input  wire         det_clk,
   input  wire         det_rst,
@@ -27,7 +27,9 @@ module ldpc_in_fifo (
 
   // Reset crossings, two-flop synchronizers fed from flops of the other domain
   reg  clear_request;
+  reg  core_open;
   wire core_running;
+  wire core_open_seen;
   wire request_seen;
   wire det_running;
   wire done_seen;
@@ -37,6 +39,13 @@ module ldpc_in_fifo (
     .rst      (1'b0),
     .data_in  (~core_rst),
     .data_out (core_running)
+  );
+
+  ldpc_sync #(.WIDTH(1)) u_core_open_sync (
+    .clk      (det_clk),
+    .rst      (1'b0),
+    .data_in  (core_open),
+    .data_out (core_open_seen)
   );
 
   // Held in the detector reset so that, once released, the detector half sees the request as it stands then
@@ -80,12 +89,31 @@ module ldpc_in_fifo (
 
   wire read_rst = read_stop | clear_request | request_pending;
 
+  // A short core reset that comes while the last acknowledge is still high leaves a clear pending after the
+  // reset has ended. The detector half must stay closed until that clear is done, or the clear would drop beats
+  // it took, so it also follows the read half's reset through this register.
+  always @(posedge core_clk) begin
+    core_open <= ~read_rst;
+  end
+
   // Detector half: clear
   // The pointers are cleared only while the core half requests it, because the core half is then in reset.
   // After a detector reset the half stays closed until it has seen such a request.
   reg  write_waiting;
+  reg  reopen_waiting;
   wire write_clear = request_seen;
-  wire write_open = ~det_rst & core_running & ~write_clear & ~write_waiting;
+  wire write_open = ~det_rst & core_running & core_open_seen & ~reopen_waiting & ~write_clear & ~write_waiting;
+
+  // The bare core reset closes the half within three det_clk edges, even with core_clk stopped. Once that
+  // reset has been seen, the half waits to see the core half's open state low before it opens again, since the
+  // two synchronizers may resolve a cycle apart and a late high copy would open it under a pending clear.
+  always @(posedge det_clk) begin
+    if (!core_running) begin
+      reopen_waiting <= 1'b1;
+    end else if (!core_open_seen) begin
+      reopen_waiting <= 1'b0;
+    end
+  end
 
   always @(posedge det_clk) begin
     if (det_rst) begin

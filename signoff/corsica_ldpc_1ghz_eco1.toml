@@ -93,9 +93,9 @@ reason = "Gray-coded FIFO pointers, one bit changing per push or pop, each bit t
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core_reset.release_stages[1]", "u_det_reset.release_stages[1]", "u_in_fifo.clear_request",
-        "u_in_fifo.u_clear_request_sync.stage_second"]
-reason = "FIFO reset handshake: each domain's synchronized reset, the core half's clear request and the detector half's acknowledge, each through a two-flop synchronizer of the other domain; each is a level held until the other side has answered"
+from = ["u_core_reset.release_stages[1]", "u_in_fifo.core_open", "u_det_reset.release_stages[1]",
+        "u_in_fifo.clear_request", "u_in_fifo.u_clear_request_sync.stage_second"]
+reason = "FIFO reset handshake: each domain's synchronized reset, the core half's open state (a register that follows the read half's reset), the core half's clear request and the detector half's acknowledge, each through a two-flop synchronizer of the other domain; each is a level held until the other side has answered"
 
 [[crossing]]
 scheme = "qualified"
@@ -109,7 +109,7 @@ scheme = "reset"
 from = ["core_rst_n"]
 to = ["u_core_reset.release_stages"]
 modes = ["func"]
-reason = "core reset, asserted asynchronously and released through the core_clk reset synchronizer; it reaches the det_clk half of the FIFO only through that half's synchronizer"
+reason = "core reset, asserted asynchronously and released through the core_clk reset synchronizer; it reaches the det_clk half of the FIFO only through that half's synchronizers"
 
 [[crossing]]
 scheme = "reset"

@@ -621,8 +621,8 @@ def malformed():
     bad_map(empty_end)
     good(14)
 
-    # row words: a row of 17 edges spread over as many words as the in-flight table holds decodes, and spread
-    # over one word more it is rejected
+    # row words: a row of 17 edges spread over as many words as the row limit allows decodes, and spread over
+    # one word more it is rejected
     span = ROW_WORDS_LIMIT
     for words_used, error in ((span, 0), (span + 1, 9)):
         long_rows = [generator.sample(range(128), 17)] + rows[1:]
@@ -922,6 +922,77 @@ def reset_core():
     reload_and_decode()
     case.core_reset_at_last_beat(packets.code_packet(1024, len(rows), len(words), 8), 5700)
     reload_and_decode()
+    return case
+
+
+# repeated resets: a short core reset a few det_clk cycles after a release
+def reset_repeat():
+    case = Case("reset_repeat", "a short core reset two to seven det_clk cycles after a core or detector reset "
+                "is released, then one-beat packets back to back and a decode", backpressure=20)
+    rows = codes.random_code([17] * 12, 64, seed=41)
+    words = packing.pack_rows(rows, 64)
+    det_ps = int(DET_NS * 1000)
+    seed = [1100]
+
+    def second_delay(first_delay, first_hold, gap_ps, width_ps, detector):
+        """Delay of the second reset that asserts it gap_ps after the first one's release. Every operation
+        starts 100 ps after a det_clk edge. A core reset operation ends 100 ps after the third det_clk edge
+        from its assertion, and a detector reset operation 100 ps after the first."""
+        assertion = 100 + (first_delay | 1)
+        first_edge = det_ps * math.ceil(assertion / det_ps)
+        end = first_edge + (0 if detector else 2 * det_ps) + 100
+        delay = (assertion + first_hold + gap_ps - end) | 1
+        if delay < 0:
+            raise ValueError(f"reset_repeat: a gap of {gap_ps} ps ends before the first reset operation")
+
+        # The bench checks tready against the first release until it sees a reset at a det_clk edge, while
+        # the limit runs from the later release. The short reset must therefore span a det_clk edge.
+        second = end + delay
+        if det_ps * math.ceil(second / det_ps) >= second + width_ps:
+            raise ValueError(f"reset_repeat: a reset of {width_ps} ps at {second} ps spans no det_clk edge")
+        return delay
+
+    def short_core_reset(delay_ps, hold_ps):
+        # check_hold is left out on purpose. The bench holds the next beat until the third det_clk edge after
+        # the assertion, so the beat waits for tready after the release, which is the case wanted here.
+        case.stimulus.append((OP_CORE_RESET, delay_ps | hold_ps << 32))
+        case.device.core_reset()
+        case.seen_outputs = len(case.device.outputs())
+        case.time_ns += (delay_ps + hold_ps) / 1000.0
+
+    def packets_after(unknown_type):
+        case.beats(packets.frame([packets.header(unknown_type)]))
+        case.codeword([], error=13)
+        case.codeword([], error=12)
+        case.codeword([], error=12)
+        case.table(rows, 64, limit=8, words=words)
+        seed[0] += 1
+        case.codeword(codes.noisy_llrs(64, 3, seed=seed[0]), error=0)
+
+    # core reset, then the short one
+    for first_delay, first_hold, gap_ps, width_ps, unknown_type in (
+            (413, 3300, 3500, 1500, 9), (37, 4612, 3200, 100, 9), (777, 4472, 4000, 500, 14),
+            (1211, 5200, 4800, 2200, 9), (259, 3490, 5600, 300, 7), (951, 3300, 6400, 1200, 9),
+            (613, 6100, 7200, 3000, 11), (1589, 4310, 8000, 800, 9), (101, 4500, 8800, 1800, 0),
+            (1377, 3300, 9600, 150, 9), (859, 4900, 10400, 2600, 15), (301, 4098, 11200, 600, 9)):
+        case.core_reset(first_delay, first_hold)
+        short_core_reset(second_delay(first_delay, first_hold, gap_ps, width_ps, False), width_ps)
+        packets_after(unknown_type)
+
+    # both short, 2.2 ns and then 1.0 ns
+    case.wait_output()
+    short_core_reset(413, 2200)
+    short_core_reset(second_delay(413, 2200, 3500, 1000, False), 1000)
+    packets_after(9)
+
+    # detector reset, then the short core reset
+    for first_delay, first_hold, gap_ps, width_ps in ((301, 3300, 9600, 1200), (1111, 3988, 9000, 400),
+                                                     (37, 3900, 8000, 2800), (687, 5300, 6400, 1200),
+                                                     (859, 3790, 11200, 100), (1433, 4100, 10400, 2000)):
+        case.wait_output()
+        case.det_reset(first_delay, first_hold, in_packet=False)
+        short_core_reset(second_delay(first_delay, first_hold, gap_ps, width_ps, True), width_ps)
+        packets_after(9)
     return case
 
 
@@ -1258,6 +1329,7 @@ RUNS = {
     "malformed": malformed,
     "sign_change": sign_change,
     "reset_detector": reset_detector,
+    "reset_repeat": reset_repeat,
     "reset_core": reset_core,
     "mixed": mixed,
     "dense": dense,
