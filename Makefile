@@ -786,7 +786,7 @@ $(RATE_BENCH): $(RATE_PROBES)/bench.inputs
 
 rate-probes: $(RATE_BENCH)
 	$(RATE_PROBES_RUN) --logs $(RATE_PROBES)/logs tests/cases/probes/regular tests/cases/probes/irregular \
-		tests/cases/probes/code_33_25 tests/cases/probes/long_rows
+		tests/cases/probes/code_33_25 tests/cases/probes/long_rows tests/cases/probes/rows_63
 
 # The script must refuse a run that fails after printing its figure, a passing
 # run without a figure and a passing run under the rate.

@@ -256,15 +256,20 @@ In-flight capacity
 The in-flight table and the q buffer hold ``IN_FLIGHT_WORDS`` = 18 words, two and a quarter rows of eight words
 (planned 3 rows, accepted 2 to 4). A word stays in flight for 10 cycles plus the words that follow it in its row.
 On the full-size code (32 ones per row, four words), the first word of a row is in flight for 13 cycles, so 14
-words are in flight at once. Rows of 64 ones, packed edge after edge so that each spans nine words with its
-neighbours, keep 18 words in flight: the nine words of the row being issued and the nine of the row before, whose
-write-back starts 10 cycles after its last word. A row that needs more map words than the table holds can never
-issue its last word, so the loader rejects a row of more than ``ROW_WORDS_LIMIT`` = 16 map words (error 9). That
-limit is the one released with 16 words of table, so the firmware's rules and error 9 are unchanged.
+words are in flight at once. The worst of the firmware's codes is a row of 63 ones that starts in lane 2 to 7 of a
+word shared with the row before, so that it spans nine words. The shared word's slot is given back only at this
+row's second write-back cycle, 9 cycles after the row's last word, and 18 slots are taken when the next word
+wants one. The head takes its slot two edges after it passes, so the slot count that lets it pass leaves out the
+slot that write-back gives up at the next edge, and 18 words then suffice. A row that needs more map words than
+the table holds can never issue its last word, so the loader rejects a row of more than ``ROW_WORDS_LIMIT`` = 16
+map words (error 9). That limit is the one released with 16 words of table, so the firmware's rules and error 9
+are unchanged. Nothing checks the parameters: ``ROW_WORDS_LIMIT`` must not exceed ``IN_FLIGHT_WORDS``, and
+``IN_FLIGHT_WORDS`` must not exceed 32, the reach of the five-bit slot numbers.
 
 The size moves the area most. At 16 words the sequencer waited for a slot on every row of 64 ones, about one
 cycle a row, and a full-size code of 192 rows of 17 ones, 160 of 18 and 160 of 64 ran at 6.32 edges per cycle
-with one iteration per codeword, under the required 6.5. One-iteration probes and synthesis at four sizes:
+with one iteration per codeword, under the required 6.5. One-iteration probes and synthesis at four sizes, with
+the slot count then in use, which did not yet leave out the slot given back:
 
 ========  ==================  ==========  ==============  ==========  =================
 words     synthesized cells   regular     17 to 47 ones   33 and 25   17, 18 and 64 ones
@@ -275,8 +280,9 @@ words     synthesized cells   regular     17 to 47 ones   33 and 25   17, 18 and
 24        49,864              6.741       6.734           6.638       6.730
 ========  ==================  ==========  ==============  ==========  =================
 
-Rates are edges per cycle at 850 MHz, six codewords back to back. From 18 words on nothing waits for a slot, so
-18 words were taken, for 2,321 cells (5.5%) more than 16 and 5,225 fewer than 24.
+Rates are edges per cycle at 850 MHz, six codewords back to back. 18 words were taken, for 2,321 cells (5.5%)
+more than 16 and 5,225 fewer than 24. The code of 256 rows of 63 ones and 4 of 64 then ran at 6.476, and with the
+slot given back left out of the count at 6.729, with every other probe unchanged.
 
 Throughput
 ----------
@@ -555,15 +561,21 @@ Power grid
 ----------
 
 The grid uses M1 and M2 rails under the cell rows, vertical M5 straps, horizontal M6 straps and vertical M7
-straps. The block's supply pins are its M7 straps, and the SoC must feed them along their length from above
-(:doc:`integration`, section *Supplies*). The M6 and M7 straps take at most 25% of those layers' tracks
-(pitch 64 nm), which leaves the rest to the crossbar buses that cross the bank columns. Macros join the grid
-through M5 straps over their M4 supply pins.
+straps. The product's stack has no metal above M7, so the SoC's grid on M1 to M7 can meet the block only at its
+edges. The M6 straps therefore run to the west and east edges and the M7 straps to the south and north edges,
+and both are the block's supply pins (:doc:`integration`, section *Supplies*). The M6 and M7 straps take at most
+25% of those layers' tracks (pitch 64 nm), which leaves the rest to the crossbar buses that cross the bank
+columns. Macros join the grid through M5 straps over their M4 supply pins.
 
-The static drop is held to 3% per rail, 21 mV at the typical corner's 0.7 V. Sign-off counts each map macro at
-3 mW, each message macro at 2.5 mW and each LLR bank at 1.2 mW, 33.2 mW together, on top of the standard cells'
-power from the workload run. The block sits under the SoC's own grid, so its 3% is the block's share alone; the
-drop of the SoC's grid above it comes on top and is budgeted at the top level.
+The static drop is limited to 3% per rail, 21 mV at the typical corner's 0.7 V, for the SoC's grid and the block
+together. Sign-off counts each map macro at 3 mW, each message macro at 2.5 mW and each LLR bank at 1.2 mW,
+33.2 mW together, on top of the standard cells' power from the workload run, and feeds each net at its strap
+ends on the four edges. Fed so, the block alone drops 13.5% on VDD and 13.1% on VSS at 850 MHz (run 73), so the
+target is missed with nothing left for the SoC's grid. The drop is set by the mesh rather than by the feed
+points, since the block's 0.2 A must cross up to 100 µm of straps from the nearest edge. Straps on the whole 25%
+of the M6 and M7 tracks, about 2.3 times today's 11%, would by a scaling of the mesh's conductance still leave
+about 7%. A drop within 3% needs a feed inside the die, which only a layer above M7 can bring, so the miss stands
+in ``signoff/pending``.
 
 Scan
 ----

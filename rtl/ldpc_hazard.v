@@ -102,8 +102,11 @@ module ldpc_hazard #(
     end
   end
 
-  // The word in the issue register takes a slot at the next edge.
-  assign slot_room = issue_valid ? (slots_used < SLOT_COUNT[5:0] - 6'd1) : (slots_used < SLOT_COUNT[5:0]);
+  // The word in the issue register takes a slot at the next edge, and the slot that write-back gives up at that
+  // edge is free again by the one after, when the head takes its own.
+  wire [5:0] slots_kept = slots_used - {5'd0, release_last};
+
+  assign slot_room = issue_valid ? (slots_kept < SLOT_COUNT[5:0] - 6'd1) : (slots_kept < SLOT_COUNT[5:0]);
   assign slots_empty = (slots_used == 6'd0) & ~issue_valid;
 
   // slots

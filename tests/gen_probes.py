@@ -51,11 +51,10 @@ def code_33_25():
                  "codeword ending after one iteration", rows, words, seed=620)
 
 
-def long_rows():
-    """Rows of 17, 18 and 64 ones packed edge after edge into full words, so that rows share words. Lane l of
+def edge_packed(lengths):
+    """Rows of the given lengths packed edge after edge into full words, so that rows share words. Lane l of
     word w lies in bank (2l + w mod 2) mod 16, at a column within the bank from a fixed permutation of
     (w / 2) mod 256, so every word is in eight banks and a column comes back only 512 words later."""
-    lengths = [17] * 192 + [18] * 160 + [64] * 160
     order = list(range(256))
     random.Random(5).shuffle(order)
     edges = [order[(word // 2) % 256] << 4 | (2 * lane + word % 2) % packing.BANKS
@@ -69,8 +68,21 @@ def long_rows():
         ends[(start - 1) // packing.LANES] = (start - 1) % packing.LANES
     words = [packing.encode_word(edges[packing.LANES * word:packing.LANES * (word + 1)], 0xFF, word in ends,
                                  ends.get(word, 0)) for word in range(codes.MAX_WORDS)]
+    return rows, words
+
+
+def long_rows():
+    rows, words = edge_packed([17] * 192 + [18] * 160 + [64] * 160)
     return probe("full-size code of 192 rows of 17 ones, 160 of 18 and 160 of 64, packed edge after edge into "
                  "2,048 full words, every codeword ending after one iteration", rows, words, seed=650)
+
+
+def rows_63():
+    # A row of 63 ones that starts in lane 2 to 7 spans nine words, the first shared with the row before, so 18
+    # words are in flight while the next word waits.
+    rows, words = edge_packed([63] * 256 + [64] * 4)
+    return probe("full-size code of 256 rows of 63 ones and 4 of 64, packed edge after edge into 2,048 full words, "
+                 "every codeword ending after one iteration", rows, words, seed=660)
 
 
 # bad cases for the rate script
@@ -111,6 +123,7 @@ FOLDERS = {
     "irregular": (PROBES, irregular),
     "code_33_25": (PROBES, code_33_25),
     "long_rows": (PROBES, long_rows),
+    "rows_63": (PROBES, rows_63),
     "failing": (BAD, failing),
     "no_figure": (BAD, no_figure),
     "slow": (BAD, slow),

@@ -47,7 +47,7 @@ module m14_rows_issue (
   wire [63:0] readout_read_bits;
 
   `CORE #(
-    .ROWS_IN_FLIGHT (2)
+    .IN_FLIGHT_WORDS (18)
   ) u_core (
     .clk                    (clk),
     .rst                    (rst),

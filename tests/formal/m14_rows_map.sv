@@ -67,7 +67,7 @@ module m14_rows_map (
   );
 
   `LOADER #(
-    .ROWS_IN_FLIGHT (2)
+    .ROW_WORDS_LIMIT (16)
   ) u_loader (
     .clk                    (clk),
     .datapath_clk           (loader_clk),
