@@ -13,7 +13,9 @@ were found while building that grade. DR-39 to DR-43 come from a review of the p
 metal-only ECO (releases 1.2 and 1.2.1), and DR-44 to DR-51 were found while building them. DR-52 to DR-58 were
 found while building release 1.2.2, the same stepping on the lower seven masks. DR-59 to DR-62 come from a review
 of the plan for the compact derivative (release 1.3), and DR-63 to DR-70 from a review of its floorplan and first
-trials (runs 62 and 63) by a reviewer who had no part in them.
+trials (runs 62 and 63) by a reviewer who had no part in them. DR-71 to DR-77 come from a review of release 1.4's
+changes (the in-flight table of 18 words and the input FIFO's reset handshake) by a reviewer who had no part in
+them.
 
 .. list-table::
    :header-rows: 1
@@ -648,3 +650,60 @@ trials (runs 62 and 63) by a reviewer who had no part in them.
        view could be taken for a released grade's.
      - The manifest names the level, and the integration notes list what differs.
      - ``build/compact/views/MANIFEST.txt``; :doc:`integration`, *Compact derivative*
+   * - DR-71
+     - high
+     - The in-flight table of 18 words still stalls on a code that the firmware packs by its rules: 256 rows of
+       63 ones and 4 of 64, packed edge after edge in full words. A row of 63 ones that starts in lane 2 to 7
+       spans nine words, the first shared with the row before. The shared word's slot is given back at this
+       row's second write-back cycle, so 18 slots are taken while the next word waits for a nineteenth: 6.476
+       edges per cycle with one iteration per codeword at 850 MHz, 6.324 at 1 GHz.
+     - The slot count that decides whether the head may pass leaves out the slot that write-back gives up at
+       the same edge, since the head takes its own slot only at the edge after. The probe joins the others.
+     - ``make rate-probes`` (``rows_63``: 6.729 at 850 MHz, 6.566 at 1 GHz); every bench case
+   * - DR-72
+     - medium
+     - With the detector half following only a register of the core clock, a core reset asserted while
+       ``core_clk`` is stopped left ``s_axis_tready`` high, and eight beats were taken that the clear then
+       dropped. With the clock running, the reset has to reach that register and the register the synchronizer
+       within 0.42 ns in the worst phase to close by the third ``det_clk`` edge.
+     - The synchronizer of the bare core reset stays and closes the half as before. The half opens again only
+       when both copies are high and the register's copy has been seen low since the bare reset, so a late copy
+       from before the reset cannot open it under a pending clear.
+     - ``reset_repeat``, ``reset_core`` and ``reset_detector`` at both periods; sign-off's ``crossings`` with
+       both synchronizers listed. The stopped clock was seen in a review simulation only, not in the bench.
+   * - DR-73
+     - medium
+     - The bench checks that ``s_axis_tready`` rises within ten ``det_clk`` cycles of the later release by
+       reading the resets at ``det_clk`` edges, so a second reset that lies wholly between two edges is not
+       seen, and the deadline stays that of the first release.
+     - The bench is kept. The case ``reset_repeat`` places each short reset across a ``det_clk`` edge, so the
+       bench sees it, and :doc:`verification` lists the limit.
+     - ``reset_repeat``
+   * - DR-74
+     - medium
+     - The formal proofs behind the mutant survivors set the old parameter ``ROWS_IN_FLIGHT`` and no longer
+       elaborated.
+     - They set ``ROW_WORDS_LIMIT`` (16) on the loader and ``IN_FLIGHT_WORDS`` (18) on the core.
+     - ``make mutant-proofs`` (59 of 59)
+   * - DR-75
+     - medium
+     - The dense case's links stop each bank at each slot only when the linked rows' word count is prime to the
+       slot count. Its 57 words were prime to 16, but 57 and 18 share a factor of 3, so the case stops a bank
+       at 251 of the 288 pairs of bank and slot.
+     - None to the case, whose files are kept as written. :doc:`verification` gives the coverage as it is now.
+     - :doc:`verification`, *Cases*
+   * - DR-76
+     - medium
+     - The change lands in ``rtl/``, which DR-62 held as released, so no released level rebuilds release 1.3
+       any more, and the ECO levels' metal change refers to a base that is no longer built.
+     - Release 1.4 lays out every level anew from the new ``rtl/``: both grades, their ECO levels (the same
+       metal-only stage on the new bases) and the derivative.
+     - the release 1.4 runs of :doc:`../runs/runs`
+   * - DR-77
+     - low
+     - The block now places about 52,300 cells against the planned 48,000. The plan's cell count, the scan
+       notes' counts of clock gates and scan flops and a case generator comment were stale. Nothing holds
+       ``ROW_WORDS_LIMIT`` at or below ``IN_FLIGHT_WORDS``, or the slot count within the five-bit slot numbers.
+     - The documents and the comment are corrected. The parameter bounds stay unchecked, and are given in the
+       plan, *In-flight capacity*.
+     - :doc:`plan`, :doc:`dft`

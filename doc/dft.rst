@@ -6,7 +6,7 @@ to plain flops, the floorplan step swaps each one for the ASAP7 scan flop of the
 ``SDFHx4``), and the placement step stitches them by location into twelve chains from ``scan_in[i]`` to
 ``scan_out[i]``. Once the clock tree stands, each chain keeps its flops and ports but is walked anew one clock
 leaf at a time, so that a shift hop joins flops on one leaf wherever it can (:doc:`flow`, section *Scan*). These scan flops have only an inverted output, so every stage inverts. ``scan_en`` drives the SE
-pin of every scan flop and of all 85 clock gates, so every clock reaches its flops during shift. A chain stays in
+pin of every scan flop and of all 91 clock gates, so every clock reaches its flops during shift. A chain stays in
 one clock domain and needs no lockup latch. The reasons for this arrangement are given in :doc:`plan`.
 
 The sign-off command does not trace chains, so we check them with a shift simulation of the final netlist. A

@@ -72,8 +72,9 @@ the reset synchronizers becomes a scan flop after the floorplan.
 Floorplan
 ---------
 
-The outline is fixed: the die is 202.446 by 251.910 um and the core 198.126 by
-247.590 um, and ``scripts/check_floorplan.py`` fails on any other die. It was
+The outline is fixed: the die is 202.446 by 251.910 um, and
+``scripts/check_floorplan.py`` fails on any other die. The core is
+198.990 by 247.590 um from release 1.4 (198.126 by 247.590 um before). It was
 derived at RTL freeze so that the core held the synthesized cells and the 21
 macros at 47% utilization and was 1.25 times as tall as wide. With the netlist
 of run 5, at which the RTL was frozen (6,298 um\ :sup:`2` of cells and 16,715 um\ :sup:`2` of macros), the
@@ -91,7 +92,10 @@ the height to the row (0.270 um), which gives a starting utilization of 47.02%
 (0.048 um), so that macros placed on the M4 track grid have their pins on
 track. The floorplan of run 8 took the same steps on its netlist and gave the
 outline that is now fixed. The script writes the starting utilization of the
-current netlist in it to ``2_floorplan.rpt`` (47.02% in run 11).
+current netlist in it to ``2_floorplan.rpt`` (47.02% in run 11). Release 1.4's
+in-flight table of 18 words took that to 47.64% in the same core, so the x
+margin became 1.728 um, a whole number of sites and of the M1, M3, M5 and M7
+track pitches (0.036, 0.048 and 0.064 um), and the wider core gives 47.43%.
 
 Macros are found by their master and placed from their LEF sizes. Their signal
 pins lie on the west edge on M4 in R0, so only R0 and MY (pins east) are used.
@@ -694,11 +698,14 @@ Command                     Reads                   Holds                       
                             two workload windows    full load
 ``make table-check``        the Φ, Ψ and Θ tables   mutants 6, 31 and 16 change no corrected    pass
                             in the RTL              magnitude
-``make rate-probes``        the bench at 1.176 and  the one-iteration probes pass and give      6.741, 6.630, 6.638 at
-                            1.0 ns                  their rate (850 MHz grade only)             850 MHz; 6.579, 6.471, 6.481
-                                                                                                at 1 GHz
+``make rate-probes``        the bench at the        the one-iteration probes pass, each at      6.741, 6.734, 6.639, 6.731,
+                            grade's period          least 6.5 edges per cycle                   6.729 at 850 MHz; at 1 GHz
+                                                                                                6.579, 6.571, 6.481 (missed),
+                                                                                                6.568, 6.566
 ``make compare-abstracts``  both grades'            outline and every pin, layer and shape      equal, 261 pins, 291 shapes
                             abstracts               equal (1 GHz grade only)
+``make feed-points-check``  ``6_final.def``,        sign-off's feed points of the static drop   pass, 90 points a net (80 in
+                            ``signoff/feed_*.toml`` are the strap ends on the die's edges       the derivative; run 74)
 ==========================  ======================  ==========================================  ==============================
 
 Note that the 60% placed utilization of ``check-layout`` is the flow's own
@@ -794,9 +801,9 @@ derivative synthesizes its own patched copy, takes ``flow/floorplan_compact.tcl`
 - Sign-off: ``make signoff`` (base level, its checks and views, then ``signoff-eco``), ``signoff-eco``, ``early``,
   ``eco-early``, ``equivalence``.
 - The base's checks (``make checks``): ``check-floorplan``, ``check-layout``, ``check-clocks``, ``check-spares``,
-  ``check-spares-final``, ``hooks``, ``scan-shift``, ``reset-x``, ``idle-power``, ``table-check``, each with its
-  bad case, and with the 850 MHz grade ``mutant-proofs`` and ``rate-probes``, with the 1 GHz grade
-  ``compare-abstracts``.
+  ``check-spares-final``, ``feed-points-check``, ``hooks``, ``scan-shift``, ``reset-x``, ``idle-power``,
+  ``table-check``, each with its bad case, ``rate-probes`` at the grade's period, and with the 850 MHz grade
+  ``mutant-proofs``, with the 1 GHz grade ``compare-abstracts``.
 - The ECO level's checks (``ECO_CHECKS`` in the Makefile): ``eco-cases``, ``eco-model-tests``,
   ``eco-regression``, ``eco-spares``, ``eco-layers``, ``eco-stage-bad``, ``eco-boxed-spares``, ``eco-net-timing``
   (with ``ECO_REFERENCE=`` another ECO database to compare with), ``eco-clocks``, ``eco-idle-power``,

@@ -403,10 +403,13 @@ nets routed on M4 and below by ``eco/stage.sh`` while V4 to M7 stay as release 1
 Floorplan
 ---------
 
-The outline was fixed at RTL freeze for chip integration: a core of 198.126 µm × 247.590 µm (49,054 µm²) in a
-die of 202.446 µm × 251.910 µm (50,998 µm²), with a margin of 2.16 µm all round. It came from the synthesized cells and the macros at 47% of the core, about 1.25 times as tall as wide. The
-macros take 16,715 µm² (3 × 20.33 × 166.6, 16 × 8.36 × 28 and 2 × 16.72 × 84), and the frozen RTL synthesizes to
-about 6,350 µm² of cells, 47.0% of the core. The floorplan script takes the outline as fixed figures and reports
+The outline was fixed at RTL freeze for chip integration: a die of 202.446 µm × 251.910 µm (50,998 µm²), whose
+core of 198.126 µm × 247.590 µm (49,054 µm²), 2.16 µm inside the die all round, held the synthesized cells and
+the macros at 47%, about 1.25 times as tall as wide. The macros take 16,715 µm² (3 × 20.33 × 166.6, 16 × 8.36 ×
+28 and 2 × 16.72 × 84), and the frozen RTL synthesized to about 6,350 µm² of cells, 47.0% of the core. The
+in-flight table of 18 words (release 1.4) brings the cells to 6,654 µm², so the core is now 198.990 µm wide, 1.728
+µm inside the die on the west and east (a whole number of sites and of every vertical layer's track pitch), which
+gives 47.43%. The floorplan script takes the outline as fixed figures and reports
 the starting utilization that the netlist gives in it, and the floorplan check fails on any other die.
 
 ::

@@ -122,7 +122,7 @@ malformed       error codes 1 and 3 to 14, several causes each, every one follow
                 still takes effect, unknown packets that keep the tables, a repeated column
                 in row 0 and in row 5 (once behind an unknown packet), LLR packets short,
                 long and of a header alone (one beat of zeros each, once with a
-                truncation waiting), and a row exactly as long as the in-flight table
+                truncation waiting), and a row of exactly 16 map words, the row limit,
                 that still decodes
 reset_detector  detector resets in map packets (beats 9 to 130, once in a map packet with no   DR-3
                 code packet before it, which leaves no tables) and LLR packets (beats 8 to
@@ -134,15 +134,19 @@ reset_core      core resets in map and LLR packets with the rest dropped, betwee
                 codeword on the same columns), in read-out after 7 and 15 beats, and 1 ps
                 before the edge that takes the last beat of a map, an LLR and a code
                 packet; LLR packets of no beats and of a whole codeword after a reset
+reset_repeat    a second core reset of 0.1 to 3 ns, 2 to 7 ``det_clk`` cycles after the       DR-72, DR-73
+                release of a core reset (13 times) or a detector reset (6 times), each
+                followed at once by one-beat packets back to back (an unknown type, then
+                LLR headers with no tables), a table load and a decoded codeword
 mixed           the smallest code (one row of 17 ones), rows of 17 to 64 ones on 1,000        limits
                 columns, every ignored bit set at random, a limit met with even parity, the
                 limit of 63 on a codeword that never settles, four weak codewords at limits
                 1 and 2, 50% back-pressure
 dense           small codes whose neighbouring rows share columns: a stall on each bank       DR-1, DR-12
-                alone at each in-flight slot, long and short rows alternating on codewords
-                that never settle, long rows in words with holes and with weak wrong bits
-                at edge 32 and later in every lane, random signs read out again with no
-                tables, limits of 1 to 63
+                alone at 251 of the 288 pairs of bank and in-flight slot (DR-75), long and
+                short rows alternating on codewords that never settle, long rows in words
+                with holes and with weak wrong bits at edge 32 and later in every lane,
+                random signs read out again with no tables, limits of 1 to 63
 ==============  ============================================================================  ============
 
 The ``dense`` run is built for faults that strong, quickly converging codewords hide. Codewords of low
@@ -153,8 +157,9 @@ outcome:
 - In a chain of 17 rows, row i and row i + 1 share one column, in bank i mod 16, and rows two apart share none.
   The shared column and a column of row i + 1 alone are weak and wrong. Row i fixes the shared column in the
   first iteration, so a read that does not wait for that write leaves row i + 1 with two wrong bits, and both
-  stay wrong. The code takes an odd number of words, so 32 codewords at limit 1 stop each bank alone at each
-  of the 16 in-flight slots.
+  stay wrong. The code takes 57 words, and 32 codewords at limit 1 stopped each bank alone at each of the 16
+  in-flight slots of releases 1.0 to 1.3. With 18 slots, which share a factor of 3 with 57, they stop a bank
+  alone at 251 of the 288 pairs of bank and slot (DR-75).
 - Rows of 32 to 48 ones alternate with rows of 17, so that a long row's new message arrives as the row after
   the short one reads its old message from the same macro. Codewords that the model finds still changing signs
   at the limit keep every message in use.
@@ -253,12 +258,15 @@ Rate probes
 The workload's codewords take three iterations. Codes whose every codeword ends after one iteration spend a
 larger share of their time in the load, which ``det_clk`` paces in both grades, so three probe cases measure them:
 the regular code, the irregular code of 17 to 47 ones and a code of 33 and 25 ones, both packed by the firmware's
-rules, each with six clean codewords after the tables. ``tests/gen_probes.py`` writes them to
-``tests/cases/probes/``, and ``make rate-probes`` builds the bench once in Verilator and runs each probe at
-1.176 ns and at 1.0 ns (``scripts/rate_probes.py``). A probe fails unless its run ends with ``BENCH PASS`` and
-prints one rate that agrees with its edge and cycle counts. ``make rate-probes-bad`` runs two bad cases in
-``tests/cases/rate_probes_bad/``, one whose last codeword is expected an iteration later and one that prints no
-figure, and passes only if the script refuses both for those reasons. The figures are in :doc:`plan`
+rules, and two codes packed edge after edge into full words, one of 192 rows of 17 ones, 160 of 18 and 160 of
+64, and one of 256 rows of 63 ones and 4 of 64, each with six clean codewords after the tables.
+``tests/gen_probes.py`` writes them to ``tests/cases/probes/``, and ``make rate-probes`` builds the bench in
+Verilator from the grade's RTL and runs each probe at the grade's period (``scripts/rate_probes.py``). A probe
+fails unless its run ends with ``BENCH PASS``, prints one rate that agrees with its edge and cycle counts, and
+that rate is at least 6.5 edges per cycle. ``make rate-probes-bad`` runs three bad cases in
+``tests/cases/rate_probes_bad/``, one whose last codeword is expected an iteration later, one that prints no
+figure and a small code that passes at 1.3 edges per cycle, and passes only if the script refuses each for its
+reason. At 1 GHz the 33/25 probe fails at 6.481, a miss listed in ``signoff/pending``. The figures are in :doc:`plan`
 (*Throughput*). Note that the kit's Verilog models of the map and message macros OR each written word into the
 old one. The sign-off command corrects this in its own build, and the probe build copies the two models with a
 plain write. The reset and scan shift simulations (``make reset-x``, ``make scan-shift``) still use the kit's
@@ -664,5 +672,5 @@ how far the loader has read, so it counts every such packet as complete, and no 
 LLRs are seen only through their signs at read-out. ``scan_out`` is not checked, because it carries the
 chains once they are stitched. The reset value of the iteration limit cannot be seen, since every code packet sets
 it. ``status_cycles`` is held only to its lower bound, since the interface gives no exact figure for it, and it
-never reaches its saturation value in these runs. The case generator takes the in-flight table's size from
-``ROWS_IN_FLIGHT`` at its top, which must match the RTL's parameter.
+never reaches its saturation value in these runs. The case generator takes the row limit of error 9 from
+``ROW_WORDS_LIMIT`` at its top, which must match the RTL's parameter.
