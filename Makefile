@@ -552,7 +552,7 @@ compare-abstracts-bad:
 		cat $(BUILD)/checks/abstract_bad.log; echo "compare-abstracts-bad: the comparison passed a bad abstract"; exit 1; \
 	fi; \
 	cat $(BUILD)/checks/abstract_bad.log; \
-	for fault in "outline: size" "pin VDD: 1 of 16 shapes" "pin m_axis_tvalid: 1 of 1 shapes" "pin scan_en: layers M4"; do \
+	for fault in "outline: size" "pin VDD: 1 of 135 shapes" "pin m_axis_tvalid: 1 of 1 shapes" "pin scan_en: layers M4"; do \
 		grep -q "FAIL $$fault" $(BUILD)/checks/abstract_bad.log || { echo "compare-abstracts-bad: '$$fault' not found"; exit 1; }; \
 	done; \
 	echo "compare-abstracts-bad: the comparison found all four faults, as it must"

@@ -11,34 +11,52 @@
 #   5. eco/write_back.tcl: the result read back, checked and written as
 #      eco.odb, eco.def and eco.v.
 # A try whose changed nets do not route on M4 and below runs again without
-# the spares on them, up to three tries in all; then the stage fails.
+# the spares on them, and so does a try that leaves a dead end where a spare
+# pin left a net whose wires above M4 reach it, since those wires are held.
+# After five tries in all the stage fails.
 set -u
 : "${BUILD_DIR:?}" "${LAYOUT_RUN:?}"
 eco_dir=$BUILD_DIR/eco/flow
 mkdir -p "$eco_dir"
 rm -f "$eco_dir"/eco.def "$eco_dir"/eco.odb "$eco_dir"/eco.v "$eco_dir"/eco_spliced.def
 avoid=""
-for try in 1 2 3; do
+for try in 1 2 3 4 5; do
   echo "eco: try $try${avoid:+, without$avoid}"
   ECO_AVOID_SPARES="$avoid" $LAYOUT_RUN eco/run_to_limit.tcl > "$eco_dir/eco.log" 2>&1 \
     || { tail -20 "$eco_dir/eco.log"; exit 1; }
   lefs=$(cat "$eco_dir/lef_files.txt")
   python3 scripts/eco_scratch.py scratch "$eco_dir/eco_edit.def" "$eco_dir/eco_nets.txt" $lefs \
     --out "$eco_dir/eco_scratch.def" --report "$eco_dir/eco_scratch.rpt" || exit 1
-  if $LAYOUT_RUN eco/route_lower.tcl > "$eco_dir/eco_route.log" 2>&1; then
-    grep -h "^eco:" "$eco_dir/eco_route.log"
-    break
+  if ! $LAYOUT_RUN eco/route_lower.tcl > "$eco_dir/eco_route.log" 2>&1; then
+    grep -h "^eco:" "$eco_dir/eco_route.log" || tail -20 "$eco_dir/eco_route.log"
+    spares=$(cat "$eco_dir/eco_unrouted_spares.txt" 2>/dev/null)
+    if [ -z "$spares" ] || [ "$try" = 5 ]; then
+      echo "eco: the changed nets do not route on M4 and below"
+      exit 1
+    fi
+    avoid="$avoid $spares"
+    continue
   fi
-  grep -h "^eco:" "$eco_dir/eco_route.log" || tail -20 "$eco_dir/eco_route.log"
-  spares=$(cat "$eco_dir/eco_unrouted_spares.txt" 2>/dev/null)
-  if [ -z "$spares" ] || [ "$try" = 3 ]; then
-    echo "eco: the changed nets do not route on M4 and below"
+  grep -h "^eco:" "$eco_dir/eco_route.log"
+  python3 scripts/eco_scratch.py splice "$eco_dir/eco_edit.def" "$eco_dir/eco_scratch.def" \
+    "$eco_dir/eco_scratch_routed.def" "$eco_dir/eco_nets.txt" $lefs --out "$eco_dir/eco_spliced.def" || exit 1
+  if $LAYOUT_RUN eco/write_back.tcl > "$eco_dir/eco_write_back.log" 2>&1; then
+    echo "eco: tries $try, $(grep -c '^spare ' "$eco_dir/eco.rpt") spare cells and 1 spare gate taken"
+    exit 0
+  fi
+  grep -h "^eco:" "$eco_dir/eco_write_back.log"
+  # The spares whose pins left the nets with dead ends
+  dead=$(awk '$1 == "DeadEnd" { print $2 }' "$eco_dir/eco_write_back.log" | sort -u)
+  spares=$(for net in $dead; do
+    awk -v net="$net" '$1 == "lost" && $2 == net { split($3, pin, "/"); if (pin[1] ~ /^spare_/) print pin[1] }' \
+      "$eco_dir/eco_nets.txt"
+  done | sort -u | tr '\n' ' ')
+  if [ -z "$dead" ] || [ -z "$spares" ] || [ "$try" = 5 ]; then
+    tail -20 "$eco_dir/eco_write_back.log"
     exit 1
   fi
+  echo "eco: dead ends on$(echo $dead | sed 's/^/ /') where$(echo " $spares" | sed 's/ *$//') left"
   avoid="$avoid $spares"
+  rm -f "$eco_dir"/eco_spliced.def
 done
-python3 scripts/eco_scratch.py splice "$eco_dir/eco_edit.def" "$eco_dir/eco_scratch.def" \
-  "$eco_dir/eco_scratch_routed.def" "$eco_dir/eco_nets.txt" $lefs --out "$eco_dir/eco_spliced.def" || exit 1
-$LAYOUT_RUN eco/write_back.tcl > "$eco_dir/eco_write_back.log" 2>&1 \
-  || { grep -h "^eco:" "$eco_dir/eco_write_back.log"; tail -20 "$eco_dir/eco_write_back.log"; exit 1; }
-echo "eco: tries $try, $(grep -c '^spare ' "$eco_dir/eco.rpt") spare cells and 1 spare gate taken"
+exit 1

@@ -395,6 +395,7 @@ def islands(name, lower, info, connections, geometry):
     boxes = {}
     for layer, box, pin in info["pins"]:
         boxes.setdefault(pin, []).append((layer, box))
+    loose = []
     for pin, connection in connections.items():
         if pin not in boxes:
             fail(f"net {name}: no box for the pin {pin}")
@@ -405,11 +406,26 @@ def islands(name, lower, info, connections, geometry):
         if touching:
             pieces[min(touching)]["pins"].append(connection)
         elif pieces:
-            box = boxes[pin][0][1]
-            nearest = min(range(len(pieces)), key=lambda number: min(
-                distance(box, shape_box) for segment in pieces[number]["segments"]
-                for _, shape_box in geometry.segment_layers(segment)))
-            pieces[nearest]["new"].append(connection)
+            loose.append((boxes[pin][0][1], connection))
+
+    def gap(box, number):
+        return min(distance(box, shape_box) for segment in pieces[number]["segments"]
+                   for _, shape_box in geometry.segment_layers(segment))
+
+    # A piece that only lands wires from above M4 lost the pin those wires
+    # served, and the held wires would end there: it takes the nearest new pin
+    # first, so that the route joins them again.
+    stranded = [number for number, piece in enumerate(pieces)
+                if not piece["pins"] and any(segment[1] == "patch" for segment in piece["segments"])]
+    for number in stranded:
+        if not loose:
+            break
+        box, connection = min(loose, key=lambda item: gap(item[0], number))
+        loose.remove((box, connection))
+        pieces[number]["new"].append(connection)
+    for box, connection in loose:
+        nearest = min(range(len(pieces)), key=lambda number: gap(box, number))
+        pieces[nearest]["new"].append(connection)
     return pieces
 
 
@@ -463,7 +479,10 @@ def scratch(args):
             pieces = islands(name, lower, changed[name], connections, geometry)
             work = [piece for piece in pieces if piece["new"]]
             if not work:
-                fail(f"net {name}: changed, yet no pin joins it")
+                # A net that only lost pins keeps what is left of its wires, and nothing is routed.
+                if not changed[name]["lost"]:
+                    fail(f"net {name}: changed, yet no pin joins it")
+                log.append(f"hold {name}: pins lost and none gained, nothing to route")
         for number, piece in enumerate(pieces):
             if piece in work:
                 scratch_name = name if not plan[name]["regular"] else f"{name}__eco_{number}"
