@@ -584,7 +584,8 @@ feed-points-check: $(FLOW)/6_final.def
 # The check must refuse a file with one point moved by 10 nm.
 feed-points-bad: $(FLOW)/6_final.def
 	@mkdir -p $(BUILD)/checks
-	@sed '0,/^  \["M7", \([0-9.]*\)0, /s//  ["M7", \11, /' $(FEED_POINTS) > $(BUILD)/checks/feed_points_bad.toml
+	@perl -pe 'if (!$$moved && s/^(  \["M7", )([0-9.]+)/$$1 . sprintf("%.3f", $$2 + 0.01)/e) { $$moved = 1 }' \
+		$(FEED_POINTS) > $(BUILD)/checks/feed_points_bad.toml
 	@if $(FEED_POINTS_RUN) --check $(BUILD)/checks/feed_points_bad.toml > $(BUILD)/checks/feed_points_bad.log; then \
 		cat $(BUILD)/checks/feed_points_bad.log; echo "feed-points-bad: the check passed a moved point"; exit 1; \
 	fi
