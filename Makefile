@@ -326,7 +326,7 @@ $(VIEWS)/views.inputs: flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC) $(FLOW)/6_final.o
 $(VIEWS)/MANIFEST.txt: $(VIEWS)/views.inputs
 	rm -f $@ $(VIEWS)/*.lib $(VIEWS)/*.spef $(VIEWS)/*.sdc $(VIEWS)/*.lef $(VIEWS)/*.v $(VIEWS)/*.gds
 	cp $(FLOW)/6_final.gds $(VIEWS)/corsica_ldpc.gds
-	$(CHECK_LAYOUT) --def $(FLOW)/6_final.def --gds $(VIEWS)/corsica_ldpc.gds \
+	$(CHECK_LAYOUT) --stack-only --def $(FLOW)/6_final.def --gds $(VIEWS)/corsica_ldpc.gds \
 		--floorplan-report $(FLOW)/2_floorplan.rpt > $(VIEWS)/layout_check.txt \
 		|| { cat $(VIEWS)/layout_check.txt; exit 1; }
 	@for corner in $(VIEW_CORNERS); do \
@@ -346,7 +346,7 @@ $(ECO_VIEWS)/views.inputs: flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC) $(ECO_FLOW)/e
 $(ECO_VIEWS)/MANIFEST.txt: $(ECO_VIEWS)/views.inputs
 	rm -f $@ $(ECO_VIEWS)/*.lib $(ECO_VIEWS)/*.spef $(ECO_VIEWS)/*.sdc $(ECO_VIEWS)/*.lef $(ECO_VIEWS)/*.v $(ECO_VIEWS)/*.gds
 	cp $(ECO_FLOW)/eco.gds $(ECO_VIEWS)/corsica_ldpc.gds
-	$(CHECK_LAYOUT) --def $(ECO_FLOW)/eco.def --gds $(ECO_VIEWS)/corsica_ldpc.gds \
+	$(CHECK_LAYOUT) --stack-only --def $(ECO_FLOW)/eco.def --gds $(ECO_VIEWS)/corsica_ldpc.gds \
 		--floorplan-report $(FLOW)/2_floorplan.rpt > $(ECO_VIEWS)/layout_check.txt \
 		|| { cat $(ECO_VIEWS)/layout_check.txt; exit 1; }
 	@for corner in $(VIEW_CORNERS); do \

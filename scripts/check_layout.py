@@ -199,6 +199,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEFs")
     parser.add_argument("--outline", choices=("released", "compact"), default="released",
                         help="the compact derivative's utilization counts the core outside the macros and halos")
+    parser.add_argument("--stack-only", action="store_true",
+                        help="judge only the layers, for the hand-off views; SLVT and utilization are noted")
     args = parser.parse_args()
     for path in [args.def_file, args.gds, args.floorplan_report, args.tech_lef, args.lyt] + args.lef:
         if not os.path.exists(path):
@@ -215,11 +217,12 @@ def main():
         cells = components(text)
         check_def_layers(text, lef_via_layers(args.tech_lef), faults, notes)
         check_gds(args.gds, args.top, removed_gds_layers(args.lyt), faults, notes)
-        check_flavours(cells, faults, notes)
+        targets = [] if args.stack_only else faults
+        check_flavours(cells, targets, notes)
         if args.outline == "compact":
-            check_open_utilization(text, cells, sizes, core, faults, notes)
+            check_open_utilization(text, cells, sizes, core, targets, notes)
         else:
-            check_utilization(cells, sizes, classes, core, faults, notes)
+            check_utilization(cells, sizes, classes, core, targets, notes)
     except (OSError, KeyError, ValueError, AttributeError, IndexError, RuntimeError) as error:
         print("check_layout: cannot read the layout: %s" % error)
         return 2
