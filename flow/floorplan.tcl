@@ -15,14 +15,16 @@ proc microns {dbu} { expr {double($dbu) / $::micron} }
 # Die
 # The outline was fixed at RTL freeze for chip integration: the core held the
 # synthesized cells and the macros at 47%, 1.25 times as tall as wide, on the
-# site (0.054 um) and row (0.270 um) grid. The margins keep macros on the
-# core's grid with their pins on track: in y a whole number of rows and of M4
-# tracks (2.16 um), in x a whole number of sites and of the M1, M3, M5 and M7
-# track pitches (1.728 um). The narrower x margin keeps the start at 47% with
-# the in-flight table of 18 words in the same die.
-set core_width 198.990
+# site (0.054 um) and row (0.270 um) grid. The south and west margins keep
+# macros on the core's grid with their pins on track: in y a whole number of
+# rows and of M4 tracks (2.16 um), in x a whole number of sites and of the M1,
+# M3, M5 and M7 track pitches (1.728 um). The east margin is a whole number of
+# sites (1.296 um). The narrower x margins keep the start at 47% with the
+# in-flight table of 18 words in the same die.
+set core_width 199.422
 set core_height 247.590
 set margin_x 1.728
+set margin_east 1.296
 set margin 2.16
 set core_x0 $margin_x
 set core_y0 $margin
@@ -43,7 +45,7 @@ foreach inst [$block getInsts] {
 }
 
 initialize_floorplan -site asap7sc7p5t \
-  -die_area [list 0 0 [expr {$core_x1 + $margin_x}] [expr {$core_y1 + $margin}]] \
+  -die_area [list 0 0 [expr {$core_x1 + $margin_east}] [expr {$core_y1 + $margin}]] \
   -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
 source $stack_dir/make_tracks.tcl
 apply_stack_settings
@@ -55,7 +57,7 @@ puts $report "core_width_um [format %.3f $core_width]"
 puts $report "core_height_um [format %.3f $core_height]"
 puts $report "start_utilization_pct [format %.2f [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]"
 puts $report "core_box_um $core_x0 $core_y0 $core_x1 $core_y1"
-puts $report "die_um [expr {$core_x1 + $margin_x}] [expr {$core_y1 + $margin}]"
+puts $report "die_um [expr {$core_x1 + $margin_east}] [expr {$core_y1 + $margin}]"
 
 # Macros by master, in name order
 set macros {}
