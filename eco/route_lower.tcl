@@ -50,16 +50,36 @@ set drc [open $eco_dir/eco_scratch_drc.rpt]
 set text [read $drc]
 close $drc
 # Violations are counted on the changed nets, and apart on held shapes alone
-# (which a test obstruction makes).
+# (which a test obstruction makes). A held piece of a changed net is what its
+# cut left, so a violation there counts for the spares whose pins the net lost.
+set lost_spares {}
+set nets_file [open $eco_dir/eco_nets.txt]
+foreach line [split [read $nets_file] \n] {
+  if {[lindex $line 0] eq "lost" && [string match spare_* [lindex [split [lindex $line 2] /] 0]]} {
+    dict lappend lost_spares [lindex $line 1] [lindex [split [lindex $line 2] /] 0]
+  }
+}
+close $nets_file
 set violations 0
 set held_violations 0
 set spares {}
 foreach record [lrange [split [regsub -all -line {^violation type:} $text "\x01"] "\x01"] 1 end] {
   set nets {}
+  set left {}
   foreach {- net} [regexp -all -inline {net:(\S+)} $record] {
     regsub {__eco_\d+$} $net {} net
+    if {[regsub {__held_\d+$} $net {} changed] && [dict exists $lost_spares $changed]} {
+      lappend left {*}[dict get $lost_spares $changed]
+    }
     set db_net [$block findNet $net]
     if {$db_net ne "NULL" && ![$db_net isSpecial]} { lappend nets $db_net }
+  }
+  if {![llength $nets] && [llength $left]} {
+    incr violations
+    foreach name $left {
+      if {[lsearch -exact $spares $name] < 0} { lappend spares $name }
+    }
+    continue
   }
   if {![llength $nets]} {
     incr held_violations
