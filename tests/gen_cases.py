@@ -928,7 +928,8 @@ def reset_core():
 # repeated resets: a short core reset a few det_clk cycles after a release
 def reset_repeat():
     case = Case("reset_repeat", "a short core reset two to seven det_clk cycles after a core or detector reset "
-                "is released, then one-beat packets back to back and a decode", backpressure=20)
+                "is released, then one-beat packets back to back and a decode; then linked rows that stop each "
+                "bank alone at each of the 18 in-flight slots", backpressure=20)
     rows = codes.random_code([17] * 12, 64, seed=41)
     words = packing.pack_rows(rows, 64)
     det_ps = int(DET_NS * 1000)
@@ -993,6 +994,30 @@ def reset_repeat():
         case.det_reset(first_delay, first_hold, in_packet=False)
         short_core_reset(second_delay(first_delay, first_hold, gap_ps, width_ps, True), width_ps)
         packets_after(9)
+
+    # Links as in dense, on the 18 in-flight slots: two rows take ten columns more, so the code takes a word count
+    # prime to 18, and 18 codewords of each parity stop every bank alone at every slot.
+    generator = random.Random(21)
+    linked, links, private = linked_rows(generator)
+    for index in (0, 9):
+        near = set(column for other in linked[max(0, index - 2):index + 3] for column in other)
+        spare = [column for column in range(256) if column not in near and column not in links + private]
+        linked[index] = linked[index][:-1] + generator.sample(spare, 10) + linked[index][-1:]
+    link_words = row_words(linked)
+    if math.gcd(len(link_words), 18) != 1:
+        raise ValueError(f"linked rows take {len(link_words)} words, not prime to 18")
+    case.wait_output()
+    case.table(linked, 256, limit=1, words=link_words)
+    for parity in (0, 1):
+        llrs = [31] * 256
+        for index, column in enumerate(links):
+            if index % 2 == parity:
+                llrs[column] = -1
+                llrs[private[index + 1]] = -1
+        for repeat in range(18):
+            result = case.codeword(llrs, error=0)
+            if any(data for data, last in result["beats"]):
+                raise ValueError("a weak link is not fixed in the first iteration")
     return case
 
 
