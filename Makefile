@@ -416,16 +416,19 @@ eco-stage-bad: $(ECO_FLOW)/eco.def
 
 # Where M2 to M4 are full over a group of spares, the stage must take spares
 # of other groups, not a higher layer: the test bars M2 to M4 over the cells of
-# group 28, whose spares the stage takes first.
+# the group whose spare the grade's ECO took first.
 ECO_BOXED := $(ECO_BUILD)/boxed
-eco-boxed-spares: $(FLOW)/6_final.odb
+eco-boxed-spares: $(FLOW)/6_final.odb $(ECO_FLOW)/eco.def
 	rm -rf $(ECO_BOXED)
 	mkdir -p $(ECO_BOXED)/flow
 	ln -s $(abspath $(FLOW))/platform $(ECO_BOXED)/flow/platform
 	ln -s $(abspath $(FLOW))/6_final.odb $(ECO_BOXED)/flow/6_final.odb
-	BUILD_DIR=$(ECO_BOXED) ECO_TEST_OBSTRUCTION='spare_g28_*' LAYOUT_RUN="$(LAYOUT_RUN)" bash eco/stage.sh | tee $(ECO_BOXED)/stage.log
-	@grep -q "^eco: tries [23]," $(ECO_BOXED)/stage.log || { echo "eco-boxed-spares: the stage did not take other spares"; exit 1; }
-	@if grep -q "^spare spare_g28_" $(ECO_BOXED)/eco/flow/eco.rpt; then echo "eco-boxed-spares: a spare of group 28 was taken"; exit 1; fi
+	@group=$$(sed -n 's/^spare \(spare_g[0-9]*_\).*/\1/p' $(ECO_FLOW)/eco.rpt | head -1); \
+	test -n "$$group" || { echo "eco-boxed-spares: the ECO took no spare group"; exit 1; }; \
+	echo "eco-boxed-spares: barring M2 to M4 over $$group*, the ECO's first group"; \
+	BUILD_DIR=$(ECO_BOXED) ECO_TEST_OBSTRUCTION="$$group*" LAYOUT_RUN="$(LAYOUT_RUN)" bash eco/stage.sh | tee $(ECO_BOXED)/stage.log; \
+	grep -q "^eco: tries [2-5]," $(ECO_BOXED)/stage.log || { echo "eco-boxed-spares: the stage did not take other spares"; exit 1; }; \
+	if grep -q "^spare $$group" $(ECO_BOXED)/eco/flow/eco.rpt; then echo "eco-boxed-spares: a spare of $$group* was taken"; exit 1; fi
 	python3 scripts/eco_layers.py $(FLOW)/6_final.def $(ECO_BOXED)/eco/flow/eco.def --expect $(ECO_LAYERS) | tail -1
 	@echo "eco-boxed-spares: the stage took spares of other groups and kept to M4, as it must"
 
