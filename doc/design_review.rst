@@ -690,8 +690,10 @@ them.
      - The dense case's links stop each bank at each slot only when the linked rows' word count is prime to the
        slot count. Its 57 words were prime to 16, but 57 and 18 share a factor of 3, so the case stops a bank
        at 251 of the 288 pairs of bank and slot.
-     - None to the case, whose files are kept as written. :doc:`verification` gives the coverage as it is now.
-     - :doc:`verification`, *Cases*
+     - The dense case's files are kept as written. ``reset_repeat`` ends with linked rows in 55 words, prime to
+       18, and 18 codewords of each parity, which stop a bank alone at all 288 pairs. Sign-off's draw had left
+       mutant 91 (slot 6's touch bit of bank 3 stuck at 0) alive, and the case now fails on it.
+     - ``reset_repeat``; the mutant draw
    * - DR-76
      - medium
      - The change lands in ``rtl/``, which DR-62 held as released, so no released level rebuilds release 1.3

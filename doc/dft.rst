@@ -15,19 +15,21 @@ second short simulation checks that no control output of the RTL is unknown afte
 Chains
 ------
 
-The final netlists of release 1.2 (runs 43 and 44) hold 10,602 scan flops, of which 96 are spare flops
-(:doc:`flow`, *Spare cells*), stitched by location like the others. The stitcher's report, the trace through the
-netlist and the shift simulation agree on the chains below, in both grades.
+The final netlists of release 1.4 (runs 80 and 81) hold 11,226 and 11,218 scan flops, of which 100 and 92 are
+spare flops (:doc:`flow`, *Spare cells*), stitched by location like the others. The stitcher's report, the trace
+through the netlist and the shift simulation agree on the chains below.
 
-=======  ==========  =====  ======================
-chain    clock       flops  ``scan_out`` shows
-=======  ==========  =====  ======================
-0 to 9   core_clk    876    the bit shifted in
-10       core_clk    870    the bit shifted in
-11       det_clk     968    the bit shifted in
-=======  ==========  =====  ======================
+=======  ==========  ==================  ======================
+chain    clock       flops (850 MHz,     ``scan_out`` shows
+                     1 GHz)
+=======  ==========  ==================  ======================
+0 to 9   core_clk    933, 932            the inverse of the bit
+10       core_clk    925, 927            the inverse of the bit
+11       det_clk     971, 971            the inverse of the bit
+=======  ==========  ==================  ======================
 
-Until release 1.1 chains 0 to 9 held 867 flops (864 in chain 10) and showed the inverse of their input.
+Release 1.2's chains held 876 flops (0 to 9), 870 and 968 and showed the bit shifted in; until release 1.1 chains
+0 to 9 held 867 flops (864 in chain 10) and showed its inverse.
 
 A chain of L flops inverts when L is odd. Between two neighbouring flops the trace finds only buffers, delay
 cells and pairs of inverters, which keep the polarity. The stitcher prints its list on each placement, and the

@@ -74,7 +74,7 @@ Floorplan
 
 The outline is fixed: the die is 202.446 by 251.910 um, and
 ``scripts/check_floorplan.py`` fails on any other die. The core is
-198.990 by 247.590 um from release 1.4 (198.126 by 247.590 um before). It was
+199.422 by 247.590 um from release 1.4 (198.126 by 247.590 um before). It was
 derived at RTL freeze so that the core held the synthesized cells and the 21
 macros at 47% utilization and was 1.25 times as tall as wide. With the netlist
 of run 5, at which the RTL was frozen (6,298 um\ :sup:`2` of cells and 16,715 um\ :sup:`2` of macros), the
@@ -93,9 +93,11 @@ the height to the row (0.270 um), which gives a starting utilization of 47.02%
 track. The floorplan of run 8 took the same steps on its netlist and gave the
 outline that is now fixed. The script writes the starting utilization of the
 current netlist in it to ``2_floorplan.rpt`` (47.02% in run 11). Release 1.4's
-in-flight table of 18 words took that to 47.64% in the same core, so the x
-margin became 1.728 um, a whole number of sites and of the M1, M3, M5 and M7
-track pitches (0.036, 0.048 and 0.064 um), and the wider core gives 47.43%.
+in-flight table of 18 words took that to 47.64% in the same core. The west
+margin, which with the south margin sets the macros' grid, became 1.728 um, a
+whole number of sites and of the M1, M3, M5 and M7 track pitches (0.036, 0.048
+and 0.064 um), and the east margin 1.296 um, a whole number of sites. The
+wider core gives 47.33%, and 47.44% with the 1 GHz grade's netlist.
 
 Macros are found by their master and placed from their LEF sizes. Their signal
 pins lie on the west edge on M4 in R0, so only R0 and MY (pins east) are used.
@@ -565,7 +567,10 @@ nothing lies above M4. ``eco/stage.sh`` runs five steps:
    joins pieces of the net that are apart on M4 and below, only the piece
    nearest each new pin is given to the router, as a net of its own, and the
    other pieces are held with the rest, so that the router does not join
-   pieces that the route above M4 already joins.
+   pieces that the route above M4 already joins. A piece that has no pin left
+   but lands wires from above M4 is what the cut left of a route to a pin that
+   went: it takes the nearest new pin first, so that the route joins the held
+   wires again. A net that only lost pins is held whole.
 3. ``eco/route_lower.tcl`` routes the scratch design globally and in detail
    with M2 as the lowest and M4 as the highest routing layer. Nothing of the
    scratch design's own wiring lies above M4, so the router has no net to tear
@@ -592,12 +597,18 @@ driver's pin, the bottom of its via stack, and the new driver joins the old
 route on M4 or below. The nets that only gain a pin keep their wires and gain a
 branch; the router splits a wire where the branch joins it, and may move a few
 short pieces on M4 and below to make way. The core reset's net loses the spare
-gate's enable: the stack down to that pin goes, and the rest stays.
+gate's enable: the stack down to that pin goes, and the rest stays. Where the
+held wires above M4 reached that pin, they would end in the open, so such a
+spare is avoided in the next try.
 
 Where the changed nets do not route on M4 and below, for instance because the
 spares sit where M2 to M4 are full, the stage runs again without the groups of
 the spares that the stage took on those nets, and takes the next free spares
-of other groups, up to three tries; it never lets a net climb. ``make
+of other groups. A violation on a held piece of a changed net, and a dead end
+that the write-back finds where a spare's pin left a net, send the stage round
+again without that spare. It makes five tries at most and never lets a net
+climb. On release 1.4's bases the 850 MHz grade's ECO took one try and the
+1 GHz grade's two, without ``spare_gate2``. ``make
 eco-boxed-spares`` shows it: with M2 to M4 barred over the cells of group 28 in
 the scratch design, the stage takes spares of other groups and keeps to M4.
 A whole group goes out on one violation, which can drop spares that would have
@@ -702,10 +713,10 @@ Command                     Reads                   Holds                       
                             grade's period          least 6.5 edges per cycle                   6.729 at 850 MHz; at 1 GHz
                                                                                                 6.579, 6.571, 6.481 (missed),
                                                                                                 6.568, 6.566
-``make compare-abstracts``  both grades'            outline and every pin, layer and shape      equal, 261 pins, 291 shapes
+``make compare-abstracts``  both grades'            outline and every pin, layer and shape      equal, 261 pins, 529 shapes
                             abstracts               equal (1 GHz grade only)
 ``make feed-points-check``  ``6_final.def``,        sign-off's feed points of the static drop   pass, 90 points a net (80 in
-                            ``signoff/feed_*.toml`` are the strap ends on the die's edges       the derivative; run 74)
+                            ``signoff/feed_*``      are the strap ends on the die's edges       the derivative; runs 78 and 80)
 ==========================  ======================  ==========================================  ==============================
 
 Note that the 60% placed utilization of ``check-layout`` is the flow's own

@@ -14,8 +14,28 @@ for the SoC is in *Speed grades* below. Releases 1.2.1 and 1.2.2 are metal stepp
 ``d9c49c9``) that add the run-to-limit mode (*Metal stepping 1.2.1* and *Metal stepping 1.2.2* below). Release 1.3
 (commit ``ef78246``) rebuilds those levels byte for byte and adds the compact derivative ``corsica_ldpc_compact``,
 a smaller block for another SoC with its own outline, pins and straps (*Compact derivative* below). Every level of
-these releases is signed off (:doc:`../runs/runs`, *Releases*). Unless a line says otherwise, the figures are the
-850 MHz grade's release 1.2 layout (run 43), which the later releases rebuild byte for byte as their base.
+those releases is signed off (:doc:`../runs/runs`, *Releases*). Release 1.4 lays out every level anew and is not
+signed off (*Release 1.4* below). Each figure names the run that made it.
+
+Release 1.4
+-----------
+
+Release 1.4 changes the RTL, the core and the supply pins of every level, so its views replace the earlier ones in
+full, the compact derivative's included. For the SoC:
+
+- The supply pins now reach the die's edges: the M7 straps the south and north edges and the M6 straps the west
+  and east edges (*Supplies*). No layer above M7 exists in the product, so the SoC's grid feeds the block there.
+  The static drop from those points is 13.6% at 850 MHz, 15.9% at 1 GHz and 11.6% in the derivative, against
+  3%, and the block is not signed off for it (*Static IR drop*).
+- The core is 199.422 µm × 247.590 µm in the released die, 1.728 µm in from the west edge, and the cells move.
+  Outline, signal pins and their order are unchanged.
+- ``s_axis_tready`` stays low through a second short core reset until its clear is done (:doc:`interface`,
+  *Resets*), and the decoder keeps 18 words in flight, so every full-size code that the firmware packs by its rules
+  runs at 6.5 edges per cycle or more with one iteration per codeword at 850 MHz (*Firmware rules*).
+- The ECO levels are the same metal-only change as release 1.2.2, made on release 1.4's bases: the base layers
+  and V4 to M7 are the new base's, and only the lower seven masks differ from it.
+- The spare cells follow the same rule on the new placement: 100 groups and 8 gates (1,408 cells) at 850 MHz and
+  92 groups (1,296 cells) at 1 GHz, every cell within 18.4 µm of a spare flop.
 
 Outline
 -------
@@ -24,7 +44,7 @@ Outline
 item                             value
 ===============================  =====================================================
 die (the abstract's SIZE)        202.446 µm × 251.910 µm, 50,998 µm²
-core, inside the die             198.990 µm × 247.590 µm, with its lower-left corner at
+core, inside the die             199.422 µm × 247.590 µm, with its lower-left corner at
                                  (1.728, 2.160)
 layers used                      M1 to M7, all of them over the whole die
 supply pins                      VDD and VSS, 16 straps each on M7 and 29 on M6, reaching the
@@ -99,46 +119,44 @@ accordingly.
 Supplies
 --------
 
-=======  =====  ======  ==========  ================  ================
-pin      layer  straps  width (µm)  centres x (µm)    extent y (µm)
-=======  =====  ======  ==========  ================  ================
-``VDD``  M7     16      0.544       4.960 to 199.360  2.151 to 249.759
-``VSS``  M7     16      0.544       4.320 to 198.720  2.151 to 249.759
-=======  =====  ======  ==========  ================  ================
+=======  =====  ======  ==========  ==================  ================
+pin      layer  straps  width (µm)  centres (µm)        extent (µm)
+=======  =====  ======  ==========  ==================  ================
+``VDD``  M7     16      0.544       x 4.528 to 198.928  y 0 to 251.910
+``VSS``  M7     16      0.544       x 3.888 to 198.288  y 0 to 251.910
+``VDD``  M6     29      0.288       y 3.624 to 245.544  x 0 to 202.446
+``VSS``  M6     29      0.288       y 3.240 to 245.160  x 0 to 202.446
+=======  =====  ======  ==========  ==================  ================
 
-The straps of each net stand 12.96 µm apart, VSS 0.64 µm west of VDD. The block's own grid runs from them down
-through M6 and M5 to the rails on M1 and M2, and the SRAM macros join it on M5 (:doc:`plan`, section *Power
-grid*). The block obstructs M1 to M7 over the whole die, so the SoC grid on those layers cannot reach the straps,
-and their ends, 2.151 µm inside the die edge, cannot carry the current either: a strap of 0.544 µm by 247.6 µm
-at about 0.4 Ω per square (the M7 resistance of the stack's RC settings) is about 180 Ω end to end, and about a
-sixteenth of the block's 0.19 A fed from both ends would drop several tenths of a volt at its middle. The SoC
-must therefore feed every strap of both nets along its length from above, through its bump or redistribution
-layer, with feed points close enough that the drop along the strap between them stays within the SoC's share
-below. That is the supply which the block's own drop figure assumes.
+The M7 straps of each net stand 12.96 µm apart, VSS 0.64 µm west of VDD, and the M6 straps 8.64 µm apart, VSS
+0.384 µm below VDD. The block's own grid runs from them down through M5 to the rails on M1 and M2, and the SRAM
+macros join it on M5 (:doc:`plan`, section *Power grid*). The product's stack ends at M7, and the block obstructs
+M1 to M7 over the whole die, so the SoC's grid can meet the block only at its edges: its M7 straps at the south
+and north edges, in line with the block's, and its M6 straps at the west and east edges. Every strap runs to the
+die's edge for that, and all of them are pins.
 
 Static IR drop
 ~~~~~~~~~~~~~~
 
-The specification allows a static drop of 3% on each rail, counted from the supply to the cell. Drops of the block
-and of the SoC grid above it add, so the limit is shared between them. Sign-off measured the block alone with an
-ideal supply at every point of its M7 straps:
+The specification allows a static drop of 3% on each rail, counted from the supply to the cell, for the SoC's
+grid and the block together. Sign-off feeds each net with an ideal supply at its strap ends on the four edges
+(``signoff/feed_released.toml``, 90 points a net), the most that the stack allows:
 
 =====  ===========  ==================  =============================================
 rail   block        left for the SoC    worst point in the block
 =====  ===========  ==================  =============================================
-VDD    1.26%        1.74% (12.2 mV)     LLR bank 1 (``u_core.u_bank_1``)
-VSS    1.28%        1.72% (12.1 mV)     LLR bank 13 (``u_core.u_bank_13``)
+VDD    13.62%       none                LLR bank 4 (``u_core.u_bank_4``)
+VSS    13.37%       none                LLR bank 4 (``u_core.u_bank_4``)
 =====  ===========  ==================  =============================================
 
-Percentages are of the typical corner's 0.7 V. The SoC grid, from its sources to the block's straps, must
-therefore stay within 1.74% on VDD and 1.72% on VSS with all six copies at full load. The VSS share is 0.10%
-smaller than release 1.0.1's (1.82%): the east bank column moved east in release 1.1, and its VSS strap now runs
-0.5 µm inside the banks' west edge rather than across their middle. Release 1.2 (run 43) gives the same drop to
-0.01%. The power check gave 136.5 mW for one block
-at the typical corner over the workload's full-load window (about 0.195 A), of which 120.9 mW is in the SRAM
-macros as their Liberty views state. These are the 850 MHz grade's figures, and *Speed grades* gives the 1 GHz
-grade's. Both figures are estimates, since the macros' views
-are typical-only models. The drop between the SoC's feed points along a strap belongs to the SoC's share.
+The target is therefore missed, and ``signoff/pending`` lists it. Percentages are of the typical corner's 0.7 V,
+and the worst point lies in the middle of the die, about 100 µm from the nearest edge, so the drop is set by the
+mesh between the edges rather than by the feed. The block draws 136.9 mW at the typical corner over the
+workload's full-load window (about 0.196 A), of which 120.9 mW is in the SRAM macros as their Liberty views
+state. These are the 850 MHz grade's figures, and *Speed grades* gives the 1 GHz grade's. Both are estimates,
+since the macros' views are typical-only models. Fed along every M7 strap from a layer above M7, which the
+product lacks, the same block dropped 1.26% and 1.28% (release 1.3). A drop within 3% needs such a feed inside
+the die.
 
 Clocks
 ------
@@ -157,14 +175,14 @@ duty cycle (:doc:`plan`, section *Clocks, modes and resets*). A ``core_clk`` out
 sign-off. Either clock may be held low for any time.
 
 Each clock has its own tree from its pin. Insertion delay is measured from the clock pin to every register and
-SRAM clock pin, clock gates aside, on extracted wires (``make check-clocks``, 850 MHz grade, release 1.2, run 43):
+SRAM clock pin, clock gates aside, on extracted wires (``make check-clocks``, 850 MHz grade, release 1.4, run 80):
 
 ======  ===========================  ===========  ===========================  ===========
 corner  core_clk insertion (ps)      skew (ps)    det_clk insertion (ps)       skew (ps)
 ======  ===========================  ===========  ===========================  ===========
-SS      346.6 to 387.4, mean 365.1   40.7         198.1 to 208.9, mean 202.4   10.7
-TT      249.6 to 280.7, mean 262.2   31.0         136.0 to 144.7, mean 139.9   8.7
-FF      192.4 to 220.0, mean 202.8   27.5         100.1 to 108.6, mean 104.4   8.5
+SS      367.2 to 413.2, mean 393.4   46.0         206.9 to 212.9, mean 209.6   6.0
+TT      259.9 to 297.2, mean 279.1   37.3         142.2 to 147.8, mean 145.2   5.7
+FF      197.6 to 233.1, mean 213.8   35.5         105.6 to 111.9, mean 108.9   6.3
 ======  ===========================  ===========  ===========================  ===========
 
 The timing models carry the same trees as their clock-tree arcs, so an SoC tree balanced to the models allows for
@@ -332,24 +350,21 @@ for its own period. Build it with ``make GRADE=1ghz views``, which writes the sa
 item                            850 MHz                  1 GHz
 ==============================  =======================  =======================
 ``core_clk`` period             1.176 ns                 1.000 ns
-``core_clk`` insertion at SS    365 ps (347 to 387)      410 ps (388 to 424)
-``core_clk`` skew at SS         40.7 ps                  36.3 ps
-power at TT, full load          136.5 mW                 160.5 mW
-current per copy                0.195 A                  0.229 A
-block's static drop, VDD        1.26% (8.8 mV)           1.48% (10.3 mV)
-block's static drop, VSS        1.28% (9.0 mV)           1.50% (10.5 mV)
-SoC grid's share, VDD           1.74%                    1.52%
-SoC grid's share, VSS           1.72%                    1.50%
+``core_clk`` insertion at SS    393 ps (367 to 413)      396 ps (375 to 416)
+``core_clk`` skew at SS         46.0 ps                  41.0 ps
+power at TT, full load          136.9 mW                 160.3 mW
+current per copy                0.196 A                  0.229 A
+block's static drop, VDD        13.62% (95.3 mV)         15.94% (112 mV)
+block's static drop, VSS        13.37% (93.6 mV)         15.65% (110 mV)
+SoC grid's share                none left                none left
 ==============================  =======================  =======================
 
 The timing models of each grade carry that grade's clock trees and arcs, so an SoC timed with the 850 MHz models
 must be timed again with the 1 GHz ones, and its clock tree balanced to their insertion. Power and current are
 sign-off's estimates over the workload's full-load window, with the macro figures of the specification scaled by
-1.176 at 1 GHz. The six copies together draw about 1.37 A at 1 GHz. The SoC grid built for the 850 MHz grade's share
-must therefore be checked, and if needed reinforced, before a 1 GHz copy goes into any of the six places: with
-the 1 GHz block's drop, the SoC's share is 0.22% smaller on each rail. The figures come from runs 43 (850 MHz)
-and 44 (1 GHz) of :doc:`../runs/runs`, on the layouts of release 1.2; release 1.1's differ by 0.4 mW at most in
-power and 0.01% in drop, and had 52.3 and 51.7 ps of skew.
+1.176 at 1 GHz. The six copies together draw about 1.37 A at 1 GHz. The 1 GHz block drops 2.3 points more than the
+850 MHz one from the same feed points, so it misses the drop target by more. The figures come from runs 80
+(850 MHz) and 81 (1 GHz) of :doc:`../runs/runs`, on the layouts of release 1.4.
 
 Compact derivative
 ------------------
@@ -413,41 +428,34 @@ east   M4     ``status_error[3:0]``                                             
 Supplies
 ~~~~~~~~
 
-=======  =====  ======  ==========  =================  ================
-pin      layer  straps  width (µm)  centres x (µm)     extent y (µm)
-=======  =====  ======  ==========  =================  ================
-``VDD``  M7     13      0.544       15.040 to 170.560  2.151 to 230.859
-``VSS``  M7     13      0.544       14.400 to 169.920  2.151 to 230.859
-=======  =====  ======  ==========  =================  ================
+=======  =====  ======  ==========  ===================  ================
+pin      layer  straps  width (µm)  centres (µm)         extent (µm)
+=======  =====  ======  ==========  ===================  ================
+``VDD``  M7     13      0.544       x 15.040 to 170.560  y 0 to 233.010
+``VSS``  M7     13      0.544       x 14.400 to 169.920  y 0 to 233.010
+``VDD``  M6     27      0.288       y 3.624 to 228.264   x 0 to 175.932
+``VSS``  M6     27      0.288       y 3.240 to 227.880   x 0 to 175.932
+=======  =====  ======  ==========  ===================  ================
 
-The straps keep the released width, pitch (12.96 µm) and pairing (VSS 0.64 µm west of VDD), but the grid's
-offset moves by 10.08 µm so that a pair runs over each bank column (:doc:`plan`, *Derivative: the compact
-outline*). The SoC must feed every strap along its length from above, as for the released grades
-(*Supplies*), on the derivative's own strap positions.
+The straps keep the released width, pitch and pairing, but the M7 grid's offset moves by 10.08 µm so that a pair
+runs over each bank column (:doc:`plan`, *Derivative: the compact outline*). As in the released grades, every
+strap runs to the die's edge and is a pin, and the SoC's grid can meet them only there (*Supplies*).
 
 ================================  =======================  =======================
-item                              850 MHz (run 58)         compact (run 64)
+item                              850 MHz (run 80)         compact (run 78)
 ================================  =======================  =======================
-power at TT, full load            136.5 mW                 136.6 mW
-current per copy                  0.195 A                  0.195 A
-strap pairs                       16                       13
-current per strap (each net)      12.2 mA                  15.0 mA (+23%)
-strap length                      247.6 µm                 228.7 µm
-current per µm of strap           49 µA                    66 µA (+33%)
-block's static drop, VDD          1.26% (8.8 mV)           1.35% (9.5 mV)
-block's static drop, VSS          1.28% (9.0 mV)           1.29% (9.0 mV)
-worst point in the block          LLR banks 1 and 13       LLR bank 5 (``u_core.u_bank_5``)
-SoC grid's share, VDD             1.74% (12.2 mV)          1.65% (11.5 mV)
-SoC grid's share, VSS             1.72% (12.1 mV)          1.71% (12.0 mV)
+power at TT, full load            136.9 mW                 136.95 mW
+current per copy                  0.196 A                  0.196 A
+feed points a net                 90                       80
+block's static drop, VDD          13.62% (95.3 mV)         11.58% (81.0 mV)
+block's static drop, VSS          13.37% (93.6 mV)         11.13% (77.9 mV)
+worst point in the block          LLR bank 4               LLR bank 4 (``u_core.u_bank_4``)
+SoC grid's share                  none left                none left
 ================================  =======================  =======================
 
-The same power in 80% of the area raises the block's own drop by 0.09% on VDD. The SoC's grid has the larger
-change: each strap of the derivative carries 23% more current over a shorter length, a third more per µm, so
-with the feed points at the released pitch the drop along a strap between them rises by about a third, while the
-SoC's share falls by 0.09% on VDD. An SoC grid built for the released share must therefore be checked for the
-derivative, and the feed points along each strap brought closer, about 15% for a uniform load. The six copies
-draw about 1.17 A together, as the released 850 MHz grade's do. Power and drop are sign-off's estimates, since
-the macros' views are typical-only models.
+The derivative's worst point lies nearer the edges than the released block's, so it drops less for the same
+power, and still far above 3%. Power and drop are sign-off's estimates, since the macros' views are typical-only
+models.
 
 What differs
 ~~~~~~~~~~~~

@@ -4,8 +4,8 @@ Corsica-LDPC design plan
 Corsica-LDPC is a layered min-sum decoder for unstructured LDPC codes of up to 4,096 columns, 512 rows and 16,384
 ones, with 17 to 64 ones per row. Six copies sit in a hard-disk read-channel SoC. It is one flat hardened block,
 ``corsica_ldpc``, built in ASAP7 on a seven-layer metal stack (M1 to M7) for 850 MHz at the slow corner, and as a
-second speed grade for 1 GHz (section *Speed grades*), with about 48,200 and 48,900 placed cells (section *Cell
-count*) and 21 SRAM macros. The port-level behaviour, packet formats and arithmetic are in
+second speed grade for 1 GHz (section *Speed grades*), with about 53,100 and 52,100 placed cells in release 1.4
+(section *Cell count*) and 21 SRAM macros. The port-level behaviour, packet formats and arithmetic are in
 :doc:`interface`. The decoding algorithm and the compressed message format follow Hosseini, Chan and Goh,
 "Reconfigurable FPGA LDPC decoder for unstructured codes" (2008), Sections II and III-A.
 
@@ -367,7 +367,9 @@ Release 1.1 places 48,237 cells in the 850 MHz grade and 48,856 in the 1 GHz gra
 netlist synthesizes to 42,336 cells against 41,553, since synthesis maps against the shorter period. Release 1.2
 adds 1,352 spare cells (section *Spare cells and the metal stepping*) and places 50,428 and 51,875 (runs 43 and
 44). At 1 GHz about 1,250 more repair buffers stay after the tree than in release 1.1, since the clock stage's
-repairs now see the extraction estimates (:doc:`../runs/011-release-1.2`, run 38).
+repairs now see the extraction estimates (:doc:`../runs/011-release-1.2`, run 38). Release 1.4's in-flight table
+of 18 words synthesizes to 43,450 cells at 850 MHz and 44,230 at 1 GHz, and the blocks place 53,087 and 52,069
+with 1,408 and 1,296 spare cells (runs 80 and 81), about 10% over the specification's 48,000.
 
 Run 8 placed 54,521 cells, of which 7,226 were hold buffers, most of them on shift hops between flops on
 different clock leaves. Those hops now follow the tree (section *Scan*), and hold is repaired without margin
@@ -407,9 +409,10 @@ The outline was fixed at RTL freeze for chip integration: a die of 202.446 µm �
 core of 198.126 µm × 247.590 µm (49,054 µm²), 2.16 µm inside the die all round, held the synthesized cells and
 the macros at 47%, about 1.25 times as tall as wide. The macros take 16,715 µm² (3 × 20.33 × 166.6, 16 × 8.36 ×
 28 and 2 × 16.72 × 84), and the frozen RTL synthesized to about 6,350 µm² of cells, 47.0% of the core. The
-in-flight table of 18 words (release 1.4) brings the cells to 6,654 µm², so the core is now 198.990 µm wide, 1.728
-µm inside the die on the west and east (a whole number of sites and of every vertical layer's track pitch), which
-gives 47.43%. The floorplan script takes the outline as fixed figures and reports
+in-flight table of 18 words (release 1.4) brings the cells to 6,654 µm², so the core is now 199.422 µm wide,
+1.728 µm inside the die on the west (a whole number of sites and of every vertical layer's track pitch, since
+that edge and the south one set the macros' grid) and 1.296 µm on the east, which gives 47.33% (47.44% with the
+1 GHz grade's netlist). The floorplan script takes the outline as fixed figures and reports
 the starting utilization that the netlist gives in it, and the floorplan check fails on any other die.
 
 ::

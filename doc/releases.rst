@@ -11,10 +11,39 @@ How the figures are read
 
 The setup and hold figures are the worst of each clock's path group in sign-off's reports
 (``scripts/clock_slack.py``). In shift the resets keep their one-period bound, which is the worst shift path.
-``core_clk`` skew at SS by the project's clock check, over every register and SRAM clock pin, is 40.7 ps
-(850 MHz) and 36.3 ps (1 GHz). The earliest sinks at 850 MHz are spare flops on short branches behind their gates,
-346.6 to 350.4 ps against 354.5 to 385.3 ps for the design's registers. The block is flat, with no hardened
+``core_clk`` skew at SS by the project's clock check, over every register and SRAM clock pin, is 46.0 ps
+(850 MHz), 41.0 ps (1 GHz) and 37.0 ps (derivative) in release 1.4. The block is flat, with no hardened
 partition, so flat timing across a hierarchy does not apply.
+
+Release 1.4
+-----------
+
+Release 1.4 lays out every level anew: the in-flight table holds 18 words, the input FIFO keeps
+``s_axis_tready`` low through a second short core reset, the supply straps reach the die's edges as pins, and
+the released core is 199.422 µm wide. Sign-off feeds the static drop at the strap ends, where the seven-layer
+stack lets the SoC's grid reach the block, and every level gives SIGNOFF OPEN on it (runs 78, 80 and 81,
+:doc:`../runs/015-release-1.4`). Against release 1.3:
+
+=========================================  ==================  ==================  ==================
+figure, 1.4 (1.3)                          850 MHz             1 GHz               compact
+=========================================  ==================  ==================  ==================
+``core_clk`` setup, SS                     +99.3 (+133.4) ps   +94.9 (+83.9) ps    +133.8 (+127.3) ps
+hold, ``core_clk``, FF                     +5.1 (+5.7) ps      +5.9 (+7.4) ps      +6.2 (+7.0) ps
+placed cells                               53,087 (50,428)     52,069 (51,875)     52,643 (50,199)
+cell area                                  8,372 (7,930) µm²   8,311 (8,055) µm²   8,288 (7,885) µm²
+starting utilization                       47.33% (47.04%)     47.44%              59.5% (58.8%)
+static drop, VDD, as sign-off feeds it     13.62% (1.26%)      15.94% (1.48%)      11.58% (1.35%)
+power at TT, full load                     136.9 (136.5) mW    160.3 (160.5) mW    137.0 (136.6) mW
+workload rate                              7.33 (7.21)         7.24 (7.12)         7.33 (7.21)
+one-iteration probes, lowest               6.639 (6.630)       6.481 (6.471)       6.639
+``core_clk`` skew at SS                    46.0 (40.7) ps      41.0 (36.3) ps      37.0 (33.0) ps
+wire length                                644,779 µm          567,587 µm          607,740 (577,790) µm
+=========================================  ==================  ==================  ==================
+
+Release 1.3's drop was fed along every M7 strap from above, so the two rows of drop compare two feeds, not two
+layouts. The workload's rate rose with the table, which no longer makes the sequencer wait on the irregular
+code's longest rows. The 850 MHz grade lost 34 ps of setup on a falling-edge write of LLR bank 1, whose mask
+register drives a long wire through a repair buffer; the 1 GHz grade gained 11 ps.
 
 Release 1.3 (commit ``ef78246``)
 --------------------------------
@@ -184,14 +213,14 @@ other (DR-58). Release 1.3's comparison gives 1.28 ps there (*Release 1.3* above
 Pictures
 --------
 
-``doc/images/layout_1ghz.png`` (in the README) and ``layout_850mhz.png`` are the routed bases of release 1.2
-(runs 43 and 44), which releases 1.2.1 and 1.2.2 rebuild byte for byte, drawn by ``make picture``. The units
+``doc/images/layout_1ghz.png`` (in the README) and ``layout_850mhz.png`` are the routed bases of release 1.4
+(runs 81 and 80), drawn by ``make picture``. The units
 stand by the data flow: the row sequencer along the map macros' pin edge in the north-west, and the in-flight
 table, crossbars, check-node unit, q buffer, variable-node unit and output unit in the channel between the two
 bank columns, above the message macros. The loader and input FIFO lie along the west edge below the map macros.
 Each black mark is a group of spare cells (small) or a spare clock gate (large). Fill, taps and power straps are
-not drawn. ``layout_eco_850mhz.png`` and ``layout_eco_1ghz.png`` are the ECO levels of release 1.2.2 (runs 56 and
-57), drawn by ``make eco-picture``, with the spares in use ringed.
+not drawn. ``layout_eco_850mhz.png`` and ``layout_eco_1ghz.png`` are the ECO levels of release 1.4 (runs 80 and
+81), drawn by ``make eco-picture``, with the spares in use ringed.
 
 Release 1.2.1 (commit ``defe5d2``)
 ----------------------------------
@@ -317,15 +346,17 @@ farthest cell to a spare flop   17.87 µm (mean 7.16 µm)           18.98 µm (m
 Rate probes
 -----------
 
-Rate beside the workload's, for codes whose every codeword ends after one iteration (``make rate-probes``, the
-same bench and RTL at both periods):
+Rate beside the workload's, for codes whose every codeword ends after one iteration (``make rate-probes`` at
+each grade's period, release 1.4):
 
-============================  ==============================  ====================================
-probe                         850 MHz                         1 GHz
-============================  ==============================  ====================================
-workload, three iterations    7.21 per cycle, 6.13 per ns     7.12 per cycle, 7.12 per ns
-regular                       6.741 per cycle, 5.73 per ns    6.579 per cycle, 6.58 per ns
-irregular, 17 to 47 ones      6.630 per cycle, 5.64 per ns    6.471 per cycle, 6.47 per ns (open)
-33 and 25 ones                6.638 per cycle, 5.64 per ns    6.481 per cycle, 6.48 per ns (open)
-============================  ==============================  ====================================
+================================  ==============================  ====================================
+probe                             850 MHz                         1 GHz
+================================  ==============================  ====================================
+workload, three iterations        7.33 per cycle, 6.23 per ns     7.24 per cycle, 7.24 per ns
+regular                           6.741 per cycle, 5.73 per ns    6.579 per cycle, 6.58 per ns
+irregular, 17 to 47 ones          6.734 per cycle, 5.73 per ns    6.571 per cycle, 6.57 per ns
+33 and 25 ones                    6.639 per cycle, 5.65 per ns    6.481 per cycle, 6.48 per ns (missed)
+17, 18 and 64 ones                6.731 per cycle, 5.72 per ns    6.568 per cycle, 6.57 per ns
+63 and 64 ones                    6.729 per cycle, 5.72 per ns    6.566 per cycle, 6.57 per ns
+================================  ==============================  ====================================
 

@@ -137,7 +137,9 @@ reset_core      core resets in map and LLR packets with the rest dropped, betwee
 reset_repeat    a second core reset of 0.1 to 3 ns, 2 to 7 ``det_clk`` cycles after the       DR-72, DR-73
                 release of a core reset (13 times) or a detector reset (6 times), each
                 followed at once by one-beat packets back to back (an unknown type, then
-                LLR headers with no tables), a table load and a decoded codeword
+                LLR headers with no tables), a table load and a decoded codeword; then
+                linked rows as in ``dense`` in 55 words, which stop each bank alone at
+                each of the 18 in-flight slots (DR-75)
 mixed           the smallest code (one row of 17 ones), rows of 17 to 64 ones on 1,000        limits
                 columns, every ignored bit set at random, a limit met with even parity, the
                 limit of 63 on a codeword that never settles, four weak codewords at limits
@@ -159,7 +161,7 @@ outcome:
   first iteration, so a read that does not wait for that write leaves row i + 1 with two wrong bits, and both
   stay wrong. The code takes 57 words, and 32 codewords at limit 1 stopped each bank alone at each of the 16
   in-flight slots of releases 1.0 to 1.3. With 18 slots, which share a factor of 3 with 57, they stop a bank
-  alone at 251 of the 288 pairs of bank and slot (DR-75).
+  alone at 251 of the 288 pairs of bank and slot, and ``reset_repeat`` covers all 288 (DR-75).
 - Rows of 32 to 48 ones alternate with rows of 17, so that a long row's new message arrives as the row after
   the short one reads its old message from the same macro. Codewords that the model finds still changing signs
   at the limit keep every message in use.
@@ -248,9 +250,14 @@ reset_detector, seed 2   23         1.4
 reset_core, seed 2       20         1.7
 =======================  =========  ========  =========================================================
 
+Release 1.4 adds ``reset_repeat`` (112 results, about 0.5 s) to the bench list in place of ``reset_detector`` at seed 2,
+since the bench takes twelve runs at most, and ``make eco-regression`` still runs that seed on the patched RTL.
+With the in-flight table of 18 words the workload gives 7.341 edges per cycle on the regular code and 7.331 on
+the irregular one at 850 MHz (run 80).
+
 At 1 GHz the sign-off command runs the same bench with ``+period_ns=1.0`` (the 1 GHz level's design
-description). Every run passed there, the workload at 7.121 edges per cycle with a row latency of 10 cycles, and
-the mutant draw was the same as at 850 MHz, with the same five survivors (``runs/009-speed-grade.rst``).
+description). Every run passed there, the workload at 7.241 edges per cycle with a row latency of 10 cycles in
+release 1.4 (run 81), and the mutant draw was the same as at 850 MHz, with the same five survivors.
 
 Rate probes
 ~~~~~~~~~~~
@@ -558,11 +565,13 @@ Bench list of the ECO levels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The bench takes twelve runs at most, and both grades use twelve, so each ECO level gives the place of
-``+test=reset_detector +seed=2`` to ``+test=run_to_limit``. That run is the second seed of a case that stays in
-the list, and the ECO touches nothing that it tests: the mode register and the end-of-decoding gate are
+``+test=reset_core +seed=2`` to ``+test=run_to_limit``, and the base levels give ``+test=reset_detector
++seed=2`` to ``+test=reset_repeat``. Each is the second seed of a case that stays in the list, and the ECO
+touches nothing that the detector case tests: the mode register and the end-of-decoding gate are
 ``core_clk`` logic, reset by the core reset, and neither the ``det_clk`` side nor the input FIFO changes. The core
-reset's second seed stays, because the new register is cleared by that reset. ``make eco-regression`` still runs
-the left-out run on the patched RTL.
+reset's second seed was the one kept in releases 1.2.1 to 1.3, because the new register is cleared by that reset;
+``make eco-regression`` now runs both second seeds, with every run of the base list and ``run_to_limit``, on the
+patched RTL (14 runs).
 
 Regression of the ECO
 ~~~~~~~~~~~~~~~~~~~~~
@@ -648,8 +657,8 @@ Compact derivative (release 1.3)
 
 ``corsica_ldpc_compact`` runs the patched RTL in its own build folder (``build/compact/eco/src``), and its
 design description takes the ECO levels' bench list: twelve runs, with ``run_to_limit`` in place of
-``reset_detector +seed=2``. ``make GRADE=compact eco-regression`` runs all thirteen on the derivative's copy (13 of
-13 passed in run 64), and ``eco-regression-bad`` shows the new case failing on the frozen RTL. Sign-off's mutant
+``reset_core +seed=2``. ``make GRADE=compact eco-regression`` runs all fourteen on the derivative's copy (14 of 14
+passed in run 78), and ``eco-regression-bad`` shows the new case failing on the frozen RTL. Sign-off's mutant
 draw on the derivative leaves the ECO levels' survivors (6, 14, 16, 24 and 109, 26 of 30 over all modules), and
 ``make GRADE=compact eco-mutant-proofs`` gave 59 of 59 tasks as wanted (run 64).
 

@@ -818,6 +818,105 @@ that outline is fixed.
      - 50,199
      - 7,885
      - :doc:`014-release-1.3`
+   * - 73
+     - working tree after ``015fae0``, 850 MHz (1 GHz and compact in the record)
+     - routed; sign-off's timing, power and ``ir`` checks (``ir`` 13.53%)
+     - +121.7
+     - 0
+     - +5.8
+     - 2,949
+     - 0
+     - -
+     - 8,383
+     - :doc:`015-release-1.4`
+   * - 74
+     - working tree of ``9526ebd``, 850 MHz (1 GHz and compact in the record)
+     - routed; sign-off ``slack``, ``power`` and ``ir``
+     - +66.7
+     - 0
+     - +5.1
+     - 2,012
+     - 0
+     - 52,327
+     - -
+     - :doc:`015-release-1.4`
+   * - 75
+     - working tree of ``8131b1f``, 850 MHz and 1 GHz
+     - routed (flow slack)
+     - +91.8
+     - 0
+     - +6.9
+     - 1,640
+     - 0
+     - 51,563
+     - -
+     - :doc:`015-release-1.4`
+   * - 76
+     - ``f3a2b46``, clean checkout, ``corsica_ldpc``
+     - ``make signoff``, SIGNOFF OPEN (``ir``); the ECO stage stopped
+     - +114.2
+     - 0
+     - +1.0
+     - 1,640
+     - 0
+     - 52,216
+     - 8,289
+     - :doc:`015-release-1.4`
+   * - 77
+     - ``f3a2b46``, the same checkout, ``corsica_ldpc_1ghz``
+     - ``make signoff GRADE=1ghz``, sign-off killed for memory, then SIGNOFF OPEN (``ir``); the ECO stage stopped
+     - +92.0
+     - 0
+     - +5.1
+     - 1,234
+     - 0
+     - 52,377
+     - 8,306
+     - :doc:`015-release-1.4`
+   * - 78
+     - ``f3a2b46``, the same checkout, ``corsica_ldpc_compact`` (checks and views again at ``5f110f0``)
+     - ``make signoff GRADE=compact``, SIGNOFF OPEN (``ir``)
+     - +133.8
+     - 0
+     - +6.2
+     - 1,218
+     - 0
+     - 52,643
+     - 8,288
+     - :doc:`015-release-1.4`
+   * - 79
+     - working tree of ``7b11b39``, 850 MHz and 1 GHz
+     - routed (flow slack), ECO stage
+     - +81.5
+     - 0
+     - +5.4
+     - 1,911
+     - 0
+     - 52,594
+     - -
+     - :doc:`015-release-1.4`
+   * - 80
+     - ``7b11b39``, clean checkout, ``corsica_ldpc`` and ``_eco1``
+     - ``make signoff``, base and ECO, SIGNOFF OPEN (``ir``)
+     - +99.3
+     - 0
+     - +5.1
+     - 1,911
+     - 0
+     - 53,087
+     - 8,372
+     - :doc:`015-release-1.4`
+   * - 81
+     - ``7b11b39``, the same checkout, ``corsica_ldpc_1ghz`` and ``_eco1``
+     - ``make signoff GRADE=1ghz``, base and ECO, SIGNOFF OPEN (``ir``)
+     - +94.9
+     - 0
+     - +5.9
+     - 1,228
+     - 0
+     - 52,069
+     - 8,311
+     - :doc:`015-release-1.4`
 
 Runs 11, 13 and 16 give the same layout and figures, since the flow repeats exactly and nothing that it reads
 changed between them, and so do runs 28, 29 and 31 (850 MHz) and runs 27, 30 and 32 (1 GHz).
@@ -912,3 +1011,12 @@ this table is the record.
      - the derivative's SoC grid must be checked for its 13 strap pairs (DR-63); M6 overflow at global route
        cleared by detailed routing (DR-68); DR-56, DR-57 and the 1 GHz one-iteration probes, as in release 1.2.2
      - :doc:`014-release-1.3`
+   * - 1.4
+     - ``6fc4c0c``
+     - 80 and 81 on one clean checkout of ``7b11b39``, and 78 for the derivative, whose inputs the later commits
+       leave unchanged; sign-off's bench, coverage and mutant checks again after ``aa7a9ed``, whose longer
+       ``reset_repeat`` no layout reads, and ``eco-boxed-spares`` again after ``6fc4c0c``
+     - ``make signoff`` SIGNOFF OPEN for all five levels, on the static drop fed at the strap ends; not signed off
+     - static drop 11.6% to 15.9% against 3%; the 1 GHz 33/25 probe at 6.481; the derivative's 47.3% outside
+       its macros; thin hold; DR-56, DR-73 and DR-75
+     - :doc:`015-release-1.4`
