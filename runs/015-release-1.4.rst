@@ -177,4 +177,5 @@ a working build of ``aa7a9ed``, whose layouts are runs 79 to 81's: 26 of 30 and 
 Run 78's derivative has the same inputs at ``aa7a9ed`` as at ``f3a2b46`` but for ``reset_repeat``, whose new
 function checks are those above, so it was not laid out again. Not run: ``signoff run --release``, whose bars allow
 nothing open; ``make eco-mutant-proofs`` for the ECO levels (59 of 59 on the derivative's patched RTL in run 78,
-which is theirs); CI (``.ci/run``, empty HOME) passed on ``7b11b39`` with 24 steps, and ran again on the final commit.
+which is theirs). CI (``.ci/run``, empty HOME) passed 24 of 24 steps on ``7b11b39`` and again on ``538d235``,
+whose files differ from the final commit's only in documents.
